@@ -1,0 +1,339 @@
+Interface of the acquisition engine
+===================================
+
+This is what the block shows at its ports and registers. The arithmetic and
+the timing of passes behind them are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 120 MHz, equal to the sample rate
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - west
+     - register port clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - west
+     - core reset, active low, asserted asynchronously
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - west
+     - register port reset, active low, asserted asynchronously
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - a valid input sample is on ``smp_i``, ``smp_q``
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10 each
+     - ``clk_core``
+     - west
+     - complex input sample
+   * - ``chn_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - a channel sample is on ``chn_index``, ``chn_i``, ``chn_q``
+   * - ``chn_index``
+     - out
+     - 4
+     - ``clk_core``
+     - east
+     - channel of the sample
+   * - ``chn_i``, ``chn_q``
+     - out
+     - 12 each
+     - ``clk_core``
+     - east
+     - channel sample
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - a report is on ``rpt_data``
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk_core``
+     - east
+     - report, format in the specification, section Report format
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - the receiver takes the report at the end of this cycle
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk_cfg``
+     - south
+     - access request level
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``clk_cfg``
+     - south
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``clk_cfg``
+     - south
+     - byte address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - south
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - south
+     - access acknowledge level
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - south
+     - read data, valid while ``cfg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - west
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - west
+     - scan chain outputs, 0 until the chains are stitched
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. Every functional input
+is registered at its pin and every output comes from a register at its pin,
+except ``rpt_ready``, which drives the load enable of the report output
+registers and the queue's read pointer directly.
+
+Sample and channel streams
+--------------------------
+
+Samples are taken in every cycle in which ``smp_valid`` is 1. There is no
+back-pressure. The channel stream has no back-pressure either: ``chn_valid``
+is 1 for one cycle per channel sample. For each block of 16 valid input
+samples the enabled channels come out in ascending order of ``chn_index``.
+
+Report stream
+-------------
+
+``rpt_valid`` and ``rpt_data`` follow the usual valid/ready rule: a report is
+taken at the end of a cycle in which both ``rpt_valid`` and ``rpt_ready`` are 1,
+and ``rpt_data`` is stable while ``rpt_valid`` is 1 and ``rpt_ready`` is 0.
+Every report is presented exactly once and in the order it was made. The queue
+holds 4 reports. A report that finds it full is dropped and counted in
+``REPORT_DROPS``, so the engine never waits for the receiver.
+
+Register port
+-------------
+
+The port is a four-phase level handshake on ``clk_cfg``:
+
+1. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+   stable and holds all four.
+2. The block makes the access in the core and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is 1.
+3. The host drops ``cfg_req``.
+4. The block drops ``cfg_ack``. The host may start the next access once it sees
+   ``cfg_ack`` at 0.
+
+The request crosses into ``clk_core`` through a two-stage synchronizer, and the
+register file in ``clk_core`` is written or read in the cycle after the
+synchronized request is first seen at 1. The address and data cross as held
+data. The acknowledge crosses back through another two-stage synchronizer, and
+``cfg_rdata`` is captured from the core's held read data in the ``clk_cfg``
+cycle in which the synchronized acknowledge rises. An access takes about 3
+``clk_cfg`` cycles and 3 ``clk_core`` cycles from ``cfg_req`` to ``cfg_ack``.
+
+Addresses are byte addresses of 32-bit registers. An address that is not
+listed, or not a multiple of 4, reads 0 and ignores writes, and is still
+acknowledged. Bits that a register does not have read 0 and ignore writes.
+
+Registers
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x41435101
+     - block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0
+     - ``run``: new visits may start
+   * - 0x0008
+     - ``CHANNEL_ENABLE``
+     - RW
+     - 15:0
+     - 0
+     - one bit per channel
+   * - 0x000C
+     - ``LANE_ENABLE``
+     - RW
+     - ``LANES``-1:0
+     - 0
+     - one bit per lane
+   * - 0x0010
+     - ``LOCK_THRESHOLD``
+     - RW
+     - 15:0
+     - 0x0040
+     - signed lock metric threshold
+   * - 0x0014
+     - ``UW_THRESHOLD``
+     - RW
+     - 6:0
+     - 28
+     - least unique-word agreement count that makes a report
+   * - 0x0018
+     - ``STATUS``
+     - RO
+     - 4:0
+     - 0b00001
+     - bit 0 ``sweep_busy`` (table clearing in progress), bit 1 ``visit_active``
+       (a visit is selected and its last write-back is not done), bits 4:2
+       queue level (0 to 4)
+   * - 0x001C
+     - ``REPORT_DROPS``
+     - RO, write clears
+     - 15:0
+     - 0
+     - reports dropped on a full queue, saturating at 0xFFFF
+   * - 0x0020
+     - ``PASS_COUNT``
+     - RO
+     - 31:0
+     - 0
+     - passes started since the core reset, wrapping
+   * - 0x0040 + 4r
+     - ``RATE[r]``, r = 0..15
+     - RW
+     - 17:0
+     - 0x10000 + r * 0x1111
+     - half-symbol period of candidate ``r`` in samples, 2 integer and 16
+       fraction bits, clamped to 1.0 to 2.0 where it is used
+
+A write to ``REPORT_DROPS`` clears it, whatever the data. A drop in the same
+cycle as the clear is counted after it, so the register then reads 1.
+
+Resets
+------
+
+``rst_core_n`` resets everything in ``clk_core``: every register, the
+channelizer's delay line and pipeline, the block counter, the pass engine, the
+request flags, the report queue and the core half of the register port. After
+its release the table is swept clear (256 cycles) before the first visit, and
+the sample numbering starts again at 0. While the core is in reset
+``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and the register
+port does not acknowledge. A request that is pending when the core reset ends
+is served on the reset values. If the core is reset while the host still
+holds ``cfg_req`` after an access was made, ``cfg_ack`` falls, and the same
+access is made again once the reset ends.
+
+``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: its input
+registers, the request level, the acknowledge synchronizer and ``cfg_ack``. It
+never changes a register. A write reaches the core either before the reset or
+not at all. A cfg reset withdraws the request, so the core drops its
+acknowledge, and if the host still holds ``cfg_req`` after the release the
+access is made again. The host must repeat an access that a reset interrupted.
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own clock. With ``scan_mode`` at 1 the synchronizers are
+bypassed, so every flop's reset follows its reset port.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``RATE``, ``LOCK_THRESHOLD`` or ``UW_THRESHOLD`` written during a pass
+     - the running pass keeps the values sampled at its step 0; the next pass
+       takes the new ones
+   * - ``LANE_ENABLE`` written during a visit
+     - the visit keeps the lane set latched at its selection; the next visit
+       takes the new one
+   * - ``CHANNEL_ENABLE`` bit cleared during a visit of that channel
+     - the channel stops appearing on ``chn_`` and being written at once; the
+       visit runs to its end on the buffer as it stands, and the channel is
+       not selected again while disabled
+   * - ``CHANNEL_ENABLE`` bit set again during a visit of that channel
+     - the channel's table words are cleared after the visit's last
+       write-back, and it becomes eligible after 128 new samples
+   * - ``CONTROL.run`` cleared or ``LANE_ENABLE`` set to 0 during a visit
+     - the visit runs to its end; no new visit is selected
+   * - several lanes request the correlator in one cycle
+     - one grant per cycle in round-robin order; the others hold every lane
+       for at most ``LANES - 1`` cycles; results do not change
+   * - a report finds the queue full
+     - it is dropped and ``REPORT_DROPS`` counts it
+   * - ``REPORT_DROPS`` cleared in a cycle with a drop
+     - the register reads 1 afterwards
+   * - a register read while the engine changes it (``STATUS``,
+       ``PASS_COUNT``, ``REPORT_DROPS``)
+     - the value of the core cycle in which the access is made
+   * - a core reset during an access
+     - no acknowledge while in reset; the access is made (again) after release
+       if ``cfg_req`` is still 1

@@ -1,0 +1,465 @@
+OnshoreBreeze-ACQ specification
+===============================
+
+The acquisition engine takes the 120 Msps complex band from the front-end
+decimator, splits it into 16 carriers of 7.5 Msps, keeps the last 128 samples
+of every carrier in SRAM, and sweeps each enabled carrier with a set of
+hypothesis lanes. Each lane runs a symbol-timing loop at one candidate symbol
+rate over a 128-sample window. A lane whose loop has locked asks a shared
+correlator to look for the 32-symbol unique word in its last 32 decisions, and
+a hit leaves the block as a 64-bit report. The block is one flat level named
+``acq``.
+
+This document is the plan made exact. The reference model in
+``model/acq_model.py`` implements the arithmetic below and is the judge of
+every figure the block produces. Ports, registers, the register handshake and
+the behaviour under resets and conflicting requests are specified in
+:doc:`interface`. The floorplan and clocking are in :doc:`floorplan`.
+
+Conventions
+-----------
+
+All data are two's complement. ``sat_w(x)`` clamps ``x`` to the ``w``-bit
+signed range. ``rnd(x, s)`` rounds half up while dropping ``s`` bits, so
+``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)``, which in hardware is an arithmetic
+right shift after adding ``2^(s-1)``. Every stage output below is rounded and
+saturated as written, and nothing else is rounded.
+
+A *cycle* is one period of ``clk_core``. "``chn_`` shows channel ``c`` in cycle
+``t``" means ``chn_valid`` is 1 and ``chn_index`` is ``c`` during cycle ``t``.
+
+``LANES`` is the number of hypothesis lanes (3 to 5, set once at the first
+synthesis). The unit figures below assume nothing about it.
+
+Channelizer
+-----------
+
+Input
+^^^^^
+
+``smp_valid``, ``smp_i`` and ``smp_q`` are registered at the pins. Valid samples
+are numbered ``x[n]``, ``n = 0, 1, ...`` from the release of the core reset, as
+10-bit I and Q. Samples with ``smp_valid`` at 0 are ignored, and the whole
+channelizer advances one step for each valid sample, so a gap in the input only
+delays the output. Block ``m`` is the 16 samples ``x[16m .. 16m+15]``.
+
+Polyphase filter
+^^^^^^^^^^^^^^^^
+
+The prototype low-pass filter has 64 coefficients ``c[l]``, 12-bit signed,
+symmetric (``c[l] = c[63-l]``). They are a Hann-windowed sinc with its cut-off
+at half the channel spacing, scaled so that the largest is 2047:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l``
+     - ``c[l]``
+   * - 0 to 7
+     - 0, -1, -3, -7, -14, -25, -39, -55
+   * - 8 to 15
+     - -73, -90, -104, -113, -113, -101, -74, -30
+   * - 16 to 23
+     - 35, 120, 227, 354, 501, 664, 840, 1022
+   * - 24 to 31
+     - 1207, 1387, 1556, 1709, 1838, 1941, 2011, 2047
+   * - 32 to 63
+     - ``c[63-l]``
+
+For block ``m`` and branch ``n = 0..15`` the filter output is
+
+``u_m[n] = sat_12(rnd(sum_{t=0..3} c[16t + 15 - n] * x[16(m-t) + n], 11))``
+
+for I and Q alike, with ``x`` taken as 0 before the first sample. Branch ``n``
+is computed when ``x[16m+n]`` arrives, from that sample and the same branch of
+the three previous blocks, so the delay line holds 48 complex samples. The
+delay line is cleared by the core reset.
+
+FFT
+^^^
+
+The 16-point FFT is a streaming radix-2^2 decimation-in-frequency pipeline that
+takes ``u_m[0..15]`` in natural order and computes ``U_m[k] = sum_n u_m[n] W^(nk)``
+with ``W = exp(-j 2 pi / 16)``. Channel ``k`` is centred at ``+k * 7.5 MHz``, and
+a tone at that centre comes out with zero phase. The exact order of operations
+fixes the rounding, so it is given stage by stage. The four butterfly stages
+grow by one bit each and saturate to their width. Only the twiddle stage
+rounds. Here ``-j(a + jb) = b - ja``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - operation (indices within one block)
+     - output width
+   * - A, span 8
+     - ``a[n] = u[n] + u[n+8]``, ``a[n+8] = u[n] - u[n+8]``, ``n = 0..7``
+     - 13
+   * - B, span 4
+     - for ``h = 0`` and ``h = 8``, ``n = 0..3``: ``t = a[h+n+4]``, times ``-j`` when ``h = 8``;
+       ``b[h+n] = a[h+n] + t``, ``b[h+n+4] = a[h+n] - t``
+     - 14
+   * - twiddle
+     - ``i = 8 k1 + 4 k2 + n3`` (``k1, k2`` in 0..1, ``n3`` in 0..3), ``q = n3 (k1 + 2 k2)``:
+       ``c_re = sat_14(rnd(b_re C[q] + b_im S[q], 10))``,
+       ``c_im = sat_14(rnd(b_im C[q] - b_re S[q], 10))``
+     - 14
+   * - C, span 2
+     - for each group ``g`` in 0, 4, 8, 12 and ``n = 0..1``:
+       ``d[g+n] = c[g+n] + c[g+n+2]``, ``d[g+n+2] = c[g+n] - c[g+n+2]``
+     - 15
+   * - D, span 1
+     - ``e[g] = d[g] + d[g+1]``, ``e[g+1] = d[g] - d[g+1]``,
+       ``e[g+2] = d[g+2] - j d[g+3]``, ``e[g+3] = d[g+2] + j d[g+3]``
+     - 16
+
+``C[q] = rnd(1024 cos(2 pi q / 16))`` and ``S[q] = rnd(1024 sin(2 pi q / 16))``
+for ``q`` in 0..9, which gives C = 1024, 946, 724, 392, 0, -392, -724, -946,
+-1024, -946 and S = 0, 392, 724, 946, 1024, 946, 724, 392, 0, -392.
+Element ``e[p]`` is bin ``U[k]`` with ``k`` the 4-bit reverse of ``p``.
+
+Output
+^^^^^^
+
+The reorder buffer puts the bins of each block in natural order, and the
+channel sample is ``y_m[k] = sat_12(rnd(U_m[k], 3))`` for I and Q. A tone of
+amplitude ``A`` at a channel centre gives about ``2A`` at the output. Block
+``m`` leaves on ``chn_`` as up to 16 consecutive valid outputs, channel 0 first,
+one for each valid input step. A channel whose bit in ``CHANNEL_ENABLE`` is 0
+when its slot reaches the output stage leaves its slot invalid and is not
+written to its buffer. The FFT still computes it. The latency from the input
+pins to ``chn_`` is fixed in valid input steps and is not otherwise specified.
+
+Sample buffers and windows
+--------------------------
+
+Every sample shown on ``chn_`` is written into the sample buffer of its
+channel. Channel ``c`` lives in buffer ``c[1:0]`` at address
+``{c[3:2], pointer_c[6:0]}``, I in bits 23:12 and Q in bits 11:0. Bits 31:24
+are masked and never read. The pointer of a channel is the address of its next
+write, so it also points at the channel's oldest sample.
+
+A sample shown on ``chn_`` in cycle ``t`` can be read by a pass that starts in
+cycle ``t + 1`` or later. The window of a pass of channel ``c`` that starts in
+cycle ``s`` is the 128 most recent samples of ``c`` shown on ``chn_`` before
+cycle ``s``, oldest first: ``w[0]`` is the oldest and ``w[127]`` the newest.
+No pass of ``c`` starts in a cycle in which ``chn_`` shows ``c``, so the first
+read never meets a write to the same address.
+
+The *timestamp* of a pass is ``(B - 127) mod 2^24``, where ``B`` is the block
+number ``m`` of the newest sample of ``c`` shown before the pass starts. While
+the channel has been enabled without a break for 128 blocks this is the block
+number of ``w[0]``.
+
+Visits and passes
+-----------------
+
+Eligibility
+^^^^^^^^^^^
+
+A channel ``c`` is eligible in cycle ``t`` when all of these hold in that cycle:
+
+- its bit in ``CHANNEL_ENABLE`` is 1,
+- its 16 table words have been cleared since it was last enabled (see Table),
+- at least 128 samples of ``c`` have been shown on ``chn_`` since the enable
+  took effect,
+- at least 128 samples of ``c`` have been shown on ``chn_`` since the first
+  pass of its previous visit started (if it had one since it was enabled).
+
+Selection
+^^^^^^^^^
+
+A visit is selected in a *selection cycle*. The engine has one in these cases:
+
+- the cycle in which the last pass of the current visit leaves step 16 (see
+  Steps), and
+- every cycle in which the engine is idle. It becomes idle 8 cycles after the
+  last pass of a visit leaves step 137 when no visit was selected during that
+  pass, and after a core reset once the table sweep has finished.
+
+In a selection cycle a visit is selected if ``CONTROL.run`` is 1,
+``LANE_ENABLE`` is not 0 and at least one channel is eligible. The channel is
+the first eligible one in the order ``p+1, p+2, ..., p+16`` (mod 16), where
+``p`` is the channel of the previous visit (15 after a core reset). The
+selection latches the channel and ``LANE_ENABLE``. Both stay fixed until the
+visit's last write-back, whatever the registers do meanwhile.
+
+With ``L`` lanes enabled, a visit has ``G = ceil(16 / L)`` passes. In pass
+``g`` (0 to ``G-1``) the enabled lane of rank ``k`` (``k`` enabled lanes have a
+lower index) tests candidate ``r = g L + k``. A lane with ``r > 15`` is idle for
+that pass. ``G`` is at least 4 for ``L`` up to 5, so two consecutive passes
+never use the same table word.
+
+Pass start
+^^^^^^^^^^
+
+- The first pass of a visit selected during the previous pass starts in the
+  first cycle after that pass leaves step 137 in which ``chn_`` does not show
+  the new visit's channel.
+- The first pass of a visit selected while idle in cycle ``t`` starts in the
+  first cycle at or after ``t + 8`` in which ``chn_`` does not show the channel.
+- Every later pass of a visit starts in the first cycle after the previous pass
+  leaves step 137 in which ``chn_`` does not show the channel.
+
+A pass starts whatever the registers say once it is due. ``CONTROL.run`` and
+``LANE_ENABLE`` only stop new visits.
+
+Steps
+^^^^^
+
+A pass runs through steps 0 to 137. Step 0 is the cycle in which it starts.
+The pass advances one step at the end of every cycle in which the hold (see
+Arbiter) is 0, and stays in its step while the hold is 1. So a pass without
+contention takes exactly 138 cycles, and the cycles per pass under full load
+(every channel eligible) are 138 plus the waits of at most one cycle for a
+channel that is on ``chn_``, well inside the 140-cycle budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - event
+   * - 0
+     - ``RATE[r]`` of every active lane, ``LOCK_THRESHOLD`` and ``UW_THRESHOLD``
+       are sampled; ``PASS_COUNT`` increments; the staged final states of the
+       previous pass start their write-back if they have not been written
+   * - ``k`` (0 to 127)
+     - the SRAM reads window sample ``w[k]`` at the end of the step
+   * - ``k + 4``
+     - the lane's timing loop processes tick ``k`` (see Lanes)
+   * - ``k + 7``
+     - a request made by tick ``k`` is presented to the arbiter
+   * - 16
+     - selection cycle if this is the visit's last pass; otherwise the words of
+       the next pass are prefetched in the following steps
+   * - 137
+     - the live lane states and the staging registers swap at the end of the step
+
+A tick ``k`` takes effect in the loop at step ``k + 4`` and the loop correction
+that it makes is used from tick ``k + 4`` on. The last tick is 127. By step 136
+every request has been granted and every loop update of tick 127 has been made,
+so the states swapped at the end of step 137 are final.
+
+Hypothesis table
+^^^^^^^^^^^^^^^^
+
+The table has 256 words of 64 bits. Channel ``c`` and candidate ``r`` use
+address ``16c + r``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - NCO fraction ``frac`` (unsigned, 16 fraction bits)
+   * - 16
+     - ``ontime``: the next interpolant is an on-time one
+   * - 32:17
+     - loop integrator ``integ`` (16-bit signed)
+   * - 48:33
+     - lock metric ``metric`` (16-bit signed)
+   * - 52:49
+     - lock count ``count`` (4-bit unsigned)
+   * - 63:53
+     - 0
+
+A cleared word is all zeros. After a core reset the table sequencer clears all
+256 words before the engine first becomes idle (``STATUS.sweep_busy`` is 1
+meanwhile). When a channel is enabled it clears that channel's 16 words, after
+the last write-back of any visit of that channel in progress. The port serves
+write-back first, then prefetch, then clearing, one word per cycle.
+
+Each lane has a 64-bit staging register. During a pass the words of the next
+pass are prefetched into staging. At the end of step 137 live states and
+staging swap, and the final states just swapped out are written back in the
+following cycles, whether or not another pass follows.
+
+Lanes
+-----
+
+A lane runs a linear interpolator, a Gardner timing-error detector, a PI loop
+filter and a timing NCO over the window of its pass, at the candidate rate
+``R = clamp(RATE[r], 0x10000, 0x20000)``: the nominal half-symbol period in
+samples with 16 fraction bits. The clamp keeps 32 to 64 symbols in a window.
+
+Pass start
+^^^^^^^^^^
+
+From the table word: ``pos = frac`` (18 bits, 2 integer and 16 fraction bits),
+``ontime``, ``integ``, ``metric``, ``count``. Then ``corr = integ``, and the
+decision history ``hist`` (64 bits), the decision count ``ndec``, the flags
+``have_mid`` and ``have_early`` and the lane's "reported" flag are cleared.
+
+Ticks
+^^^^^
+
+Tick 0 only loads ``w[0]``. For each tick ``k = 1..127`` with ``x0 = w[k-1]``
+and ``x1 = w[k]``:
+
+1. ``corr`` takes the value made by the error of the latest on-time interpolant
+   produced at a tick no later than ``k - 4`` (if any since the pass start).
+2. If ``pos < 0x10000`` an interpolant is produced:
+
+   - ``mu = pos[15:8]``,
+   - ``y = sat_12(x0 + rnd(mu * (x1 - x0), 8))`` for I and Q,
+   - ``step = clamp(R + corr, 0x10000, 0x2FFFF)``, ``pos = pos + step - 0x10000``,
+   - if ``ontime`` is 0 the interpolant is a mid-symbol one: ``mid = y``,
+     ``have_mid = 1``,
+   - if ``ontime`` is 1 it is on-time, and is processed as below,
+   - ``ontime`` toggles.
+
+   Otherwise ``pos = pos - 0x10000`` and nothing else happens. Because the step
+   is at least one sample, a lane never owes two interpolants in one tick.
+
+On-time interpolant ``y`` at tick ``k`` with phase ``ph = pos[15:0]`` (the value
+before the update above):
+
+1. Timing error, if ``have_early`` and ``have_mid``:
+   ``el = early - y`` (13 bits, I and Q), ``e = mid_I el_I + mid_Q el_Q``,
+   ``es = sat_16(rnd(e, 6))``, ``integ = sat_16(integ + rnd(es, 5))``,
+   ``corr' = sat_16(es + integ)``. ``corr'`` reaches ``corr`` at tick ``k + 4``.
+2. Lock metric, if ``have_mid``: ``a = (|y_I| + |y_Q|) - (|mid_I| + |mid_Q|)``,
+   ``metric = sat_16(metric + rnd(a - metric, 4))``; then ``count`` becomes
+   ``min(count + 1, 15)`` if ``metric >= LOCK_THRESHOLD`` and 0 otherwise.
+3. Decision: ``d = {y_I < 0, y_Q < 0}``, ``hist = (hist << 2 | d) mod 2^64``,
+   ``ndec = min(ndec + 1, 32)``.
+4. ``early = y``, ``have_early = 1``.
+5. Request: if ``ndec = 32`` and ``count >= 8``, the lane requests the
+   correlator with the record (``hist``, ``r``, ``ph``, position ``k``).
+
+The error of an on-time interpolant reaches the NCO four ticks later because
+the loop is pipelined: SRAM read, capture, broadcast, lane input, interpolator
+product, interpolant, detector product, loop filter and NCO update take eight
+cycles from the SRAM clock edge that reads ``w[k]`` to the update of ``pos`` at
+tick ``k + 4``.
+
+Pass end
+^^^^^^^^
+
+The final state is ``frac = pos[15:0]`` (the integer part is dropped),
+``ontime``, ``integ``, ``metric`` and ``count`` after tick 127 and all its loop
+updates. Windows of one hypothesis are contiguous only when the engine keeps
+up, so the carried state is a warm start.
+
+Arbiter and correlator
+----------------------
+
+Request flags
+^^^^^^^^^^^^^
+
+The arbiter holds one request flag per lane. In each cycle ``t`` with flags
+``F_t``:
+
+- the grant ``G_t`` is the first set flag in the order ``q+1, q+2, ...``
+  (mod ``LANES``), where ``q`` is the last lane granted (``LANES - 1`` after a
+  core reset),
+- the hold ``H_t`` is 1 when ``F_t`` has two or more flags set,
+- ``F_(t+1) = (F_t & ~G_t) | (P_t & ~H_t)``, where ``P_t`` has a bit for each
+  lane whose request is presented in cycle ``t``.
+
+A request is presented while the pass is in step ``k + 7``, so a held cycle
+presents it again in the next cycle and it is taken exactly once. No flag is
+set during a hold, so a hold lasts at most ``LANES - 1`` cycles. The grant and
+the hold settle in the same cycle: in cycle ``t`` the grant selects the winner's
+record into the correlator's input register, and the hold freezes every lane,
+the broadcast register, the window sequencer and the table sequencer. The
+capture registers at the SRAM pins never hold, and a two-word skid buffer
+keeps the words already read, so the hold changes cycle counts but never a
+result.
+
+Correlator
+^^^^^^^^^^
+
+The record of a grant in cycle ``t`` carries the lane, ``hist``, ``r``,
+``ph``, ``k``, the channel and timestamp of its pass, that pass's
+``UW_THRESHOLD`` and a pass tag. Symbol ``i`` of the word (``i = 0`` oldest) is
+``hist[63-2i : 62-2i]``. The unique word is ``UW = 0x1ACFFC1D2D3EB94C`` with
+symbol ``i`` at ``UW[63-2i : 62-2i]``. A quarter turn maps a symbol
+``{bI, bQ}`` to ``{~bQ, bI}``. For each rotation ``rot`` in 0..3 the count of
+agreements is the number of ``i`` for which the history symbol equals the word
+symbol turned ``rot`` times. The metric is the largest count (0 to 32), and
+``rotation`` is the smallest ``rot`` that reaches it.
+
+A grant in cycle ``t`` is decided in cycle ``t + 3``. It makes a report when
+the metric is at least the record's ``UW_THRESHOLD`` and its lane has not yet
+reported in that pass.
+
+Report format
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:40
+     - timestamp of the pass
+   * - 39:33
+     - metric
+   * - 32:17
+     - phase ``ph``
+   * - 16:10
+     - position ``k``
+   * - 9:8
+     - rotation
+   * - 7:4
+     - candidate ``r``
+   * - 3:0
+     - channel
+
+Report queue
+^^^^^^^^^^^^
+
+The queue holds up to 4 reports, the oldest of which is on ``rpt_data`` with
+``rpt_valid`` at 1. A report decided in cycle ``t`` is dropped, and
+``REPORT_DROPS`` counts it, if the queue holds 4 reports during cycle ``t``,
+even if one leaves at the end of that cycle. Otherwise it is held from cycle
+``t + 1`` on. A report leaves at the end of every cycle in which ``rpt_valid``
+and ``rpt_ready`` are both 1. The engine never waits for ``rpt_ready``.
+
+Clocking, gating and power
+--------------------------
+
+``clk_core`` runs everything except the ``clk_cfg`` side of the register port.
+Clock gates are ``sg13g2_slgcp_1`` cells inside the wrapper ``acq_clock_gate``,
+with the test enable on ``scan_en``. Each unit has a root gate driven by a
+registered enable: channelizer, each lane, correlator and arbiter, buffer
+write side, buffer read side, pass control, table, register file and report
+queue. Register banks below the roots have their own gates: each word of the
+polyphase delay line, of the FFT feedback buffers and of the reorder buffer,
+and each lane's pipeline stages. The SRAM clocks are gated with their port
+enables. Flops that run free are the synchronizers, the enable registers of
+the root gates and the input registers at the pins.
+
+The targets are on standard-cell power at the typical corner with extracted
+parasitics. Idle (clock running, ``smp_valid`` 0, all channels disabled) must be
+at most 15% of full load, and partial load (4 channels, one lane) at most 65%.
+The channelizer, read side and pass control stay fully busy in partial load,
+so their banks are addressed words with a gate each rather than shift
+registers, and a disabled channel's slot skips the reorder, rounding, output
+and buffer write.
+
+Main sizes and margins
+----------------------
+
+- Pass budget: 128 reads, 7 steps from the last read to its last request, 2
+  steps for the last loop update and 1 swap step make 138 cycles, 2 under the
+  budget of 140.
+- Loop budget: the SRAM edge that reads ``w[k]`` to the NCO update of tick
+  ``k + 4`` is 8 cycles, the most the model's gains assume.
+- Stage budget at the slow corner: 8.333 ns less 0.25 ns of uncertainty, 0.36 ns
+  of scan-flop clock-to-output, 0.33 ns of setup and 5% derate leaves about 6.9
+  ns of logic and wire, 6.8 ns between units.
+- SRAM read path: 6.56 ns of access (2P) leaves about 0.7 ns to the capture
+  register at the pins, so the SRAM clock must not lag the capture registers.
+- SRAM input hold: up to 1.0 ns at the slow corner, so about 0.8 ns of hold
+  delay is budgeted beside every SRAM input.
+- ``rpt_ready``: 8.333 - 4.5 - 0.25 = 3.58 ns inside the block for a buffer tree,
+  a 2:1 multiplexer and setup (about 1.2 ns), so the queue sits at the east pins.
+- Write and read rates: a channel is written once every 16 cycles at most and
+  read 16 times faster, and a hold adds at most ``LANES - 1`` cycles for every
+  two reads, so the reader always stays ahead of the writer.
+- Full-load visit: with 4 lanes a visit is 4 passes (552 cycles), and 16
+  channels take 8,832 cycles, more than the 2,048 cycles in which a window
+  refills, so every channel is eligible when its turn comes.
