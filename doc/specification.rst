@@ -118,6 +118,13 @@ for ``q`` in 0..9, which gives C = 1024, 946, 724, 392, 0, -392, -724, -946,
 -1024, -946 and S = 0, 392, 724, 946, 1024, 946, 724, 392, 0, -392.
 Element ``e[p]`` is bin ``U[k]`` with ``k`` the 4-bit reverse of ``p``.
 
+The widths leave headroom everywhere in the channelizer. The largest sum of
+coefficient magnitudes in one branch is 2357, so ``|u| <= 589``, and the stages
+grow to at most 1,178, 2,356, 3,332 (twiddle), 6,664 and 13,328, all inside
+their widths, and the output stays within 1,666. The saturations written above
+therefore never act, and the hardware builds none of them. The model keeps
+them, so a wrong bound would show as a mismatch.
+
 Output
 ^^^^^^
 
