@@ -181,8 +181,8 @@ A visit is selected in a *selection cycle*. The engine has one in these cases:
 - the cycle in which the last pass of the current visit leaves step 16 (see
   Steps), and
 - every cycle in which the engine is idle. It becomes idle 8 cycles after the
-  last pass of a visit leaves step 137 when no visit was selected during that
-  pass, and after a core reset once the table sweep has finished.
+  last pass of a visit leaves step 137 (in the cycle 8 cycles after the one
+  of step 137) when no visit was selected during that pass, and after a core reset once the table sweep has finished.
 
 In a selection cycle a visit is selected if ``CONTROL.run`` is 1,
 ``LANE_ENABLE`` is not 0 and at least one channel is eligible. The channel is
@@ -204,7 +204,9 @@ Pass start
   first cycle after that pass leaves step 137 in which ``chn_`` does not show
   the new visit's channel.
 - The first pass of a visit selected while idle in cycle ``t`` starts in the
-  first cycle at or after ``t + 8`` in which ``chn_`` does not show the channel.
+  first cycle at or after ``t + max(8, L + 4)`` in which ``chn_`` does not show
+  the channel, where ``L`` is the number of lanes the visit latched. The table
+  needs ``L`` cycles to prefetch their words and three more to load them.
 - Every later pass of a visit starts in the first cycle after the previous pass
   leaves step 137 in which ``chn_`` does not show the channel.
 
