@@ -182,16 +182,28 @@ The port is a four-phase level handshake on ``clk_cfg``:
 2. The block makes the access in the core and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` is valid while ``cfg_ack`` is 1.
 3. The host drops ``cfg_req``.
-4. The block drops ``cfg_ack``. The host may start the next access once it sees
-   ``cfg_ack`` at 0.
+4. The block drops ``cfg_ack``. The host may raise ``cfg_req`` for the next
+   access once it sees ``cfg_ack`` at 0.
 
-The request crosses into ``clk_core`` through a two-stage synchronizer, and the
-register file in ``clk_core`` is written or read in the cycle after the
-synchronized request is first seen at 1. The address and data cross as held
-data. The acknowledge crosses back through another two-stage synchronizer, and
-``cfg_rdata`` is captured from the core's held read data in the ``clk_cfg``
-cycle in which the synchronized acknowledge rises. An access takes about 3
-``clk_cfg`` cycles and 3 ``clk_core`` cycles from ``cfg_req`` to ``cfg_ack``.
+For a write, ``cfg_rdata`` returns the register's value before the write.
+
+The block registers ``cfg_req`` and, when it takes a request, loads the
+direction, address and write data into holding registers and raises its
+request level. The level crosses into ``clk_core`` through a two-stage
+synchronizer, the core captures the held access in the cycle the synchronized
+level is first seen at 1, and the register file is written or read in the
+next cycle. The acknowledge level crosses back through another two-stage
+synchronizer, and ``cfg_rdata`` is captured from the core's held read data in
+the ``clk_cfg`` cycle in which the synchronized acknowledge is first seen.
+With both clocks at their nominal rates ``cfg_ack`` rises about 120 ns after
+``cfg_req`` (about 5 ``clk_cfg`` and 4 ``clk_core`` cycles), and back-to-back
+accesses take about 160 ns each.
+
+The block takes a new request only after its acknowledge has fallen and its
+request level has been low for four ``clk_cfg`` cycles, so a request raised
+sooner simply waits. An acknowledge counts only while ``cfg_req`` is held.
+Both rules keep an access that the core made just before a reset from
+answering the host's next request.
 
 Addresses are byte addresses of 32-bit registers. An address that is not
 listed, or not a multiple of 4, reads 0 and ignores writes, and is still
@@ -288,11 +300,16 @@ the sample numbering starts again at 0. While the core is in reset
 port does not acknowledge. A request that is pending when the core reset ends
 is served on the reset values. If the core is reset while the host still
 holds ``cfg_req`` after an access was made, ``cfg_ack`` falls, and the same
-access is made again once the reset ends.
+access is made again once the reset ends. After a core reset shorter than the
+acknowledge's trip back, the acknowledge of the access made just before it
+can still reach the host with that access's read data, and the access is then
+made again.
 
-``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: its input
-registers, the request level, the acknowledge synchronizer and ``cfg_ack``. It
-never changes a register. A write reaches the core either before the reset or
+``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: the ``cfg_req``
+input register, the request level, the acknowledge synchronizer and
+``cfg_ack``. The holding registers of direction, address and data are not
+reset, so a cfg reset in mid-access cannot change what the core is capturing.
+It never changes a register. A write reaches the core either before the reset or
 not at all. A cfg reset withdraws the request, so the core drops its
 acknowledge, and if the host still holds ``cfg_req`` after the release the
 access is made again. The host must repeat an access that a reset interrupted.
