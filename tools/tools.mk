@@ -1,0 +1,20 @@
+# Tool commands of the build: synthesis, layout and equivalence
+
+THREADS ?= 4
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis at the slow corner; DESIGN_TOP, DESIGN_FILES, SDC_FILE, NETLIST,
+# REPORT_DIR and STAGE_DIR come from the environment.
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# One layout stage script; FLOW_BUILD_DIR, DESIGN_TOP, SDC_FILE and NETLIST
+# come from the environment.
+RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Equivalence of a netlist with the RTL: tools/equivalence.sh WORK_DIR NETLIST
+PROVE_EQUIVALENT = tools/equivalence.sh
+
+TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE_TOOL) --version; poppy --version; openroad -version
