@@ -1,0 +1,125 @@
+# Constraints of the acquisition engine
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    error "acq.sdc: SIGNOFF_MODE is not set (func or shift)"
+}
+if {$mode ni {func shift}} {
+    error "acq.sdc: unknown mode $mode"
+}
+
+# Periods and port budgets
+# In shift the tester drives both clocks at 40 ns in phase, and every port has
+# half of that period.
+if {$mode eq "func"} {
+    set core_period 8.333
+    set cfg_period 20.0
+    set sample_budget 3.3
+    set channel_budget 3.8
+    set report_budget 4.5
+    set scan_budget [expr {$core_period / 2}]
+    set register_budget [expr {$cfg_period / 2}]
+} else {
+    set core_period 40.0
+    set cfg_period 40.0
+    set sample_budget 20.0
+    set channel_budget 20.0
+    set report_budget 20.0
+    set scan_budget 20.0
+    set register_budget 20.0
+}
+
+# Clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+if {$mode eq "func"} {
+    # The chip ties both test controls low in func, which takes the scan
+    # multiplexers and the reset bypasses out of timing.
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+    # The tester holds both test controls high for the whole of shift.
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# clk_core: sample input on the west
+set core_clock [at_mean_arrival clk_core]
+set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_input_delay {*}$core_clock -max $sample_budget $sample_inputs
+set_input_delay {*}$core_clock -min 0.0 $sample_inputs
+
+# clk_core: channel stream on the east
+set channel_outputs [get_ports {chn_valid chn_index[*] chn_i[*] chn_q[*]}]
+set_output_delay {*}$core_clock -max $channel_budget $channel_outputs
+set_output_delay {*}$core_clock -min 0.0 $channel_outputs
+
+# clk_core: report queue on the east
+set report_outputs [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay {*}$core_clock -max $report_budget $report_outputs
+set_output_delay {*}$core_clock -min 0.0 $report_outputs
+set_input_delay {*}$core_clock -max $report_budget [get_ports rpt_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rpt_ready]
+
+# clk_core: scan chains on the west
+set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# clk_cfg: register port on the south
+set cfg_clock [at_mean_arrival clk_cfg]
+set register_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_clock -max $register_budget $register_inputs
+set_input_delay {*}$cfg_clock -min 0.0 $register_inputs
+set_output_delay {*}$cfg_clock -max $register_budget $register_outputs
+set_output_delay {*}$cfg_clock -min 0.0 $register_outputs
+
+# Crossings between clk_cfg and clk_core
+set crossing_bound 8.0
+set resets [get_ports {rst_core_n rst_cfg_n}]
+
+# The reset ports are asynchronous to both clocks. Their assertion path is bounded so that
+# every register clears within one core period, and removal is left to the synchronizers.
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+# Reset release is timed inside the synchronizers, not from the ports.
+set_false_path -hold -from $resets
+
+set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
+# The request and acknowledge levels enter a two-register synchronizer. The bound holds
+# the crossing under one core period, so each level is seen within a known number of cycles.
+set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
+# A level that changes once per handshake has no hold relation to the other clock.
+set_false_path -hold -to $sync_inputs
+
+set held_request [get_cells -hierarchical {*cfg_addr_q* *cfg_write_q* *cfg_wdata_q*}]
+# Address, direction and write data are held by the host from the request until the
+# acknowledge, so the core reads them only after the synchronized request, two core
+# cycles after they settle. The bound keeps that margin.
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+# The held access stays still from before the synchronized request until the acknowledge.
+set_false_path -hold -from $held_request -to [get_clocks clk_core]
+
+set held_read_data [get_pins -hierarchical *cfg_rdata_q*/D]
+# The core holds its read data from the access until the acknowledge falls, and the
+# cfg side loads it only after the synchronized acknowledge.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $held_read_data
+# The read data stays still from the access until the acknowledge falls.
+set_false_path -hold -from [get_clocks clk_core] -to $held_read_data
