@@ -1,0 +1,84 @@
+# Flow settings of the acquisition engine, by stage
+
+# Kit
+# The same views as sign-off reads: the flow platform's copies where it has
+# them, the PDK's otherwise.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+proc kit_view {kind file} {
+    global platform_dir sram_dir
+    if {[file exists $platform_dir/$kind/$file]} {
+        return $platform_dir/$kind/$file
+    }
+    return $sram_dir/$kind/$file
+}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_masters [list $buffer_master $table_master]
+set sram_lefs [lmap master $sram_masters { kit_view lef $master.lef }]
+set corners [dict create \
+    slow [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        [lmap master $sram_masters { kit_view lib ${master}_slow_1p08V_125C.lib }]] \
+    fast [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        [lmap master $sram_masters { kit_view lib ${master}_fast_1p32V_m55C.lib }]]]
+set site CoreSite
+set rc_script $platform_dir/setRC.tcl
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.25
+set core_margin {3.84 3.78}
+set keepout_size 320.0
+set buffer_channel 60.0
+set buffer_lift 60.0
+set table_gap 40.0
+set macro_halo 2.0
+set row_halo_y 6.0
+set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_sides {
+    west {clk_* rst_* smp_* scan_*}
+    east {chn_* rpt_*}
+    south {cfg_*}
+}
+
+# Routing layers
+# TopMetal2 belongs to the chip grid.
+set signal_layers Metal1-TopMetal1
+
+# Scan
+set scan_equivalents {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set clock_gate_cells {sg13g2_slgcp_1}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set metal5_width 1.4
+set metal5_rows 14
+set topmetal1_width 2.2
+set topmetal1_pitch 75.0
+set topmetal1_spacing 5.0
+set sram_stripe_width 2.2
+set sram_stripe_pitch 20.0
+
+# Placement
+set place_density 0.62
+
+# Repair
+set port_buffer sg13g2_buf_4
+set test_ports {scan_en scan_mode}
+set setup_margin 0.0
+set max_utilization 80
+
+# Detailed placement
+set max_displacement {500 100}
