@@ -1,6 +1,6 @@
 // Burst acquisition engine, top level
 module acq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

@@ -1,0 +1,116 @@
+Floorplan and clocking
+======================
+
+The block is hardened flat on IHP SG13G2 with Metal1 to TopMetal1. TopMetal2
+belongs to the chip's grid. The floorplan follows the data flow: samples enter
+on the west, the sample buffers stand in a column along the west edge, the
+channelizer fills the middle, the lanes sit as a cluster east of it under the
+PLL keep-out, and the channel stream and reports leave on the east edge.
+
+Outline
+-------
+
+The outline is a rectangle with width 1.25 times its height. The starting
+utilization is the standard-cell area of the scan-inserted netlist before any
+repair, over the core area less the macro footprints and the keep-out with its
+halo. At 54% it sets the core:
+
+``core_area = cell_area / 0.54 + macro_area + 320^2``
+
+``core_height = sqrt(core_area / 1.25)``, ``core_width = 1.25 core_height``
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - area (um2)
+   * - sample buffer ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650 each, 602,600 for four
+   * - hypothesis table ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 93,181
+   * - keep-out with halo
+     - 320 x 320
+     - 102,400
+
+With the plan's estimate of 0.65 mm2 of cells the core is about 2.0 mm2, or
+1,580 by 1,265 um. The floorplan script computes the outline from the
+synthesized netlist at every run until RTL freeze, when the figures are fixed
+in the flow settings. The runs record gives the figures of each run.
+
+Macros
+------
+
+The SRAMs stay in R0 or MX so that their pin layers keep their preferred
+direction, and each has all its pins on one long edge. Both buffer pairs stand
+in the west column against the west edge, each pair facing a shared 60 um
+channel that opens to the east:
+
+- buffers 2 and 3 at the north: buffer 3 against the north edge, buffer 2 below
+  it, pins facing channel B between them,
+- buffers 0 and 1 lifted 60 um off the south edge, pins facing channel A
+  between them,
+- the band between the pairs carries the clock, reset, scan and sample pins and
+  the input registers, and the band under pair 0/1 carries the 83 register-port
+  pins and the ``clk_cfg`` side of the port.
+
+The column needs 4 x 219.77 + 2 x 60 (channels) + 60 (south band) plus the
+middle band, about 1,120 um of the core height. The hypothesis table lies
+against the south edge east of the column with its pins up, and pass control
+sits above it. The report queue and the ``chn_`` output registers are against
+the east edge, below the keep-out.
+
+The south edge alone would not hold buffer 0 (685 um), the table (784 um) and
+the 83 register pins (about 80 um) side by side below a core width of about
+1,550 um, which is why the register pins sit under the column.
+
+Keep-out
+--------
+
+The north-east corner keeps a 320 um square free for the chip's sampling-clock
+PLL (300 um plus a 20 um halo). It is a placement blockage and a routing
+blockage on every layer, and the power grid stops at its edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+   * - west
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``smp_*``, ``scan_*``
+   * - east
+     - ``chn_*``, ``rpt_*``
+   * - south (under the west column)
+     - ``cfg_*``
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps running east to west and TopMetal1
+straps running north to south, with Metal5 stripes over every SRAM to reach its
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``. The chip's TopMetal2 straps are
+assumed to cross the block every 150 um, and the block is fed where they cross
+its TopMetal1 straps. Those crossings are the sign-off power sources, and the
+3% static drop limit is the block's own, from them to its cells.
+
+Clocking
+--------
+
+``clk_core`` enters on the west and feeds every register except the
+``clk_cfg`` side of the register port. Each unit has a root clock gate placed
+at the centre of its region, driven by a registered enable, and the register
+banks below it have their own gates, so the tree branches at the root gates.
+The SRAM clocks are gated with their port enables, and the SRAM clock pins
+must not lag the capture registers at their data pins, because the 2P read
+leaves only about 0.7 ns after its 6.56 ns access at the slow corner. The hold
+signal from the arbiter drives the enables of the lane root gates, which see
+the clock early, so it is the tightest hold path in the block.
+
+``clk_cfg`` feeds only the port's input registers, the request level, the
+acknowledge synchronizer, ``cfg_ack`` and the read-data holding register,
+placed in the band under the south buffer pair.
