@@ -128,3 +128,8 @@ $(BUILD)/equivalence/%.pass: $(STAMPS)/equivalence_%.hash
 	    || { tail -20 $(LOGS)/equivalence_$*.log; exit 1; }
 	@tail -3 $(LOGS)/equivalence_$*.log
 	@touch $@
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Landing checks: each step runs to its end, and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        echo "ci: $name passed"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED"
+        failed=$((failed + 1))
+    fi
+}
+
+# Function: the lock, the design description and every bench run on the RTL
+step function signoff run signoff/acq.toml --only lock,design,bench --out build/signoff/ci-function
+
+# Flow through global placement, constraint and supply checks, floorplan
+# check, and the placed netlist proved equal to the RTL
+step flow make ci-flow
+
+# Constraints of both modes on the placed design
+step early signoff run signoff/acq.toml --early build/acq/place.def --out build/signoff/ci-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
