@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=contention",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=enables"
     ]
   },
   "spec": "doc/specification.rst",

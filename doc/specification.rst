@@ -164,7 +164,8 @@ Visits and passes
 Eligibility
 ^^^^^^^^^^^
 
-A channel ``c`` is eligible in cycle ``t`` when all of these hold in that cycle:
+A channel ``c`` is eligible in cycle ``t`` when all of these hold in that cycle,
+counting samples shown on ``chn_`` in cycles before ``t``:
 
 - its bit in ``CHANNEL_ENABLE`` is 1,
 - its 16 table words have been cleared since it was last enabled (see Table),
@@ -392,7 +393,8 @@ symbol turned ``rot`` times. The metric is the largest count (0 to 32), and
 
 A grant in cycle ``t`` is decided in cycle ``t + 3``. It makes a report when
 the metric is at least the record's ``UW_THRESHOLD`` and its lane has not yet
-reported in that pass.
+reported in that pass. A report that the queue drops still counts as the lane's
+report for that pass.
 
 Report format
 ^^^^^^^^^^^^^
