@@ -10,6 +10,7 @@ NETLIST := $(BUILD)/synth/acq.v
 STAGES := $(BUILD)/synth/stages
 
 include tools/tools.mk
+include scripts/checks.mk
 
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call read_design,top)

@@ -1,0 +1,1 @@
+# Sign-off and the project's own checks
