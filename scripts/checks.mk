@@ -1,1 +1,73 @@
 # Sign-off and the project's own checks
+
+FINAL := $(BUILD)/final
+SCAN_CHAINS := $(REPORTS)/scan_chains.rpt
+FOUR_STATE := tools/four_state.sh
+SIGNOFF_RUN := signoff run signoff/acq.toml --out build/signoff/acq
+
+.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final
+
+# Every check runs even after one has failed, and the target fails at the end
+# if any did. The sign-off command prints its own verdict line.
+OWN_CHECKS := feed-points scan-flush four-state gated-flops power check-floorplan-final
+
+signoff: final
+	@failed=""; \
+	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
+	echo "PASS signoff: the sign-off command and every own check"
+
+# Supply feed points of the final DEF against the configuration
+feed-points:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@FEED_DEF=$(FINAL)/acq.def FEED_OUT=$(REPORTS)/feed_points.toml FEED_CONFIG=signoff/acq.toml \
+	    $(RUN_LAYOUT) -log $(LOGS)/feed_points.log scripts/feed_points.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS) feed_points" $(LOGS)/feed_points.log || echo "FAIL feed_points: no verdict (see $(LOGS)/feed_points.log)"; \
+	exit $$status
+
+# Scan shift through every chain of the final netlist
+scan-flush:
+	@python3 scripts/scan/flush.py $(FINAL)/acq.v $(SCAN_CHAINS) $(BUILD)/scan_flush/final
+
+# The flush must fail on a copy with one chain a flop short
+scan-flush-bad:
+	@mkdir -p $(BUILD)/scan_flush/broken
+	python3 scripts/scan/break_chain.py $(FINAL)/acq.v $(BUILD)/scan_flush/broken/acq.v
+	@if python3 scripts/scan/flush.py $(BUILD)/scan_flush/broken/acq.v $(SCAN_CHAINS) $(BUILD)/scan_flush/broken; then \
+	    echo "the scan flush passed a broken chain"; exit 1; fi
+	@echo "the scan flush fails on a broken chain, as it must"
+
+# No control output unknown after reset, on the RTL and the final netlist
+four-state:
+	@status=0; \
+	$(FOUR_STATE) $(BUILD)/four_state/rtl || status=1; \
+	$(FOUR_STATE) $(BUILD)/four_state/final $(FINAL)/acq.v || status=1; \
+	exit $$status
+
+# The four-state run must fail on a copy whose report-valid flop has its
+# reset pin cut
+four-state-bad:
+	@mkdir -p $(BUILD)/four_state/cut
+	perl -0pe 's/(\\u_report_queue\.rpt_valid\S*\s*\([^;]*?)\.RESET_B\([^)]*\)/$$1.RESET_B()/s' \
+	    $(FINAL)/acq.v > $(BUILD)/four_state/cut/acq.v
+	@if cmp -s $(FINAL)/acq.v $(BUILD)/four_state/cut/acq.v; then echo "no reset pin was cut"; exit 1; fi
+	@if $(FOUR_STATE) $(BUILD)/four_state/cut $(BUILD)/four_state/cut/acq.v; then \
+	    echo "the four-state run passed a flop without reset"; exit 1; fi
+	@echo "the four-state run fails on a flop without reset, as it must"
+
+# Share of flops behind clock gates in the final netlist
+gated-flops:
+	@python3 scripts/gated_flops.py $(FINAL)/acq.v
+
+# Floorplan and scan targets on the final DEF
+check-floorplan-final:
+	@mkdir -p $(LOGS)
+	@$(LAYOUT_ENV) CHECK_DEF=$(FINAL)/acq.def CHECK_PLACED=1 \
+	    $(RUN_LAYOUT) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
+	exit $$status
