@@ -5,11 +5,11 @@ SCAN_CHAINS := $(REPORTS)/scan_chains.rpt
 FOUR_STATE := tools/four_state.sh
 SIGNOFF_RUN := signoff run signoff/acq.toml --out build/signoff/acq
 
-.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final
+.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := feed-points scan-flush four-state gated-flops power check-floorplan-final
+OWN_CHECKS := feed-points scan-flush four-state gated-flops power-final check-floorplan-final
 
 signoff: final
 	@failed=""; \
@@ -71,3 +71,14 @@ check-floorplan-final:
 	status=$$?; \
 	grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
 	exit $$status
+
+# Power at idle and partial load against full load, from the testbench runs
+# on the placed netlist (parasitics estimated from placement)
+power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
+	scripts/power/run_power.py --netlist $(BUILD)/detail_place.v --layout $(BUILD)/detail_place.def \
+	    --build build/power --threads $(THREADS)
+
+# The same on the final netlist and layout
+power-final:
+	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
+	    --build build/power-final --threads $(THREADS)

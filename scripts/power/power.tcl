@@ -1,0 +1,158 @@
+# Power of one testbench run on the placed design, typical corner
+
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+package require json
+
+foreach name {POWER_DEF POWER_ACTIVITY POWER_SCOPE POWER_REPORT POWER_UNITS SDC_FILE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+
+# Kit
+foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
+    read_lef $lef
+}
+read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $sram_masters {
+    read_liberty [kit_view lib ${master}_typ_1p20V_25C.lib]
+}
+
+# Placed design
+read_def $::env(POWER_DEF)
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+source $rc_script
+estimate_parasitics -placement
+
+# Activity
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+with_output_to_variable annotation { report_activity_annotation }
+puts $annotation
+set pin_counts [dict create]
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> origin count]} {
+        dict incr pin_counts $origin $count
+    }
+}
+set total_pins [tcl::mathop::+ 0 {*}[dict values $pin_counts]]
+if {$total_pins == 0} {
+    error "no pin count in the activity annotation report"
+}
+set annotated_pins [expr {[dict exists $pin_counts saif] ? [dict get $pin_counts saif] : 0}]
+
+# Design power by group
+with_output_to_variable power_json { report_power -format json -digits 6 }
+set groups [json::json2dict $power_json]
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+    set group_mw($group) [expr {[dict get $groups $group total] * 1e3}]
+}
+set cell_mw [expr {$group_mw(Total) - $group_mw(Macro) - $group_mw(Pad)}]
+
+# Clock tree
+# Buffers and inverters reached from the clock ports through gates count as
+# the clock tree. Before the tree is built there are none.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach port {clk_core clk_cfg} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no clock port $port"
+    }
+    lappend clock_nets [$bterm getNet]
+}
+array set clock_tree {}
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    foreach sink [[lindex $clock_nets $index] getITerms] {
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {![$sink isInputSignal] || [info exists clock_tree($inst)]} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+            if {![string match sg13g2_slgcp_* $master]} {
+                set clock_tree($inst) 1
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend clock_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+# Units
+# Flops, gates and macros carry their unit in the name, and the channelizer
+# is split into its three parts. Unnamed cells take the unit of the named
+# cells they feed, nearest first, or failing that of the cells that feed them.
+array set unit {}
+set queue {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_channelizer\.u_(?:polyphase|fft|reorder)|u_[a-z_]+|g_[a-z_]+\[[0-9]+\])[.\[]} $name -> prefix]} {
+        set unit($inst) $prefix
+        lappend queue $inst
+    }
+}
+foreach {from to} {isInputSignal isOutputSignal isOutputSignal isInputSignal} {
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set inst [lindex $queue $index]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm $from] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[$other $to] && ![info exists unit($neighbour)]} {
+                    set unit($neighbour) $unit($inst)
+                    lappend queue $neighbour
+                }
+            }
+        }
+    }
+}
+
+# Instance power by unit
+set scene [sta::cmd_scene]
+array set unit_mw {}
+array set unit_cells {}
+foreach sta_inst [get_cells *] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set row "SRAM macros"
+    } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+        set row "clock gates"
+    } elseif {[info exists clock_tree($inst)]} {
+        set row "clock tree"
+    } elseif {[info exists unit($inst)]} {
+        set row $unit($inst)
+    } else {
+        set row "unassigned"
+    }
+    set power [lindex [sta::instance_power $sta_inst $scene] 3]
+    if {![info exists unit_mw($row)]} {
+        set unit_mw($row) 0.0
+        set unit_cells($row) 0
+    }
+    set unit_mw($row) [expr {$unit_mw($row) + $power * 1e3}]
+    incr unit_cells($row)
+}
+
+# Results
+set report [open $::env(POWER_REPORT) w]
+puts $report "annotated_pins $annotated_pins"
+puts $report "total_pins $total_pins"
+puts $report "standard_cell_mw $cell_mw"
+puts $report "sram_mw $group_mw(Macro)"
+puts $report "sequential_mw $group_mw(Sequential)"
+puts $report "combinational_mw $group_mw(Combinational)"
+puts $report "clock_mw $group_mw(Clock)"
+close $report
+
+set units [open $::env(POWER_UNITS) w]
+foreach row [lsort -dictionary [array names unit_mw]] {
+    puts $units [join [list $row $unit_cells($row) $unit_mw($row)] \t]
+}
+close $units

@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Idle and partial-load power of the placed netlist against full load."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+RUNS = ("workload", "partial", "idle")
+IDLE_LIMIT = 0.15
+PARTIAL_LIMIT = 0.65
+MIN_ANNOTATED_PCT = 95.0
+SCOPE = "acq_power_bench/bench/dut"
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+
+
+class PowerError(Exception):
+    pass
+
+
+def require_file(path):
+    if not Path(path).is_file():
+        raise PowerError(f"missing file {path}")
+    return Path(path)
+
+
+def require_tool(variable, default):
+    command = shlex.split(os.environ.get(variable) or default)
+    if not command or shutil.which(command[0]) is None:
+        raise PowerError(f"{variable}: {' '.join(command) or 'nothing'} not found")
+    return command
+
+
+def kit_paths():
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if not os.environ.get(variable):
+            raise PowerError(f"{variable} is not set")
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    cell_liberty = require_file(platform / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib")
+    sram_models = [require_file(sram / name) for name in (
+        "RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+        "RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    return cell_liberty, sram_models
+
+
+def run_logged(command, log, **options):
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT, **options)
+    if result.returncode != 0:
+        tail = Path(log).read_text(errors="replace").splitlines()[-20:]
+        raise PowerError(f"{command[0]} failed, see {log}:\n" + "\n".join(tail))
+
+
+def file_digest(paths, extra):
+    digest = hashlib.sha256()
+    for path in paths:
+        digest.update(str(path).encode())
+        digest.update(Path(path).read_bytes())
+    digest.update(" ".join(extra).encode())
+    return digest.hexdigest()
+
+
+# Cell models and the gate-level bench
+# The clock gates have no Liberty function, so read_liberty leaves them out
+# and the latch model from tb/models takes their place.
+def build_bench(build, netlist, threads, design):
+    cell_liberty, sram_models = kit_paths()
+    yosys = require_tool("YOSYS", "yosys")
+    verilate = require_tool("VERILATE", "verilator")
+
+    cell_models = build / "sg13g2_stdcell_typ.v"
+    run_logged([*yosys, "-q", "-p",
+                f"read_liberty -ignore_miss_func {cell_liberty}; write_verilog -noattr {cell_models}"],
+               build / "cell_models.log")
+    if "module sg13g2_slgcp_1" in cell_models.read_text():
+        raise PowerError(f"{cell_models} has its own clock gate model")
+
+    bench = design["bench"]
+    sources = ([cell_models, require_file("tb/models/sg13g2_slgcp_1.v")] + sram_models
+               + [require_file(netlist)] + [require_file(name) for name in bench["files"]]
+               + [require_file(HERE / "acq_power_bench.sv")])
+    control = require_file(HERE / "acq_power_bench.vlt")
+    headers = [path for folder in bench["inc"] for path in sorted(Path(folder).glob("*.svh"))]
+    objects = build / "bench"
+    binary = objects / "Vacq_power_bench"
+    options = ["--binary", "--timing", "-j", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--trace-saif", "--trace-underscore", "--top-module", "acq_power_bench",
+               "+define+FUNCTIONAL", "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+    options += [f"+incdir+{folder}" for folder in bench["inc"]]
+
+    stamp = objects / "inputs.sha256"
+    digest = file_digest([control] + sources + headers, verilate + options)
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest:
+        print(f"bench: {binary} is up to date")
+        return binary
+    shutil.rmtree(objects, ignore_errors=True)
+    objects.mkdir(parents=True)
+    started = time.time()
+    run_logged([*verilate, *options, "-Mdir", str(objects), str(control), *map(str, sources)],
+               build / "bench_build.log")
+    stamp.write_text(digest)
+    print(f"bench: built in {time.time() - started:.0f} s")
+    return binary
+
+
+# Testbench runs
+# Bench errors must not stop a run, since its activity is still wanted, so
+# the error limit is raised and the verdict is read from the log.
+def simulate(binary, build, runs, period_ns):
+    started = time.time()
+    processes = {}
+    for run in runs:
+        folder = build / run
+        folder.mkdir(parents=True, exist_ok=True)
+        activity = folder / "activity.saif"
+        activity.unlink(missing_ok=True)
+        log = open(folder / "bench.log", "w")
+        command = [str(binary), f"+test={run}", f"+period_ns={period_ns}", f"+activity={activity}",
+                   "+verilator+error+limit+1000000"]
+        processes[run] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT), log)
+    for process, log in processes.values():
+        process.wait()
+        log.close()
+    verdicts = {}
+    for run, (process, log) in processes.items():
+        text = (build / run / "bench.log").read_text(errors="replace")
+        activity = build / run / "activity.saif"
+        if process.returncode != 0:
+            raise PowerError(f"bench run {run} exited with {process.returncode}, see {build / run / 'bench.log'}")
+        if not activity.is_file() or activity.stat().st_size == 0:
+            raise PowerError(f"bench run {run} wrote no activity")
+        verdict = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
+        if not verdict:
+            raise PowerError(f"bench run {run} ended without a verdict, see {build / run / 'bench.log'}")
+        verdicts[run] = verdict.group(1)
+    print(f"bench: {len(runs)} runs in {time.time() - started:.0f} s")
+    return verdicts
+
+
+# Power of every run on the placed design
+def analyse(build, layout, activities):
+    openroad = require_tool("OPENROAD", "openroad")
+    require_file(layout)
+    started = time.time()
+    processes = {}
+    for run, activity in activities.items():
+        folder = build / run
+        folder.mkdir(parents=True, exist_ok=True)
+        for name in ("power.txt", "units.tsv"):
+            (folder / name).unlink(missing_ok=True)
+        environment = dict(os.environ, POWER_DEF=str(layout), POWER_ACTIVITY=str(require_file(activity)),
+                           POWER_SCOPE=SCOPE, POWER_REPORT=str(folder / "power.txt"),
+                           POWER_UNITS=str(folder / "units.tsv"), SDC_FILE="constraints/acq.sdc")
+        command = [*openroad, "-exit", "-no_splash", "-threads", "1", "-log", str(folder / "power.log"),
+                   str(HERE / "power.tcl")]
+        processes[run] = subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT,
+                                          cwd=ROOT, env=environment)
+    for process in processes.values():
+        process.wait()
+    results = {}
+    for run, process in processes.items():
+        folder = build / run
+        if process.returncode != 0:
+            raise PowerError(f"power of {run} failed, see {folder / 'power.log'}")
+        results[run] = read_results(folder)
+    print(f"power: {len(activities)} runs in {time.time() - started:.0f} s")
+    return results
+
+
+def read_results(folder):
+    figures = {}
+    for line in (folder / "power.txt").read_text().splitlines():
+        key, value = line.split()
+        figures[key] = float(value)
+    for key in ("annotated_pins", "total_pins", "standard_cell_mw", "sram_mw"):
+        if key not in figures:
+            raise PowerError(f"{folder / 'power.txt'} has no {key}")
+    if figures["total_pins"] <= 0 or figures["standard_cell_mw"] <= 0:
+        raise PowerError(f"{folder / 'power.txt'} has no power or no pins")
+    units = {}
+    for line in (folder / "units.tsv").read_text().splitlines():
+        row, cells, power = line.split("\t")
+        units[row] = (int(cells), float(power))
+    if not units:
+        raise PowerError(f"{folder / 'units.tsv'} is empty")
+    figures["units"] = units
+    return figures
+
+
+def report(results, verdicts):
+    lines = []
+    full = results["workload"]["standard_cell_mw"]
+    misses = []
+    lines.append(f"{'run':<10}{'cells mW':>10}{'SRAM mW':>10}{'of full':>9}{'limit':>7}{'annotated':>11}  bench")
+    for run in RUNS:
+        figures = results[run]
+        ratio = figures["standard_cell_mw"] / full
+        limit = {"idle": IDLE_LIMIT, "partial": PARTIAL_LIMIT}.get(run)
+        annotated = 100.0 * figures["annotated_pins"] / figures["total_pins"]
+        lines.append(f"{run:<10}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}{ratio:>9.3f}"
+                     f"{limit if limit else '':>7}{annotated:>10.1f}%  {verdicts.get(run, 'not run')}")
+        if limit is not None and ratio > limit:
+            misses.append(f"{run}/full is {ratio:.3f}, above {limit}")
+        if annotated < MIN_ANNOTATED_PCT:
+            misses.append(f"{run} activity annotates {annotated:.1f}% of the pins, under {MIN_ANNOTATED_PCT}%")
+
+    rows = sorted({row for run in RUNS for row in results[run]["units"]},
+                  key=lambda row: -results["workload"]["units"].get(row, (0, 0.0))[1])
+    lines.append("")
+    lines.append(f"{'instances (mW)':<28}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
+    for row in rows:
+        cells = max(results[run]["units"].get(row, (0, 0.0))[0] for run in RUNS)
+        powers = "".join(f"{results[run]['units'].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
+        lines.append(f"{row:<28}{cells:>7}{powers}")
+    lines.append("")
+    lines += [f"FAIL {miss}" for miss in misses] or ["PASS idle and partial load within their limits"]
+    return "\n".join(lines), misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/acq/detail_place.v")
+    parser.add_argument("--layout", default="build/acq/detail_place.def")
+    parser.add_argument("--build", default="build/power")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--activity", action="append", default=[], metavar="RUN=SAIF",
+                        help="take this run's activity from a file instead of the bench")
+    arguments = parser.parse_args()
+    activities = {}
+    for item in arguments.activity:
+        run, _, path = item.partition("=")
+        if run not in RUNS or not path:
+            parser.error(f"--activity takes RUN=SAIF with RUN one of {', '.join(RUNS)}")
+        activities[run] = Path(path).resolve()
+
+    os.chdir(ROOT)
+    started = time.time()
+    build = Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    (build / "power.rpt").unlink(missing_ok=True)
+    try:
+        design = json.loads(require_file("design.json").read_text())
+        period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
+        simulated = [run for run in RUNS if run not in activities]
+        verdicts = {}
+        if simulated:
+            binary = build_bench(build, arguments.netlist, arguments.threads, design)
+            verdicts = simulate(binary, build, simulated, period_ns)
+            activities.update({run: build / run / "activity.saif" for run in simulated})
+        results = analyse(build, arguments.layout, {run: activities[run] for run in RUNS})
+        text, misses = report(results, verdicts)
+    except (PowerError, OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"FAIL power check could not run: {error}", file=sys.stderr)
+        return 2
+    (build / "power.rpt").write_text(text + "\n")
+    print(text)
+    print(f"power check took {time.time() - started:.0f} s")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
