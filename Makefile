@@ -8,6 +8,8 @@ STAMPS := $(BUILD)/stamps
 SDC := constraints/acq.sdc
 NETLIST := $(BUILD)/synth/acq.v
 STAGES := $(BUILD)/synth/stages
+FINAL := $(BUILD)/final
+ROUTE_THREADS := 8
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -17,20 +19,25 @@ DESIGN_TOP := $(call read_design,top)
 DESIGN_FILES := $(call read_design,files)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture equivalence timing check-floorplan check-floorplan-bad ci-flow versions clean-flow FORCE
+.PHONY: synth floorplan place cts route gds final picture equivalence timing check-floorplan check-floorplan-bad ci-flow \
+	versions clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+route: $(FINAL)/$(DESIGN_TOP).def
+gds: $(FINAL)/$(DESIGN_TOP).gds
+final: gds $(REPORTS)/layout.png
 picture: $(REPORTS)/layout.png
 equivalence: $(BUILD)/equivalence/detail_place.pass
 timing: $(REPORTS)/timing.rpt
 check-floorplan: $(REPORTS)/check_floorplan_detail_place.pass
 
-# Synthesis through global placement, held to the constraints and the
-# floorplan, then the placed netlist proved against the RTL
-ci-flow: $(REPORTS)/check_place_func.pass $(REPORTS)/check_place_shift.pass $(REPORTS)/check_floorplan_place.pass \
-	$(BUILD)/equivalence/place.pass
+# Synthesis through global placement and scan stitching, held to the
+# constraints and the floorplan, then the stitched netlist proved against the RTL
+ci-flow: $(REPORTS)/check_place_func.pass $(REPORTS)/check_place_shift.pass $(REPORTS)/check_floorplan_scan_stitch.pass \
+	$(BUILD)/equivalence/scan_stitch.pass
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -48,15 +55,21 @@ INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON)
-INPUTS_repair = $(BUILD)/place.odb flow/repair.tcl $(FLOW_COMMON)
+INPUTS_scan_stitch = $(BUILD)/place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_repair = $(BUILD)/scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)
 INPUTS_detail_place = $(BUILD)/repair.odb flow/detail_place.tcl $(FLOW_COMMON)
-INPUTS_picture = $(BUILD)/detail_place.def flow/picture.tcl flow/settings.tcl
+INPUTS_cts = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
+INPUTS_global_route = $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
+INPUTS_detail_route = $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+INPUTS_finish = $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON)
+INPUTS_gds = $(FINAL)/$(DESIGN_TOP).def flow/gds_merge.py flow/settings.tcl
+INPUTS_picture = $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl
 INPUTS_timing = $(BUILD)/detail_place.odb flow/timing.tcl $(FLOW_COMMON)
 INPUTS_check_floorplan_detail_place = $(BUILD)/detail_place.def $(NETLIST) scripts/check_floorplan.tcl $(FLOW_COMMON)
-INPUTS_check_floorplan_place = $(BUILD)/place.def $(NETLIST) scripts/check_floorplan.tcl $(FLOW_COMMON)
-INPUTS_check_place_func = $(BUILD)/place.odb scripts/check_place.tcl $(FLOW_COMMON)
+INPUTS_check_floorplan_scan_stitch = $(BUILD)/scan_stitch.def $(NETLIST) scripts/check_floorplan.tcl $(FLOW_COMMON)
+INPUTS_check_place_func = $(BUILD)/scan_stitch.odb scripts/check_place.tcl $(FLOW_COMMON)
 INPUTS_check_place_shift = $(INPUTS_check_place_func)
-INPUTS_equivalence_place = $(BUILD)/place.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
+INPUTS_equivalence_scan_stitch = $(BUILD)/scan_stitch.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
 INPUTS_equivalence_detail_place = $(BUILD)/detail_place.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -65,9 +78,9 @@ $(STAMPS)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Inputs that the build makes are also prerequisites of their hash
-STAMPED := synth floorplan scan pdn place repair detail_place picture timing \
-	check_floorplan_detail_place check_floorplan_place check_place_func check_place_shift \
-	equivalence_place equivalence_detail_place
+STAMPED := synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish gds \
+	picture timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
+	equivalence_scan_stitch equivalence_detail_place
 $(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
 
 # Synthesis
@@ -87,11 +100,34 @@ $(BUILD)/%.odb: $(STAMPS)/%.hash
 	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/$*.log flow/$*.tcl > /dev/null || { tail -20 $(LOGS)/$*.log; exit 1; }
 
 $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
+$(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def $(REPORTS)/scan_chains.rpt: $(BUILD)/scan_stitch.odb ;
 $(BUILD)/detail_place.v $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb ;
+
+# Detailed routing is the one stage that takes more threads
+$(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+
+# Hand-off database, DEF and netlist, with the extracted timing and clock reports
+$(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/finish.hash
+	@mkdir -p $(LOGS) $(@D)
+	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@head -4 $(REPORTS)/final_timing.rpt
+
+$(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v: $(FINAL)/$(DESIGN_TOP).odb ;
+
+# GDS from the final DEF and the kit's layouts
+kit_views = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
+
+$(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds.hash
+	klayout -zz -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd out_file=$@ \
+	    -rd tech_file=$(call kit_views,$$layout_tech) \
+	    -rd lef_files="$(call kit_views,$$tech_lef $$cell_lef $$sram_lefs)" \
+	    -rd gds_files="$(call kit_views,$$cell_gds $$sram_gds)" \
+	    -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
 
 # Reports and checks
 $(REPORTS)/layout.png: $(STAMPS)/picture.hash
-	FLOW_BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	FLOW_BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
 $(REPORTS)/timing.rpt: $(STAMPS)/timing.hash
@@ -100,14 +136,14 @@ $(REPORTS)/timing.rpt: $(STAMPS)/timing.hash
 
 # The global placement is not legal yet, which the floorplan check allows for
 $(REPORTS)/check_floorplan_%.pass: $(STAMPS)/check_floorplan_%.hash
-	$(LAYOUT_ENV) CHECK_DEF=$(BUILD)/$*.def CHECK_PLACED=$(if $(filter place,$*),0,1) \
+	$(LAYOUT_ENV) CHECK_DEF=$(BUILD)/$*.def CHECK_PLACED=$(if $(filter place scan_stitch,$*),0,1) \
 	    $(RUN_LAYOUT) -log $(LOGS)/check_floorplan_$*.log scripts/check_floorplan.tcl > /dev/null \
 	    || { grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_$*.log; exit 1; }
 	@grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_$*.log
 	@touch $@
 
 $(REPORTS)/check_place_%.pass: $(STAMPS)/check_place_%.hash
-	$(LAYOUT_ENV) CHECK_STAGE=place CHECK_MODE=$* $(RUN_LAYOUT) -log $(LOGS)/check_place_$*.log scripts/check_place.tcl > /dev/null \
+	$(LAYOUT_ENV) CHECK_STAGE=scan_stitch CHECK_MODE=$* $(RUN_LAYOUT) -log $(LOGS)/check_place_$*.log scripts/check_place.tcl > /dev/null \
 	    || { grep -E "^(FAIL|PASS)" $(LOGS)/check_place_$*.log; exit 1; }
 	@grep -E "^(FAIL|PASS)" $(LOGS)/check_place_$*.log
 	@touch $@

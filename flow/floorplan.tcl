@@ -116,6 +116,12 @@ foreach inst [concat $buffers $tables] {
     $inst setPlacementStatus FIRM
 }
 
+# Register port band
+# The band under pair 0/1 is closed by the buffer above and the table to the
+# east, and its wires leave through the strip between them. A density cap
+# keeps the register port's own cells there and sends the register file out.
+create_blockage -region [list $x0 $y0 $table_x $pair_low_bottom] -max_density $register_band_density
+
 # Rows stop short of the long macro edges, where the pins crowd the via stacks
 # that would take the first rail up to the grid.
 cut_rows -halo_width_x $macro_halo -halo_width_y $row_halo_y

@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Core grid
 # The Metal5 straps run along the middle of a row, between two rails, so that
-# they stay clear of the via stacks that take the rails up to TopMetal1.
+# they stay clear of the via stacks that take the rails up to TopMetal1. The
+# offset counts to a strap's centre line.
 set row_height [microns [[[lindex [[stage_block] getRows] 0] getSite] getHeight]]
 set metal5_pitch [expr {$metal5_rows * $row_height}]
 # Metal1 rails, Metal5 straps east to west and TopMetal1 straps north to south.
@@ -27,7 +28,7 @@ set metal5_pitch [expr {$metal5_rows * $row_height}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -spacing [expr {$row_height - $metal5_width}] -offset [expr {($row_height - $metal5_width) / 2}] \
+    -spacing [expr {$row_height - $metal5_width}] -offset [expr {$row_height / 2}] \
     -starts_with POWER
 
 # The TopMetal1 straps come in pairs, and one pair is centred on the strip

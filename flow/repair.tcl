@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage place
+load_stage scan_stitch
 
 # Port buffers
 # Case analysis hides the test controls from buffer_ports, so they get theirs by hand.

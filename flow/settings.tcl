@@ -25,6 +25,10 @@ set corners [dict create \
         [lmap master $sram_masters { kit_view lib ${master}_fast_1p32V_m55C.lib }]]]
 set site CoreSite
 set rc_script $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds [lmap master $sram_masters { kit_view gds $master.gds }]
+set layout_tech $platform_dir/sg13g2.lyt
 
 # Floorplan
 set utilization 0.54
@@ -34,6 +38,7 @@ set keepout_size 320.0
 set buffer_channel 60.0
 set buffer_lift 60.0
 set table_gap 40.0
+set register_band_density 25
 set macro_halo 2.0
 set row_halo_y 6.0
 set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42} Metal5 {0.48 0.42}}
@@ -59,6 +64,20 @@ set scan_equivalents {
 set scan_enable_port scan_en
 set clock_gate_cells {sg13g2_slgcp_1}
 
+# Scan chains
+# The clk_cfg flops lead chain 0 and hand over to clk_core through a lockup
+# latch. A synchronizer's first stage is always followed by its second.
+set scan_chain_count 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock_ports {clk_cfg clk_core}
+set scan_first_stages {*sync_stage1* *reset_stage1*}
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell {sg13g2_tiehi L_HI}
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+
 # Power grid
 set power_net VDD
 set ground_net VSS
@@ -77,8 +96,29 @@ set place_density 0.62
 # Repair
 set port_buffer sg13g2_buf_4
 set test_ports {scan_en scan_mode}
-set setup_margin 0.0
+set setup_margin 0.3
 set max_utilization 80
 
 # Detailed placement
 set max_displacement {500 100}
+
+# Clock tree
+# Hold into the SRAMs needs a margin of 0.1 ns, and every SRAM clock pin
+# leads the registers capturing its data by 20 ps at least. Port registers
+# must stay within 3% of the period or 0.5 ns of the mean arrival, whichever
+# is larger, the bound for a block with macros.
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set sram_clock_lead 0.02
+set hold_margin 0.1
+set port_spread_share 0.03
+set port_spread_floor 0.5
+
+# Routing
+# Global routing keeps a share of each layer's tracks free for the detailed
+# router. Metal1 carries the rails and most cell pins, and Metal2 the pin
+# access, so both keep most of theirs.
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -334,6 +334,163 @@ foreach inst [$block getInsts] {
 result [expr {[llength $plain] == 0 && $flops > 0}] scan_flops "$flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 result [expr {[llength $loose] == 0}] scan_enable "[llength $loose] scan flops not enabled from $scan_enable_port [lrange $loose 0 4]"
 
+# Scan chains
+# Each chain is traced from its scan input through buffers, inverters and
+# delay cells to the next scan input of a flop, the data input of a lockup
+# latch or a scan output.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc scan_successors {net} {
+    global scan_masters lockup_cell scan_out_port
+    set found {}
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net inversions
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
+                lappend found [list port $bterm $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$master in $scan_masters && $pin eq "SCD"} {
+                lappend found [list flop $inst $inversions]
+            } elseif {$master eq $lockup_cell && $pin eq "D"} {
+                lappend found [list latch $inst $inversions]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend pending [list [output_net $inst] $inversions]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [list [output_net $inst] [expr {$inversions + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port {net} {
+    global clock_gate_cells
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {$master in $clock_gate_cells} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set visits [dict create]
+set whole 0
+set lengths {}
+set broken {}
+set handovers {}
+set latches_used 0
+set bad_ends {}
+set lead_clock [lindex $scan_clock_ports 0]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend broken "$chain:no_input"
+        continue
+    }
+    set net [$scan_in getNet]
+    set faults [llength $broken]
+    set length 0
+    set clock ""
+    set last ""
+    while 1 {
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+            lappend broken "$chain:after_${length}_reaches_[llength $next]"
+            break
+        }
+        lassign [lindex $next 0] kind object inversions
+        if {$inversions % 2} {
+            lappend broken "$chain:inverted_after_$length"
+        }
+        if {$kind eq "port"} {
+            if {[$object getName] ne "$scan_out_port\[$chain\]"} {
+                lappend broken "$chain:ends_on_[$object getName]"
+            }
+            break
+        }
+        if {$kind eq "latch"} {
+            set gate_clock [clock_port [[$object findITerm GATE_N] getNet]]
+            if {$gate_clock ne $clock} {
+                lappend broken "$chain:latch_on_$gate_clock"
+            }
+            set net [[$object findITerm Q] getNet]
+            set clock latch
+            incr latches_used
+            continue
+        }
+        if {[dict exists $visits $object]} {
+            lappend broken "$chain:loops_at_[$object getName]"
+            break
+        }
+        dict incr visits $object
+        set flop_clock [clock_port [[$object findITerm CLK] getNet]]
+        if {$clock eq "latch"} {
+            lappend handovers "$chain:latch"
+        } elseif {$clock ne "" && $flop_clock ne $clock} {
+            lappend broken "$chain:${clock}_to_${flop_clock}_without_latch"
+        }
+        set clock $flop_clock
+        set last $object
+        set net [[$object findITerm Q] getNet]
+        incr length
+    }
+    lappend lengths $length
+    if {[llength $broken] == $faults} {
+        incr whole
+    }
+    if {$last ne ""} {
+        foreach pattern $scan_first_stages {
+            if {[string match $pattern [$last getName]]} {
+                lappend bad_ends "$chain:[$last getName]"
+            }
+        }
+    }
+}
+set lockups [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $lockup_cell]]
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+result [expr {$whole == $scan_chain_count && [llength $broken] == 0}] scan_chains \
+    "$whole of $scan_chain_count chains whole from $scan_in_port to $scan_out_port [lrange $broken 0 5]"
+# A synchronizer pair joins a chain whole, which can move one cut by a flop.
+result [expr {[llength $lengths] == $scan_chain_count && 0 ni $lengths && $spread <= 2}] scan_lengths "lengths $lengths, spread $spread flops"
+result [expr {[dict size $visits] == $flops}] scan_coverage \
+    "[dict size $visits] of $flops scan flops on exactly one chain"
+result [expr {$latches_used > 0 && [llength $handovers] == $latches_used && $lockups == $latches_used}] scan_lockup \
+    "$latches_used $lockup_cell between $lead_clock and the other clock, $lockups in the design"
+result [expr {[llength $bad_ends] == 0}] scan_ends "chains ending on a synchronizer's first stage: $bad_ends"
+
 # Legal placement
 if {$placed} {
     set legal [expr {![catch {check_placement} message]}]

@@ -46,9 +46,9 @@ foreach inst [[stage_block] getInsts] {
     }
 }
 result [expr {[llength $loose] == 0}] supply_pins "[llength $loose] supply pins off their net [lrange $loose 0 4]"
-# Cells after global placement are off the rows, so only the grid itself is
-# traced then.
-set grid_options [expr {$stage eq "place" ? "-floorplanning" : ""}]
+# Cells after global placement and scan stitching are off the rows, so only
+# the grid itself is traced then.
+set grid_options [expr {$stage in {place scan_stitch} ? "-floorplanning" : ""}]
 foreach net [list $power_net $ground_net] {
     set grid_error [catch {check_power_grid -net $net {*}$grid_options} message]
     result [expr {!$grid_error}] grid_$net [expr {$grid_error ? $message : "in one piece"}]

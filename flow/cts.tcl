@@ -1,0 +1,95 @@
+# Clock trees, then repair on propagated clocks
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+load_stage detail_place
+
+# Trees
+# Liberty's fanout limit of 8 binds the clock nets too, at the root and at
+# the leaves. The tree builder takes the root clock gates of the units as
+# branch points and balances the gated branches against the rest. Without a
+# bound on skew it spends skew on setup, which moves the port registers off
+# the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+report_cts -out_file $report_dir/cts.rpt
+
+# SRAM clock pins
+# The 2P read leaves about 0.7 ns at the slow corner, so an SRAM clock that
+# lags the registers capturing its data takes that time off the read. Such a
+# pin, or the clock gate that feeds it alone, moves up the tree past an even
+# number of inverters, to the first net that is early enough and has room.
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+estimate_parasitics -placement
+set worst [dict create]
+foreach lead [sram_clock_leads] {
+    lassign $lead pin_name corner arrival ahead
+    if {![dict exists $worst $pin_name] || $ahead < [lindex [dict get $worst $pin_name] 1]} {
+        dict set worst $pin_name [list $corner $ahead]
+    }
+}
+set block [stage_block]
+dict for {pin_name entry} $worst {
+    lassign $entry corner ahead
+    if {$ahead >= $sram_clock_lead} continue
+    set pin [get_pins $pin_name]
+    set moving [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_name $pin]]
+    set gate [[driver_of [$moving getNet]] getInst]
+    if {[llength [[$moving getNet] getITerms]] == 2 && [[$gate getMaster] getName] in $clock_gate_cells} {
+        set moving [$gate findITerm CLK]
+    }
+    set arrivals [clock_arrivals [pin_of $moving]]
+    set clock [lindex [dict keys $arrivals] 0]
+    set target [expr {[dict get $arrivals $clock $corner] - ($sram_clock_lead - $ahead)}]
+    set net [$moving getNet]
+    set inversions 0
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set repeater [$driver getInst]
+        set master [[$repeater getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+        incr inversions [string match sg13g2_inv_* $master]
+        set net [[$repeater findITerm A] getNet]
+        set upstream [driver_of $net]
+        if {$inversions % 2 || $upstream eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} continue
+        set times [clock_arrivals [pin_of $upstream]]
+        if {[dict exists $times $clock $corner] && [dict get $times $clock $corner] <= $target} {
+            $moving disconnect
+            $moving connect $net
+            puts [format "%s: %+.3f ns at %s, moved up to %s" $pin_name $ahead $corner [$net getName]]
+            break
+        }
+    }
+}
+
+# Timing on the tree
+# Port delays now count from the mean arrival at the port registers, so the
+# constraints are read again. Both modes are loaded, so that repair also sees
+# the scan paths of shift, where the two clocks run in phase.
+set ::clock_tree_built 1
+read_constraints {func shift}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Summary
+estimate_parasitics -placement
+report_stage_timing $report_dir/cts_timing.rpt
+report_clock_tree $report_dir/clocks_cts.rpt
+
+save_stage cts
