@@ -123,3 +123,20 @@ set held_read_data [get_pins -hierarchical *cfg_rdata_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $held_read_data
 # The read data stays still from the access until the acknowledge falls.
 set_false_path -hold -from [get_clocks clk_core] -to $held_read_data
+
+# Scan data pins are timed whatever scan_en holds, since the kit's Liberty puts no
+# condition on them. In func the chain heads and the lockup latch are don't-care, but
+# chain 0 crosses from clk_cfg to clk_core there, so both crossings keep the same bound.
+if {$mode eq "func"} {
+    set scan_lockups [get_cells -quiet scan_lockup_*]
+    # scan_in[0] feeds the first clk_cfg flop of chain 0.
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+    # The same scan input never shifts in func, so no hold relation to clk_cfg exists.
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+    if {[llength $scan_lockups] > 0} {
+        # The lockup latch hands chain 0 from clk_cfg to clk_core, which only matters in shift.
+        set_max_delay $crossing_bound -ignore_clock_latency -from $scan_lockups -to [get_clocks clk_core]
+        # In func the latch never shifts, so its output has no hold relation to clk_core.
+        set_false_path -hold -from $scan_lockups -to [get_clocks clk_core]
+    }
+}

@@ -28,7 +28,7 @@ step function signoff run signoff/acq.toml --only lock,design,bench,mutants --ou
 step flow make ci-flow
 
 # Constraints of both modes on the placed design
-step early signoff run signoff/acq.toml --early build/acq/place.def --out build/signoff/ci-early
+step early signoff run signoff/acq.toml --early build/acq/scan_stitch.def --out build/signoff/ci-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
