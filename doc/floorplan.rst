@@ -35,10 +35,24 @@ halo. At 54% it sets the core:
      - 320 x 320
      - 102,400
 
-With the plan's estimate of 0.65 mm2 of cells the core is about 2.0 mm2, or
-1,580 by 1,265 um. The floorplan script computes the outline from the
-synthesized netlist at every run until RTL freeze, when the figures are fixed
-in the flow settings. The runs record gives the figures of each run.
+With the plan's estimate of 0.65 mm2 of cells the core would be about 2.0 mm2,
+or 1,580 by 1,265 um. The first synthesis with three lanes gave 605,253 um2 of
+scan-sized cells (run trial-1), and so the frozen outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - core
+     - 1,549.92 x 1,239.84 um (1,921,653 um2)
+   * - die (3.84 um and 3.78 um margins, whole sites and rows)
+     - 1,557.60 x 1,247.40 um (1,942,950 um2)
+   * - starting utilization after rounding
+     - 53.87%
+
+The floorplan script computes the outline from the synthesized netlist, and
+from RTL freeze on it holds the netlist to these figures.
 
 Macros
 ------
@@ -55,6 +69,12 @@ channel that opens to the east:
 - the band between the pairs carries the clock, reset, scan and sample pins and
   the input registers, and the band under pair 0/1 carries the 83 register-port
   pins and the ``clk_cfg`` side of the port.
+
+The band under pair 0/1 is closed by the buffer above it and the table to the
+east, and its wires can only leave through the strip between them. A
+placement density cap of 25% there keeps the register port's own cells in the
+band and sends the register file out. Without it the register file packed
+into that dead end and one net detoured 1.1 mm.
 
 The column needs 4 x 219.77 + 2 x 60 (channels) + 60 (south band) plus the
 middle band, about 1,120 um of the core height. The hypothesis table lies

@@ -42,6 +42,10 @@ set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_area}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+puts [format "outline from this netlist: core %.2f x %.2f um" $core_width $core_height]
+
+# The outline is frozen with the RTL, so later netlists keep the frozen core
+lassign $frozen_core core_width core_height
 lassign $core_margin x0 y0
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]

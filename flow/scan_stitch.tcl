@@ -163,6 +163,45 @@ foreach unit $units {
     }
 }
 
+# Chain ends
+# A flop that the RTL never resets has its reset pin tied off, so its output
+# is unknown after reset. Each chain ends on a reset flop of the same clock,
+# taken from as near the end as there is one, so that no scan output is
+# unknown after reset.
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return [expr {$net ne "NULL"}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set last [lindex $members end]
+    if {[has_reset $last]} continue
+    set found -1
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $members $index]
+        if {[dict exists $second_stage $flop] || $flop in $followers} continue
+        if {[dict get $domain $flop] ne [dict get $domain $last]} continue
+        if {[has_reset $flop]} {
+            set found $index
+            break
+        }
+    }
+    if {$found < 0} {
+        error "scan_stitch: chain $chain has no reset flop of its last clock to end on"
+    }
+    set flop [lindex $members $found]
+    lset chains $chain [concat [lreplace $members $found $found] [list $flop]]
+}
+
 # Stitching
 # Each scan input moves from the flop's own output to the one before it.
 proc lockup_latch {chain net flop} {
