@@ -17,9 +17,11 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/global_route_before_repair.rpt
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# Timing repair sizes against the nominal estimate, so the limits are checked again
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 

@@ -17,7 +17,7 @@ foreach port $test_ports {
 # Both corners are loaded, and setup is repaired against the slow one, where
 # it binds.
 estimate_parasitics -placement
-repair_design -max_utilization $max_utilization
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 

@@ -164,21 +164,35 @@ foreach unit $units {
 }
 
 # Chain ends
-# A flop that the RTL never resets has its reset pin tied off, so its output
-# is unknown after reset. Each chain ends on a reset flop of the same clock,
-# taken from as near the end as there is one, so that no scan output is
-# unknown after reset.
+# A flop that the RTL never resets has its reset pin tied off, at times
+# through buffers or inverters, so its output is unknown after reset. Each
+# chain ends on a reset flop of the same clock, taken from as near the end as
+# there is one, so that no scan output is unknown after reset.
 proc has_reset {flop} {
     set net [[$flop findITerm RESET_B] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-        return [expr {$net ne "NULL"}]
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
             return 0
         }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![is_repeater $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return 1
+    return 0
 }
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {

@@ -105,6 +105,10 @@ set test_ports {scan_en scan_mode}
 # setup margin covers it.
 set setup_margin 0.5
 set max_utilization 80
+# Sign-off's slow corner takes 1.12 times the nominal capacitance, so design
+# repair keeps that much off the capacitance and slew limits.
+set cap_margin 15
+set slew_margin 15
 
 # Detailed placement
 set max_displacement {500 100}

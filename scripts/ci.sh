@@ -19,9 +19,9 @@ step() {
     fi
 }
 
-# Function: the lock, the design description, every bench run on the RTL
-# and the mutants
-step function signoff run signoff/acq.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# Function: the lock, the design description, every bench run on the RTL,
+# coverage (from RTL freeze on) and the mutants
+step function signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Flow through global placement, constraint and supply checks, floorplan
 # check, and the placed netlist proved equal to the RTL
