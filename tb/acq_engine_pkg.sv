@@ -221,6 +221,8 @@ package acq_engine_pkg;
     longint stat_drops;
     longint stat_step_clamps_low;
     longint stat_step_clamps_high;
+    longint stat_integ_clamps_low [8];
+    longint stat_integ_clamps_high [8];
     longint stat_uw_below;
     longint stat_uw_equal;
     int stat_rate_reports [16];
@@ -244,6 +246,10 @@ package acq_engine_pkg;
       stat_drops = 0;
       stat_step_clamps_low = 0;
       stat_step_clamps_high = 0;
+      for (int l = 0; l < 8; l++) begin
+        stat_integ_clamps_low[l] = 0;
+        stat_integ_clamps_high[l] = 0;
+      end
       stat_uw_below = 0;
       stat_uw_equal = 0;
       foreach (stat_rate_reports[r]) stat_rate_reports[r] = 0;
@@ -490,6 +496,8 @@ package acq_engine_pkg;
             table_word[16 * visit_channel + candidate] = result.final_word;
             stat_step_clamps_low += result.step_clamps_low;
             stat_step_clamps_high += result.step_clamps_high;
+            stat_integ_clamps_low[l] += result.integ_clamps_low;
+            stat_integ_clamps_high[l] += result.integ_clamps_high;
             stat_requests += lane_requests[l].size();
             if (trace) begin
               int best;
@@ -500,8 +508,9 @@ package acq_engine_pkg;
                 correlate(lane_requests[l][q].hist, metric, rotation);
                 if (metric > best) best = metric;
               end
-              $display("pass %0d at cycle %0d: channel %0d pass %0d lane %0d candidate %0d, %0d requests, best agreement %0d",
-                       pass_count, now, visit_channel, pass_index, l, candidate, lane_requests[l].size(), best);
+              $display("pass %0d at cycle %0d: channel %0d pass %0d lane %0d candidate %0d, %0d requests, best agreement %0d, integrator %0d",
+                       pass_count, now, visit_channel, pass_index, l, candidate, lane_requests[l].size(), best,
+                       word_unpack(result.final_word).integ);
             end
           end
         end

@@ -240,6 +240,8 @@ package acq_model_pkg;
     logic [63:0] final_word;
     int step_clamps_low;
     int step_clamps_high;
+    int integ_clamps_low;
+    int integ_clamps_high;
   } lane_result_t;
 
   // One lane over one 128-sample window
@@ -295,6 +297,8 @@ package acq_model_pkg;
     ndec = 0;
     result.step_clamps_low = 0;
     result.step_clamps_high = 0;
+    result.integ_clamps_low = 0;
+    result.integ_clamps_high = 0;
     requests.delete();
 
     for (int tick = 1; tick < 128; tick++) begin
@@ -338,7 +342,10 @@ package acq_model_pkg;
         longint scaled;
         error = mid_i * (early_i - y_i) + mid_q * (early_q - y_q);
         scaled = sat(rnd(error, 6), 16);
-        integ = sat(integ + rnd(scaled, 5), 16);
+        integ = integ + rnd(scaled, 5);
+        if (integ < -32768) result.integ_clamps_low++;
+        if (integ > 32767) result.integ_clamps_high++;
+        integ = sat(integ, 16);
         pending_tick.push_back(tick + 4);
         pending_value.push_back(sat(scaled + integ, 16));
       end

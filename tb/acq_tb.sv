@@ -131,10 +131,14 @@ module acq_tb;
   typedef struct {
     int channel;
     longint first_sample;
+    longint last_sample;
     real symbol_samples;
     int symbols;
     real amplitude;
     real rolloff;
+    bit pair;
+    real offset;
+    real offset_end;
   } burst_t;
 
   burst_t bursts [$];
@@ -180,23 +184,35 @@ module acq_tb;
       real base_q;
       int first;
       int turn;
-      position = real'(n - bursts[b].first_sample) / (16.0 * bursts[b].symbol_samples);
-      if (position < -6.0 || position > real'(bursts[b].symbols) + 6.0) continue;
-      base_i = 0.0;
-      base_q = 0.0;
-      first = int'($floor(position)) - 5;
-      for (int s = first; s <= first + 11; s++) begin
-        if (s >= 0 && s < bursts[b].symbols) begin
-          real pulse;
-          logic [1:0] symbol;
-          pulse = raised_cosine(position - real'(s), bursts[b].rolloff);
-          symbol = burst_symbol(s);
-          base_i += symbol[1] ? -pulse : pulse;
-          base_q += symbol[0] ? -pulse : pulse;
+      if (bursts[b].pair) begin
+        real elapsed;
+        real sweep;
+        // two carriers either side of the centre, equal in I and Q
+        if (n < bursts[b].first_sample || n >= bursts[b].last_sample) continue;
+        elapsed = real'(n - bursts[b].first_sample);
+        sweep = (bursts[b].offset_end - bursts[b].offset) / real'(bursts[b].last_sample - bursts[b].first_sample);
+        base_i = bursts[b].amplitude
+                 * $cos(2.0 * 3.14159265358979 * (bursts[b].offset + 0.5 * sweep * elapsed) * elapsed / 16.0);
+        base_q = base_i;
+      end else begin
+        position = real'(n - bursts[b].first_sample) / (16.0 * bursts[b].symbol_samples);
+        if (position < -6.0 || position > real'(bursts[b].symbols) + 6.0) continue;
+        base_i = 0.0;
+        base_q = 0.0;
+        first = int'($floor(position)) - 5;
+        for (int s = first; s <= first + 11; s++) begin
+          if (s >= 0 && s < bursts[b].symbols) begin
+            real pulse;
+            logic [1:0] symbol;
+            pulse = raised_cosine(position - real'(s), bursts[b].rolloff);
+            symbol = burst_symbol(s);
+            base_i += symbol[1] ? -pulse : pulse;
+            base_q += symbol[0] ? -pulse : pulse;
+          end
         end
+        base_i *= bursts[b].amplitude;
+        base_q *= bursts[b].amplitude;
       end
-      base_i *= bursts[b].amplitude;
-      base_q *= bursts[b].amplitude;
       turn = int'((longint'(bursts[b].channel) * n) % 16);
       total_i += base_i * carrier_cos[turn] - base_q * carrier_sin[turn];
       total_q += base_i * carrier_sin[turn] + base_q * carrier_cos[turn];
@@ -213,8 +229,29 @@ module acq_tb;
     burst.first_sample = first_sample - first_sample % 16;
     burst.symbol_samples = 2.0 * half_period;
     burst.symbols = int'(real'(last_sample - first_sample) / (16.0 * burst.symbol_samples));
+    burst.last_sample = last_sample;
     burst.amplitude = amplitude;
     burst.rolloff = 0.5;
+    burst.pair = 0;
+    burst.offset = 0.0;
+    burst.offset_end = 0.0;
+    bursts.push_back(burst);
+  endfunction
+
+  // offsets in cycles per channel sample, swept linearly over the pair
+  function automatic void add_pair(int channel, longint first_sample, longint last_sample, real offset,
+                                   real offset_end, real amplitude);
+    burst_t burst;
+    burst.channel = channel;
+    burst.first_sample = first_sample;
+    burst.last_sample = last_sample;
+    burst.symbol_samples = 0.0;
+    burst.symbols = 0;
+    burst.amplitude = amplitude;
+    burst.rolloff = 0.0;
+    burst.pair = 1;
+    burst.offset = offset;
+    burst.offset_end = offset_end;
     bursts.push_back(burst);
   endfunction
 
@@ -862,6 +899,13 @@ module acq_tb;
     $display("test %s: passes %0d, requests %0d, grants %0d, hold cycles %0d (longest %0d), step clamps %0d low %0d high, register checks %0d",
              test_name, engine.stat_passes, engine.stat_requests, engine.stat_grants, engine.stat_hold_cycles,
              engine.stat_max_hold_run, engine.stat_step_clamps_low, engine.stat_step_clamps_high, register_checks);
+    begin
+      string text;
+      text = "";
+      for (int l = 0; l < lanes; l++)
+        text = {text, $sformatf(" %0d/%0d", engine.stat_integ_clamps_low[l], engine.stat_integ_clamps_high[l])};
+      $display("test %s: integrator updates clamped at -32768/32767 by lane%s", test_name, text);
+    end
     $display("test %s: agreement counts below the threshold %0d, on it %0d", test_name, engine.stat_uw_below,
              engine.stat_uw_equal);
     begin
@@ -934,7 +978,11 @@ module acq_tb;
     begin
       string name;
       if (!$value$plusargs("test=%s", name)) name = "workload";
-      watchdog_ns = (name == "workload") ? 400000 : 200000;
+      case (name)
+        "workload", "limits": watchdog_ns = 500000;
+        "reset_core": watchdog_ns = 400000;
+        default: watchdog_ns = 200000;
+      endcase
       test_name = name;
     end
 

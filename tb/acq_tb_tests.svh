@@ -13,11 +13,26 @@ function automatic longint visit_cycles();
   return longint'((16 + lanes - 1) / lanes) * 139;
 endfunction
 
-task automatic burst_for_visit(int channel, int round, longint enabled, real half_period, real amplitude);
-  longint visit;
-  visit = visit_estimate(enabled, channel, round);
-  add_burst(channel, sample_at_cycle(visit - 2400), sample_at_cycle(visit + visit_cycles() + 250), half_period,
-            amplitude);
+// Band of the full and the partial load, so that the two differ only in their
+// configuration. Every channel carries bursts from the first sample on, one
+// per round of the full sweep and back to back, with half-symbol periods across
+// the candidate range. At an amplitude of 70 each, the sum of all 16 is
+// clipped in about 5% of the samples.
+task automatic load_band(longint enabled);
+  real half_periods [3][16] = '{
+    '{1.2, 1.4667, 1.0, 1.7333, 1.1333, 1.9333, 1.3333, 1.0667, 1.5333, 1.0, 1.8, 1.0667, 1.2667, 1.1333, 1.6667, 2.0},
+    '{1.8667, 0.99, 1.3333, 1.0, 1.6, 1.2667, 1.0, 1.0667, 1.2, 1.6, 1.5333, 1.0, 1.9333, 1.4, 1.1333, 2.0},
+    '{1.0, 1.2, 1.7333, 1.4, 1.0667, 1.0, 1.8, 1.3333, 1.0, 1.4667, 1.2, 1.9333, 1.0667, 1.6, 1.2667, 1.1333}};
+
+  for (int round = 0; round < 3; round++) begin
+    for (int channel = 0; channel < 16; channel++) begin
+      longint first;
+      longint last;
+      first = (round == 0) ? enabled : visit_estimate(enabled, channel, round) - 2400;
+      last = visit_estimate(enabled, channel, round + 1) - 2400;
+      add_burst(channel, sample_at_cycle(first), sample_at_cycle(last), half_periods[round][channel], 70.0);
+    end
+  end
 endtask
 
 task automatic test_workload();
@@ -42,19 +57,7 @@ task automatic test_workload();
   samples_on = 1;
   enabled = core_cycle;
 
-  // late channels of the first sweep, then odd channels across the rate range
-  burst_for_visit(9, 0, enabled, 1.0, 180.0);
-  burst_for_visit(11, 0, enabled, 1.0667, 180.0);
-  burst_for_visit(13, 0, enabled, 1.1333, 180.0);
-  burst_for_visit(15, 0, enabled, 2.0, 180.0);
-  burst_for_visit(1, 1, enabled, 0.99, 180.0);
-  burst_for_visit(3, 1, enabled, 1.0, 180.0);
-  burst_for_visit(5, 1, enabled, 1.2667, 180.0);
-  burst_for_visit(7, 1, enabled, 1.0667, 180.0);
-  burst_for_visit(9, 1, enabled, 1.6, 180.0);
-  burst_for_visit(11, 1, enabled, 1.0, 180.0);
-  burst_for_visit(13, 1, enabled, 1.4, 180.0);
-  burst_for_visit(15, 1, enabled, 2.0, 180.0);
+  load_band(enabled);
 
   // pass length with no lane locked, so with no hold
   wait_passes(2);
@@ -74,8 +77,10 @@ task automatic test_workload();
     $display("FIGURE pass_cycles %0d", figure);
   end
 
+  // A lock threshold of 0 lets a lane lock on any burst near its rate, so the
+  // lanes request and contend as they would in a crowded band.
   wait_pass_quiet();
-  reg_write(ADDR_LOCK_THRESHOLD, 32'd64);
+  reg_write(ADDR_LOCK_THRESHOLD, 32'd0);
   wait_until_cycle(visit_estimate(enabled, 15, 1) + visit_cycles() + 250);
   reg_check(ADDR_PASS_COUNT, "(workload end)");
   reg_check(ADDR_REPORT_DROPS, "(workload end)");
@@ -103,14 +108,8 @@ task automatic test_partial();
   reg_write(ADDR_CHANNEL_ENABLE, 32'h4444);
   samples_on = 1;
   enabled = core_cycle;
+  load_band(enabled);
   visit = 16 * 139;
-  add_burst(2, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 2100 + visit + 400), 1.0, 200.0);
-  add_burst(6, sample_at_cycle(enabled + 2100 + visit - 2500), sample_at_cycle(enabled + 2100 + 2 * visit + 400),
-            1.2, 200.0);
-  add_burst(10, sample_at_cycle(enabled + 2100 + 2 * visit - 2500),
-            sample_at_cycle(enabled + 2100 + 3 * visit + 400), 1.0667, 200.0);
-  add_burst(14, sample_at_cycle(enabled + 2100 + 3 * visit - 2500),
-            sample_at_cycle(enabled + 2100 + 4 * visit + 400), 1.4, 200.0);
 
   wait_passes(16);
   wait_pass_quiet();
@@ -220,6 +219,7 @@ endtask
 
 task automatic test_limits();
   longint enabled;
+  longint sweep_start;
   longint visits_before;
   logic [31:0] value;
 
@@ -269,6 +269,89 @@ task automatic test_limits();
           "R6: no report from a candidate clamped to 2.0");
   require(engine.stat_rate_reports[0] > 0 || engine.stat_rate_reports[1] > 0,
           "R6: no report from a candidate clamped to 1.0");
+
+  // Integrator limits. A carrier pair at an offset of f cycles per channel
+  // sample holds a timing loop at a step of about 1 / (4 f) samples. The
+  // offsets sweep that step upwards in channel 3, from 1.5 to 2.4, and
+  // downwards in channel 4, from 1.88 to 1.25, out of reach of the candidates at
+  // 1.45 and 1.95, so their integrators run into both limits. Every pass
+  // reports, which shows each loop's state in the phase field. The gaps fall
+  // between the slots of the two adjacent channels too.
+  reg_write(ADDR_CHANNEL_ENABLE, 32'h0);
+  wait_until_cycle(enabled + 14000);
+  for (int r = 0; r < 16; r++) set_rate(r, (r < 8) ? 32'h1_7333 : 32'h1_F333);
+  reg_write(ADDR_UW_THRESHOLD, 32'd0);
+  gap_period = 16;
+  sweep_start = core_cycle;
+  add_pair(3, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 22000), 0.1667, 0.105, 480.0);
+  add_pair(4, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 22000), 0.133, 0.2, 480.0);
+  reg_write(ADDR_CHANNEL_ENABLE, 32'h18);
+  wait_until_cycle(sweep_start + 22000);
+  for (int l = 0; l < lanes; l++) begin
+    require(engine.stat_integ_clamps_high[l] > 0,
+            $sformatf("limits: the integrator of lane %0d never reached 32767", l));
+    require(engine.stat_integ_clamps_low[l] > 0,
+            $sformatf("limits: the integrator of lane %0d never reached -32768", l));
+  end
+endtask
+
+// The host raises cfg_req again one clk_cfg cycle after dropping it, while
+// cfg_ack is still 1. The block must wait for its acknowledge to fall before it
+// takes the new request, make the access once and return the new register.
+task automatic early_request(int idle_cycles, logic [15:0] first, logic [15:0] second);
+  logic [15:0] address [2];
+  int edges;
+  int fewest;
+
+  // The new request is taken at the earliest one edge after cfg_ack falls.
+  // Its level then needs three core periods through the synchronizer, the
+  // capture and the access, and the acknowledge three more clk_cfg edges.
+  fewest = 4 + int'($floor(3.0 * period_ns / 20.0));
+  address = '{first, second};
+  repeat (idle_cycles) @(posedge clk_cfg);
+  @(posedge clk_cfg);
+  cfg_write <= 1'b0;
+  cfg_addr <= first;
+  cfg_req <= 1'b1;
+  for (int n = 0; n < 2; n++) begin
+    logic [31:0] expected;
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 400);
+    if (n == 1 && edges < fewest)
+      fail($sformatf("register port: an early request acknowledged %0d clk_cfg cycles after cfg_ack fell, %0d at least",
+                     edges, fewest));
+    expected = (address[n] == ADDR_ID) ? ID_VALUE : registers.value(register_number(address[n]));
+    if (cfg_rdata !== expected)
+      fail($sformatf("register port: %s read %08h with an early request, expected %08h", register_name(address[n]),
+                     cfg_rdata, expected));
+    register_checks++;
+    cfg_req <= 1'b0;
+    if (n == 0) begin
+      @(posedge clk_cfg);
+      require(cfg_ack === 1'b1, "register port: cfg_ack fell too soon for an early request");
+      cfg_addr <= second;
+      cfg_req <= 1'b1;
+      edges = 0;
+      do begin
+        @(posedge clk_cfg);
+        edges++;
+      end while (cfg_ack !== 1'b0 && edges < 400);
+    end
+  end
+
+  // one access, one acknowledge
+  edges = 0;
+  do begin
+    @(posedge clk_cfg);
+    edges++;
+  end while (cfg_ack !== 1'b0 && edges < 400);
+  repeat (12) begin
+    @(posedge clk_cfg);
+    if (cfg_ack !== 1'b0) fail("register port: cfg_ack rises again with cfg_req low after an early request");
+  end
 endtask
 
 task automatic test_registers();
@@ -289,6 +372,10 @@ task automatic test_registers();
   wait_cycles(400);
   reg_check(ADDR_STATUS, "(after the sweep)");
   probe_lanes();
+
+  // a request raised again before cfg_ack falls, at every phase of the two clocks
+  for (int n = 0; n < 10; n++) early_request(n % 5, (n % 2) ? ADDR_UW_THRESHOLD : ADDR_ID,
+                                             (n % 2) ? ADDR_ID : ADDR_LANE_ENABLE);
 
   // read and write masks
   for (int n = 0; n < 2; n++) begin
@@ -366,6 +453,7 @@ endtask
 
 // Core reset in the middle of traffic and of an access
 task automatic test_reset_core();
+  int reset_steps [4] = '{24, 61, 95, 130};
   longint enabled;
   bit acknowledge_fell;
 
@@ -380,8 +468,8 @@ task automatic test_reset_core();
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0420);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 20000), 1.0, 200.0);
-  add_burst(10, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 20000), 1.2667, 150.0);
+  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.0, 200.0);
+  add_burst(10, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.2667, 150.0);
   wait_reports_made(2);
 
   // reset while a write waits for its acknowledge; samples keep coming
@@ -448,6 +536,39 @@ task automatic test_reset_core();
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0420);
   wait_until_cycle(enabled + 2100 + 2 * visit_cycles() + 200);
   require(engine.stat_passes > 8, "reset_core: no pass after the reset");
+
+  // Resets at several steps of passes that run every lane, so that they
+  // catch each lane's pipeline and loop filter in flight. Every pass reports,
+  // which shows every lane's state, and everything after each reset is
+  // compared with the model, which starts again from reset values.
+  drive_in_reset = 1;
+  wait_pass_quiet();
+  reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
+  reg_write(ADDR_UW_THRESHOLD, 32'd0);
+  foreach (reset_steps[n]) begin
+    longint reports_before;
+    longint deadline;
+    bit all_active;
+    do begin
+      @(pass_started);
+      all_active = 1;
+      for (int l = 0; l < lanes; l++) if (!engine.lane_active[l]) all_active = 0;
+    end while (!all_active);
+    wait_cycles(reset_steps[n]);
+    core_reset_pulse(12 + 9 * n);
+    reports_before = engine.stat_reports;
+    reg_write(ADDR_LANE_ENABLE, all_lanes());
+    reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
+    reg_write(ADDR_UW_THRESHOLD, 32'd0);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_CHANNEL_ENABLE, 32'h0420);
+    deadline = core_cycle + 2100 + 2 * visit_cycles();
+    while (engine.stat_reports < reports_before + 16 && core_cycle < deadline) @(posedge clk_core);
+    require(engine.stat_reports >= reports_before + 16,
+            $sformatf("reset_core: a visit after the core reset at step %0d of a pass does not report",
+                      reset_steps[n]));
+  end
+  drive_in_reset = 0;
 endtask
 
 // Register port reset in the middle of traffic and of an access
