@@ -82,3 +82,8 @@ power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 power-final:
 	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
 	    --build build/power-final --threads $(THREADS)
+
+# The README's layout picture, a reduced copy of the final layout picture
+.PHONY: doc-picture
+doc-picture:
+	convert $(REPORTS)/layout.png -resize 520x -colors 48 PNG8:doc/layout.png
