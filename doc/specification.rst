@@ -28,8 +28,9 @@ saturated as written, and nothing else is rounded.
 A *cycle* is one period of ``clk_core``. "``chn_`` shows channel ``c`` in cycle
 ``t``" means ``chn_valid`` is 1 and ``chn_index`` is ``c`` during cycle ``t``.
 
-``LANES`` is the number of hypothesis lanes (3 to 5, set once at the first
-synthesis). The unit figures below assume nothing about it.
+``LANES`` is the number of hypothesis lanes, 3 to 5, set once at the first
+synthesis to the value whose cell count came nearest 32,000. That is 3 (run
+trial-1). The rules below hold for any value.
 
 Channelizer
 -----------
@@ -471,6 +472,7 @@ Main sizes and margins
 - Write and read rates: a channel is written once every 16 cycles at most and
   read 16 times faster, and a hold adds at most ``LANES - 1`` cycles for every
   two reads, so the reader always stays ahead of the writer.
-- Full-load visit: with 4 lanes a visit is 4 passes (552 cycles), and 16
-  channels take 8,832 cycles, more than the 2,048 cycles in which a window
-  refills, so every channel is eligible when its turn comes.
+- Full-load visit: with the 3 lanes of the first synthesis a visit is 6
+  passes (828 cycles), and 16 channels take 13,248 cycles, more than the
+  2,048 cycles in which a window refills, so every channel is eligible when
+  its turn comes.
