@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage worth recording. Setup and hold are at
 the slow and fast corners with the derates and uncertainty of the
-constraints. Before the clock tree the clocks are ideal, so hold is not yet
+constraints, from the flow up to detailed placement and from the sign-off
+command after routing. Before the clock tree the clocks are ideal, so hold is not yet
 meaningful. Area is the placed standard-cell area without the SRAMs.
 
 .. list-table::
@@ -27,9 +28,41 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - not routed
      - not routed
      - 636,838
+   * - route-1
+     - f4ffb9c
+     - GDS, whole sign-off
+     - -6.056 (scan_in[0] crossing)
+     - -6.056
+     - +0.068
+     - 0
+     - 0 (router and deck)
+     - 661,140
+   * - route-2
+     - fcde830
+     - GDS, sign-off without DRC
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0 (router)
+     - 666,725 (flow)
+   * - route-3
+     - a24b9c2
+     - GDS, whole sign-off
+     - +0.459
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 670,065
 
 Records
 -------
 
 - :doc:`trial-1`: first full-size synthesis, the choice of ``LANES`` and the
   first placement.
+- :doc:`route-1`: first routed design and whole sign-off run, stopped by a
+  name clash in the netlist and an unbounded scan crossing.
+- :doc:`route-2`: the flow's timing against sign-off's, and chains that ended
+  on unreset flops.
+- :doc:`route-3`: the sign-off run of record.
