@@ -57,7 +57,9 @@ and its figures are in ``runs/signoff.csv``. Excerpt of the report:
    * - mutants caught, all and control
      - 96.7%, 95%
 
-The project's own checks then ran on the same final layout:
+The project's own checks then ran on the same final layout. They and the
+sign-off command were started as the separate ``make`` targets that
+``make signoff`` calls, not through that target in one go:
 
 ::
 
