@@ -20,7 +20,7 @@ are asynchronous and enter on the west edge. Both resets are asserted
 asynchronously and released inside the block through its own synchronizers,
 so the chip may drive them straight from its reset controller. With
 ``scan_mode`` at 1 the synchronizers are bypassed. The behaviour of each
-reset alone is specified in :doc:`interface`.
+reset alone is specified in *Interface of the acquisition engine*.
 
 Port timing
 -----------
@@ -51,7 +51,7 @@ budget exactly. Every other functional port is registered at its pin.
 Floorplan and keep-out
 ----------------------
 
-The outline, pin sides and macro places are in :doc:`floorplan`. The
+The outline, pin sides and macro places are in *Floorplan and clocking*. The
 north-east corner keeps a 320 um square (300 um for the chip's sampling-clock
 PLL plus a 20 um halo) free of cells, signal routing and power grid, and the
 PLL is placed there by the chip.

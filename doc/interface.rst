@@ -2,7 +2,7 @@ Interface of the acquisition engine
 ===================================
 
 This is what the block shows at its ports and registers. The arithmetic and
-the timing of passes behind them are in :doc:`specification`.
+the timing of passes behind them are in *OnshoreBreeze-ACQ specification*.
 
 Ports
 -----

@@ -14,7 +14,7 @@ This document is the plan made exact. The reference model in
 ``model/acq_model.py`` implements the arithmetic below and is the judge of
 every figure the block produces. Ports, registers, the register handshake and
 the behaviour under resets and conflicting requests are specified in
-:doc:`interface`. The floorplan and clocking are in :doc:`floorplan`.
+*Interface of the acquisition engine*. The floorplan and clocking are in *Floorplan and clocking*.
 
 Conventions
 -----------

@@ -1,5 +1,5 @@
 route-1: first routed design and first whole sign-off run
-========================================================
+=========================================================
 
 The flow of commit f4ffb9c took the design from synthesis to a routed GDS in
 a development build: eight stitched chains, clock trees, global routing with

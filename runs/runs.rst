@@ -59,10 +59,13 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
 Records
 -------
 
-- :doc:`trial-1`: first full-size synthesis, the choice of ``LANES`` and the
+Each run that decided something has a record beside this table, under the
+run's name.
+
+- trial-1: first full-size synthesis, the choice of ``LANES`` and the
   first placement.
-- :doc:`route-1`: first routed design and whole sign-off run, stopped by a
+- route-1: first routed design and whole sign-off run, stopped by a
   name clash in the netlist and an unbounded scan crossing.
-- :doc:`route-2`: the flow's timing against sign-off's, and chains that ended
+- route-2: the flow's timing against sign-off's, and chains that ended
   on unreset flops.
-- :doc:`route-3`: the sign-off run of record.
+- route-3: the sign-off run of record.
