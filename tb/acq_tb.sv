@@ -790,7 +790,7 @@ module acq_tb;
     for (int r = 0; r < 16; r++) reg_check(ADDR_RATE + 16'(4 * r), tag);
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic wait_cycles(longint count);
     repeat (count) @(posedge clk_core);
