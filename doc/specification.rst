@@ -291,14 +291,32 @@ Lanes
 
 A lane runs a linear interpolator, a Gardner timing-error detector, a PI loop
 filter and a timing NCO over the window of its pass, at the candidate rate
-``R = clamp(RATE[r], 0x10000, 0x20000)``: the nominal half-symbol period in
-samples with 16 fraction bits. The clamp keeps 32 to 64 symbols in a window.
+``R = clamp(RATE[r], 0x11000, 0x18000)``: the nominal half-symbol period in
+samples with 16 fraction bits, from 1.0625 to 1.5 samples, so the candidates
+cover 3.53 down to 2.5 Msym/s. The loop's correction ``corr`` and its
+integrator ``integ`` are held to ``C = 0x1000`` (1/16 sample) either way.
+
+Both ends of the clamp follow from the loop. At the fast end the step
+``R + corr`` must stay at 1.0 sample or more, or a lane would owe two
+interpolants in one tick. With ``R`` at least ``1 + C`` and ``corr`` at least
+``-C`` it never needs to saturate, so the loop corrects in both directions at
+every rate. A clamp at 1.0 would leave a lane that starts late on a 1.0-rate
+carrier unable to shorten its step at all. At the slow end the window must hold
+the loop's first correction, the 32-symbol word and a range of places where the
+word can start. At 1.5 a window gives 42 or 43 on-time decisions, and a
+candidate at the carrier's rate whose sampling starts within 1/8 symbol of the
+symbol centres finds a word whose first symbol is any of decisions 2 to 9 of
+the pass (one decision to settle, 8 start positions, 1 decision spare). The
+same holds at every rate in the clamp range for amplitudes of 200 to 400 per
+rail at the lane input. Above that the loop gain, which grows with the square
+of the amplitude, makes the loop ring, and fewer words are found.
 
 Pass start
 ^^^^^^^^^^
 
 From the table word: ``pos = frac`` (18 bits, 2 integer and 16 fraction bits),
-``ontime``, ``integ``, ``metric``, ``count``. Then ``corr = integ``, and the
+``ontime``, ``integ``, ``metric``, ``count``. Only the lanes and the clearing
+write the table, so ``integ`` is always within ``-C`` to ``C`` here. Then ``corr = integ``, and the
 decision history ``hist`` (64 bits), the decision count ``ndec``, the flags
 ``have_mid`` and ``have_early`` and the lane's "reported" flag are cleared.
 
@@ -314,7 +332,8 @@ and ``x1 = w[k]``:
 
    - ``mu = pos[15:8]``,
    - ``y = sat_12(x0 + rnd(mu * (x1 - x0), 8))`` for I and Q,
-   - ``step = clamp(R + corr, 0x10000, 0x2FFFF)``, ``pos = pos + step - 0x10000``,
+   - ``pos = pos + R + corr - 0x10000`` (the step ``R + corr`` lies between
+     1.0 and 1.5625 samples),
    - if ``ontime`` is 0 the interpolant is a mid-symbol one: ``mid = y``,
      ``have_mid = 1``,
    - if ``ontime`` is 1 it is on-time, and is processed as below,
@@ -328,8 +347,9 @@ before the update above):
 
 1. Timing error, if ``have_early`` and ``have_mid``:
    ``el = early - y`` (13 bits, I and Q), ``e = mid_I el_I + mid_Q el_Q``,
-   ``es = sat_16(rnd(e, 6))``, ``integ = sat_16(integ + rnd(es, 5))``,
-   ``corr' = sat_16(es + integ)``. ``corr'`` reaches ``corr`` at tick ``k + 4``.
+   ``es = sat_16(rnd(e, 6))``, ``integ = clamp(integ + rnd(es, 5), -C, C)``,
+   ``corr' = clamp(es + integ, -C, C)``. ``corr'`` reaches ``corr`` at tick
+   ``k + 4``.
 2. Lock metric, if ``have_mid``: ``a = (|y_I| + |y_Q|) - (|mid_I| + |mid_Q|)``,
    ``metric = sat_16(metric + rnd(a - metric, 4))``; then ``count`` becomes
    ``min(count + 1, 15)`` if ``metric >= LOCK_THRESHOLD`` and 0 otherwise.
@@ -444,8 +464,10 @@ and each lane's pipeline stages. The SRAM clocks are gated with their port
 enables. Flops that run free are the synchronizers, the enable registers of
 the root gates and the input registers at the pins.
 
-The targets are on standard-cell power at the typical corner with extracted
-parasitics. Idle (clock running, ``smp_valid`` 0, all channels disabled) must be
+The targets are on standard-cell power at the slow corner (1.08 V, 125 C),
+with extracted parasitics once the block is routed and with parasitics
+estimated from placement before that. Typical-corner figures are only given
+beside them. Idle (clock running, ``smp_valid`` 0, all channels disabled) must be
 at most 15% of full load, and partial load (4 channels, one lane) at most 65%.
 The channelizer, read side and pass control stay fully busy in partial load,
 so their banks are addressed words with a gate each rather than shift

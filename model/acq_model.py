@@ -22,6 +22,11 @@ COEF = _HALF + _HALF[::-1]
 UW = 0x1ACFFC1D2D3EB94C
 ONE = 1 << 16
 
+# loop correction limit and rate clamp
+CORRECTION = 0x1000
+RATE_MIN = ONE + CORRECTION
+RATE_MAX = 0x18000
+
 
 def rnd(value, shift):
     """Round half up while dropping shift bits."""
@@ -155,6 +160,10 @@ def word_pack(state):
         | (state["count"] & 0xF) << 49
 
 
+def _limit(value):
+    return max(-CORRECTION, min(CORRECTION, value))
+
+
 def lane_pass(window, word, rate, lock_threshold):
     """Run one lane over a 128-sample window.
 
@@ -166,7 +175,7 @@ def lane_pass(window, word, rate, lock_threshold):
     integ = state["integ"]
     metric = state["metric"]
     count = state["count"]
-    nominal = max(ONE, min(2 * ONE, rate))
+    nominal = max(RATE_MIN, min(RATE_MAX, rate))
     corr = integ
     pending = []
     early = None
@@ -188,8 +197,7 @@ def lane_pass(window, word, rate, lock_threshold):
         x0 = window[tick - 1]
         x1 = window[tick]
         y = tuple(sat(x0[i] + rnd(mu * (x1[i] - x0[i]), 8), 12) for i in range(2))
-        step = max(ONE, min(3 * ONE - 1, nominal + corr))
-        pos = pos + step - ONE
+        pos = pos + nominal + corr - ONE
 
         if not ontime:
             mid = y
@@ -200,8 +208,8 @@ def lane_pass(window, word, rate, lock_threshold):
         if early is not None and mid is not None:
             error = mid[0] * (early[0] - y[0]) + mid[1] * (early[1] - y[1])
             scaled = sat(rnd(error, 6), 16)
-            integ = sat(integ + rnd(scaled, 5), 16)
-            pending.append((tick + 4, sat(scaled + integ, 16)))
+            integ = _limit(integ + rnd(scaled, 5))
+            pending.append((tick + 4, _limit(scaled + integ)))
 
         if mid is not None:
             spread = (abs(y[0]) + abs(y[1])) - (abs(mid[0]) + abs(mid[1]))
@@ -272,7 +280,7 @@ def write_vectors(outdir, seed=1):
     with open(outdir + "/lane_cases.hex", "w") as cases:
         for case in range(24):
             amplitude = rng.choice([60, 300, 1000, 2047])
-            period = rng.uniform(2.0, 4.0)
+            period = rng.uniform(2.0, 3.2)
             offset = rng.uniform(0, period)
             window = []
             for k in range(128):
@@ -281,7 +289,11 @@ def write_vectors(outdir, seed=1):
                 level_q = amplitude if (symbol * 40503 >> 3) & 1 else -amplitude
                 window.append((sat(level + rng.randint(-20, 20), 12),
                                sat(level_q + rng.randint(-20, 20), 12)))
-            word = 0 if case % 3 == 0 else rng.getrandbits(53)
+            word = 0
+            if case % 3:
+                word = word_pack({"frac": rng.getrandbits(16), "ontime": rng.getrandbits(1),
+                                  "integ": rng.randint(-CORRECTION, CORRECTION),
+                                  "metric": rng.randint(-32768, 32767), "count": rng.getrandbits(4)})
             rate = rng.randint(0xC000, 0x24000)
             threshold = rng.randint(-200, 200)
             final, requests = lane_pass(window, word, rate, threshold)
