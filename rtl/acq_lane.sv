@@ -29,7 +29,7 @@ module acq_lane (
   output logic [3:0]  req_candidate
 );
 
-  localparam int StateBits = 53;
+  localparam int StateBits = 51;
 
   // Clamp a sum to the 16-bit signed range
   function automatic logic signed [15:0] clamp16(input logic signed [18:0] value);
@@ -40,6 +40,17 @@ module acq_lane (
       return 16'sh8000;
     end
     return value[15:0];
+  endfunction
+
+  // Clamp a sum to the loop correction limit of 1/16 sample
+  function automatic logic signed [13:0] limit(input logic signed [16:0] value);
+    if (value > 17'sd4096) begin
+      return 14'sd4096;
+    end
+    if (value < -17'sd4096) begin
+      return -14'sd4096;
+    end
+    return value[13:0];
   endfunction
 
   function automatic logic signed [13:0] magnitude(input logic signed [11:0] value);
@@ -85,18 +96,19 @@ module acq_lane (
   end
 
   // Pass parameters
+  // The rate is clamped to 0x11000..0x18000 and stored less 1.0.
   logic        pass_clk;
-  logic [16:0] rate_excess;
-  logic [16:0] rate_excess_next;
+  logic [15:0] rate_excess;
+  logic [15:0] rate_excess_next;
   logic signed [15:0] threshold;
 
   always_comb begin
-    if (rate[17]) begin
-      rate_excess_next = 17'h10000;
-    end else if (rate[16]) begin
-      rate_excess_next = {1'b0, rate[15:0]};
+    if (rate[17] || (rate[16] && rate[15])) begin
+      rate_excess_next = 16'h8000;
+    end else if (!rate[16] || (rate[15:12] == 4'h0)) begin
+      rate_excess_next = 16'h1000;
     end else begin
-      rate_excess_next = 17'h00000;
+      rate_excess_next = rate[15:0];
     end
   end
 
@@ -170,23 +182,23 @@ module acq_lane (
   end
 
   // Timing NCO
+  // The step less one sample lies between 0 and 0x9000, because the clamped
+  // rate is at least 1.0625 and the correction at least -0.0625. The 16-bit
+  // sum is therefore exact without saturation, and the position stays below
+  // 2.0.
   logic        nco_clk;
   logic        nco_enable;
-  logic [17:0] nco_pos;
+  logic [16:0] nco_pos;
   logic        ontime;
-  logic signed [15:0] corr;
-  logic signed [17:0] rate_term;
-  logic signed [17:0] step_sum;
-  logic [16:0] step_excess;
-  logic [17:0] nco_advance;
-  logic [17:0] nco_after;
+  logic signed [13:0] corr;
+  logic [15:0] step_excess;
+  logic [16:0] nco_advance;
+  logic [16:0] nco_after;
   logic [StateBits-1:0] staging;
 
-  assign produce = tick_valid && (nco_pos[17:16] == 2'b00);
-  assign rate_term = {1'b0, rate_excess};
-  assign step_sum = rate_term + corr;
-  assign step_excess = step_sum[17] ? 17'd0 : step_sum[16:0];
-  assign nco_advance = {2'b00, nco_pos[15:0]} + {1'b0, step_excess};
+  assign produce = tick_valid && !nco_pos[16];
+  assign step_excess = rate_excess + {{2{corr[13]}}, corr};
+  assign nco_advance = {1'b0, nco_pos[15:0]} + {1'b0, step_excess};
 
   always_comb begin
     if (!tick_valid) begin
@@ -194,13 +206,13 @@ module acq_lane (
     end else if (produce) begin
       nco_after = nco_advance;
     end else begin
-      nco_after = {nco_pos[17:16] - 2'd1, nco_pos[15:0]};
+      nco_after = {1'b0, nco_pos[15:0]};
     end
   end
 
   // Taken from the next NCO value, a swap included, so the operands are
   // always those of the next tick that interpolates.
-  assign produce_next = swap || (nco_after[17:16] == 2'b00);
+  assign produce_next = swap || !nco_after[16];
   assign nco_enable = tick_valid || swap;
 
   acq_clock_gate u_nco_gate (
@@ -212,7 +224,7 @@ module acq_lane (
 
   always_ff @(posedge nco_clk) begin
     if (swap) begin
-      nco_pos <= {2'b00, staging[15:0]};
+      nco_pos <= {1'b0, staging[15:0]};
       ontime <= staging[16];
     end else begin
       nco_pos <= nco_after;
@@ -399,8 +411,8 @@ module acq_lane (
 
   always_ff @(posedge metric_clk) begin
     if (swap) begin
-      metric <= staging[48:33];
-      count <= staging[52:49];
+      metric <= staging[46:31];
+      count <= staging[50:47];
     end else begin
       metric <= metric_next;
       count <= count_next;
@@ -447,19 +459,21 @@ module acq_lane (
   // Loop filter
   logic        integ_clk;
   logic        corr_clk;
-  logic signed [15:0] integ;
+  logic signed [13:0] integ;
   logic signed [15:0] scaled;
   logic signed [1:0]  round_up;
   logic signed [16:0] integ_sum;
-  logic signed [15:0] integ_next;
-  logic signed [15:0] corr_next;
+  logic signed [16:0] corr_sum;
+  logic signed [13:0] integ_next;
+  logic signed [13:0] corr_next;
 
   // Rounding by 5 bits adds the last bit shifted out
   assign scaled = clamp16(detector_sum);
   assign round_up = {1'b0, scaled[4]};
   assign integ_sum = integ + (scaled >>> 5) + round_up;
-  assign integ_next = clamp16(integ_sum);
-  assign corr_next = clamp16(scaled + integ_next);
+  assign integ_next = limit(integ_sum);
+  assign corr_sum = scaled + integ_next;
+  assign corr_next = limit(corr_sum);
 
   acq_clock_gate u_integ_gate (
     .clk     (lane_clk),
@@ -470,7 +484,7 @@ module acq_lane (
 
   always_ff @(posedge integ_clk) begin
     if (swap) begin
-      integ <= staging[32:17];
+      integ <= staging[30:17];
     end else begin
       integ <= integ_next;
     end
@@ -494,7 +508,9 @@ module acq_lane (
   // Staging register
   // Its gate hangs on the free clock, so a load goes ahead in a held cycle.
   // That is harmless, because a held load is repeated with the same word,
-  // and a swap never meets a hold.
+  // and a swap never meets a hold. The integrator never leaves +-0x1000, so
+  // we keep 14 of its 16 bits in the table word and restore the top two
+  // from its sign.
   logic        staging_clk;
 
   acq_clock_gate u_staging_gate (
@@ -508,10 +524,10 @@ module acq_lane (
     if (swap) begin
       staging <= {count, metric, integ, ontime, nco_pos[15:0]};
     end else begin
-      staging <= stage_word[StateBits-1:0];
+      staging <= {stage_word[52:33], stage_word[30:0]};
     end
   end
 
-  assign final_word = {{(64 - StateBits){1'b0}}, staging};
+  assign final_word = {11'd0, staging[50:31], {2{staging[30]}}, staging[30:0]};
 
 endmodule

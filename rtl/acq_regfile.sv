@@ -139,7 +139,7 @@ module acq_regfile #(
 
   // RATE[0..15]
   for (genvar r = 0; r < 16; r++) begin : g_rate
-    localparam logic [17:0] RESET_VALUE = 18'h10000 + 18'(r) * 18'h01111;
+    localparam logic [17:0] RESET_VALUE = 18'h11000 + 18'(r) * 18'h00700;
 
     logic        rate_clk;
     logic [17:0] rate;
@@ -222,6 +222,8 @@ module acq_regfile #(
   end
 
   // Held read data
+  // It has no reset, so the read data of an access outlives a core reset that
+  // begins before the acknowledge reaches clk_cfg.
   always_ff @(posedge file_clk) begin
     read_data <= read_value;
   end
