@@ -199,11 +199,14 @@ With both clocks at their nominal rates ``cfg_ack`` rises about 120 ns after
 ``cfg_req`` (about 5 ``clk_cfg`` and 4 ``clk_core`` cycles), and back-to-back
 accesses take about 160 ns each.
 
-The block takes a new request only after its acknowledge has fallen and its
-request level has been low for four ``clk_cfg`` cycles, so a request raised
-sooner simply waits. An acknowledge counts only while ``cfg_req`` is held.
-Both rules keep an access that the core made just before a reset from
-answering the host's next request.
+The request level falls as soon as the synchronized acknowledge is seen, so
+the core makes each access once. ``cfg_ack`` then stays at 1 until the host
+drops ``cfg_req``, whatever the core does meanwhile. The block takes a new
+request only after the synchronized acknowledge has fallen and its request
+level has been low for four ``clk_cfg`` cycles, so a request raised sooner
+simply waits. The direction, address and write data are loaded into the
+holding registers only when a request is taken, and those registers have no
+reset, so they never change while the core may be capturing them.
 
 Addresses are byte addresses of 32-bit registers. An address that is not
 listed, or not a multiple of 4, reads 0 and ignores writes, and is still
@@ -281,9 +284,9 @@ Registers
      - ``RATE[r]``, r = 0..15
      - RW
      - 17:0
-     - 0x10000 + r * 0x1111
+     - 0x11000 + r * 0x700
      - half-symbol period of candidate ``r`` in samples, 2 integer and 16
-       fraction bits, clamped to 1.0 to 2.0 where it is used
+       fraction bits, clamped to 1.0625 to 1.5 where it is used
 
 A write to ``REPORT_DROPS`` clears it, whatever the data. A drop in the same
 cycle as the clear is counted after it, so the register then reads 1.
@@ -298,21 +301,25 @@ its release the table is swept clear (256 cycles) before the first visit, and
 the sample numbering starts again at 0. While the core is in reset
 ``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and the register
 port does not acknowledge. A request that is pending when the core reset ends
-is served on the reset values. If the core is reset while the host still
-holds ``cfg_req`` after an access was made, ``cfg_ack`` falls, and the same
-access is made again once the reset ends. After a core reset shorter than the
-acknowledge's trip back, the acknowledge of the access made just before it
-can still reach the host with that access's read data, and the access is then
-made again.
+is served on the reset values. A core reset never repeats an access that was
+made before it. If the host still holds ``cfg_req`` after ``cfg_ack`` rose,
+``cfg_ack`` stays at 1 until ``cfg_req`` falls, and the access is not made
+again, so the register keeps its reset value. If the core is reset after it
+made an access but before the acknowledge reached the ``clk_cfg`` side, either
+the acknowledge still arrives, with the read data of that access, or it is
+lost with the reset and the access is made again on the reset values. After
+its reset ends the core takes no request for 8 cycles, which lets an
+acknowledge that was in flight land on the ``clk_cfg`` side first.
 
 ``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: the ``cfg_req``
 input register, the request level, the acknowledge synchronizer and
 ``cfg_ack``. The holding registers of direction, address and data are not
-reset, so a cfg reset in mid-access cannot change what the core is capturing.
-It never changes a register. A write reaches the core either before the reset or
-not at all. A cfg reset withdraws the request, so the core drops its
+reset, so a cfg reset in mid-access cannot change what the core is capturing,
+and the core writes either the whole access or nothing. A cfg reset never
+changes a register. It withdraws the request, so the core drops its
 acknowledge, and if the host still holds ``cfg_req`` after the release the
-access is made again. The host must repeat an access that a reset interrupted.
+access is taken again as a new request. The host must repeat an access that a
+reset interrupted.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own clock. With ``scan_mode`` at 1 the synchronizers are
@@ -352,5 +359,8 @@ Where requests meet
        ``PASS_COUNT``, ``REPORT_DROPS``)
      - the value of the core cycle in which the access is made
    * - a core reset during an access
-     - no acknowledge while in reset; the access is made (again) after release
-       if ``cfg_req`` is still 1
+     - no acknowledge while in reset; an access not yet acknowledged is made
+       after the release if ``cfg_req`` is still 1; an acknowledged access is
+       never made again, and ``cfg_ack`` stays 1 until ``cfg_req`` falls
+   * - a cfg reset during an access
+     - the core writes the whole access or nothing; the host repeats it

@@ -45,6 +45,8 @@ module acq_cfg_port #(
 
   logic        request_sync;
   logic        ack_level;
+  logic        settle_clk;
+  logic [3:0]  settle_count;
   logic        access;
   logic        capture;
   logic        capture_clk;
@@ -56,12 +58,14 @@ module acq_cfg_port #(
   logic [31:0] read_data;
 
   // Request and acknowledge levels
-  // A new request waits until the acknowledge has fallen and the request has
-  // been low for four cycles, because an access that the core began just as
-  // the request fell (on leaving its own reset, say) acknowledges within that
-  // time. For the same reason an acknowledge counts only while cfg_req is held.
+  // The request level falls as soon as the synchronized acknowledge is seen,
+  // so the core makes each access once, and cfg_ack then follows cfg_req
+  // alone, whatever the core does. A request withdrawn early (cfg_req falling
+  // or a cfg reset) can still be captured by the core a few cycles later, so
+  // a new request waits until the acknowledge has fallen and the level has
+  // been low for four cycles.
   assign start = cfg_req_q & ~request_level & ~cfg_ack & ~ack_sync & (&release_count);
-  assign answer = request_level & cfg_req_q & ~cfg_ack & ack_sync;
+  assign answer = request_level & cfg_req_q & ack_sync;
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -71,8 +75,8 @@ module acq_cfg_port #(
       cfg_ack       <= 1'b0;
     end else begin
       cfg_req_q     <= cfg_req;
-      request_level <= start | (request_level & cfg_req_q);
-      cfg_ack       <= answer | (cfg_ack & ack_sync);
+      request_level <= start | (request_level & cfg_req_q & ~ack_sync);
+      cfg_ack       <= answer | (cfg_ack & cfg_req_q);
       if (request_level) begin
         release_count <= 2'd0;
       end else if (!(&release_count)) begin
@@ -82,9 +86,9 @@ module acq_cfg_port #(
   end
 
   // Holding registers
-  // Loaded as the request rises and frozen while it stands. They have no reset,
-  // so a cfg reset in mid-access cannot change what the core is capturing. No
-  // register takes write data above bit 17.
+  // Loaded only when a request is taken and held until the next one. They have
+  // no reset, so a cfg reset in mid-access cannot change what the core is
+  // capturing. No register takes write data above bit 17.
   acq_clock_gate u_hold_gate (
     .clk     (clk_cfg),
     .enable  (start),
@@ -129,7 +133,28 @@ module acq_cfg_port #(
     .q     (request_sync)
   );
 
-  assign capture = request_sync & ~ack_level & ~access;
+  // Start-up delay
+  // After a core reset we take no request for eight cycles. An acknowledge
+  // that was on its way when the reset began then reaches clk_cfg and drops
+  // the request level before we can see that level again and repeat the
+  // access. Eight cycles cover that trip while clk_cfg runs above 30 MHz. The
+  // gate closes at 8, so the count stops there.
+  acq_clock_gate u_settle_gate (
+    .clk     (clk),
+    .enable  (~settle_count[3]),
+    .scan_en (scan_en),
+    .gclk    (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd0;
+    end else begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign capture = request_sync & ~ack_level & ~access & settle_count[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
