@@ -47,7 +47,7 @@ package acq_engine_pkg;
       REG_LANE_ENABLE: return 32'h0;
       REG_LOCK_THRESHOLD: return 32'h40;
       REG_UW_THRESHOLD: return 32'd28;
-      default: return 32'h10000 + 32'(number - REG_RATE) * 32'h1111;
+      default: return 32'h11000 + 32'(number - REG_RATE) * 32'h700;
     endcase
   endfunction
 
@@ -69,6 +69,8 @@ package acq_engine_pkg;
     int uw_threshold;
     longint tag;
     longint decide;
+    longint rate;
+    int first_correction;
   } record_t;
 
   typedef struct {
@@ -194,6 +196,8 @@ package acq_engine_pkg;
     int pass_uw_threshold;
     longint pass_tag;
     int lane_rate_index [8];
+    longint lane_rate [8];
+    int lane_first_correction [8];
     bit lane_active [8];
     lane_request_t lane_requests [8][$];
     int lane_next [8];
@@ -219,8 +223,14 @@ package acq_engine_pkg;
     int stat_max_hold_run;
     longint stat_reports;
     longint stat_drops;
-    longint stat_step_clamps_low;
-    longint stat_step_clamps_high;
+    longint stat_short_steps;
+    longint stat_long_steps;
+    longint stat_fast_short_steps;
+    longint stat_unit_steps;
+    longint stat_fast_late_reports;
+    longint stat_fast_early_reports;
+    longint stat_slow_reports;
+    logic [127:0] stat_slow_positions;
     longint stat_integ_clamps_low [8];
     longint stat_integ_clamps_high [8];
     longint stat_uw_below;
@@ -244,8 +254,14 @@ package acq_engine_pkg;
       stat_max_hold_run = 0;
       stat_reports = 0;
       stat_drops = 0;
-      stat_step_clamps_low = 0;
-      stat_step_clamps_high = 0;
+      stat_short_steps = 0;
+      stat_long_steps = 0;
+      stat_fast_short_steps = 0;
+      stat_unit_steps = 0;
+      stat_fast_late_reports = 0;
+      stat_fast_early_reports = 0;
+      stat_slow_reports = 0;
+      stat_slow_positions = '0;
       for (int l = 0; l < 8; l++) begin
         stat_integ_clamps_low[l] = 0;
         stat_integ_clamps_high[l] = 0;
@@ -302,6 +318,8 @@ package acq_engine_pkg;
       pass_tag = 0;
       for (int l = 0; l < 8; l++) begin
         lane_rate_index[l] = 0;
+        lane_rate[l] = 0;
+        lane_first_correction[l] = 0;
         lane_active[l] = 0;
         lane_requests[l].delete();
         lane_next[l] = 0;
@@ -440,7 +458,7 @@ package acq_engine_pkg;
       first = 0;
       for (int n = 0; n < registers.possible_count[number]; n++) begin
         value = longint'(registers.possible[number][n]);
-        if (clamp_rate) value = clamp(value, ONE, 2 * ONE);
+        if (clamp_rate) value = clamp(value, RATE_MIN, RATE_MAX);
         if (n == 0) first = value;
         else if (value != first) bench_ambiguity($sformatf("register %0d is sampled at step 0", number));
       end
@@ -491,11 +509,15 @@ package acq_engine_pkg;
             rate = sampled(REG_RATE + candidate, 1);
             lane_active[l] = 1;
             lane_rate_index[l] = candidate;
+            lane_rate[l] = rate;
             result = lane_pass(window_i, window_q, table_word[16 * visit_channel + candidate], rate,
                                lock_threshold, lane_requests[l]);
             table_word[16 * visit_channel + candidate] = result.final_word;
-            stat_step_clamps_low += result.step_clamps_low;
-            stat_step_clamps_high += result.step_clamps_high;
+            lane_first_correction[l] = result.first_correction;
+            stat_short_steps += result.short_steps;
+            stat_long_steps += result.long_steps;
+            stat_unit_steps += result.unit_steps;
+            if (rate == RATE_MIN) stat_fast_short_steps += result.short_steps;
             stat_integ_clamps_low[l] += result.integ_clamps_low;
             stat_integ_clamps_high[l] += result.integ_clamps_high;
             stat_requests += lane_requests[l].size();
@@ -593,6 +615,14 @@ package acq_engine_pkg;
           report.lane = record.lane;
           stat_reports++;
           stat_rate_reports[record.rate_index]++;
+          // at the fast end, the sign of the first correction says whether the
+          // lane started sampling late (negative) or early
+          if (record.rate == RATE_MIN && record.first_correction < 0) stat_fast_late_reports++;
+          if (record.rate == RATE_MIN && record.first_correction > 0) stat_fast_early_reports++;
+          if (record.rate == RATE_MAX) begin
+            stat_slow_reports++;
+            stat_slow_positions[record.position] = 1'b1;
+          end
           if (trace) $display("model report decided at cycle %0d: lane %0d candidate %0d position %0d metric %0d%s",
                               now, record.lane, record.rate_index, record.position, metric,
                               size_during >= 4 ? ", dropped" : "");
@@ -662,6 +692,8 @@ package acq_engine_pkg;
           flag_record[l].timestamp = pass_timestamp;
           flag_record[l].uw_threshold = pass_uw_threshold;
           flag_record[l].tag = pass_tag;
+          flag_record[l].rate = lane_rate[l];
+          flag_record[l].first_correction = lane_first_correction[l];
           lane_next[l]++;
         end
       end

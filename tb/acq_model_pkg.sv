@@ -2,6 +2,11 @@
 package acq_model_pkg;
 
   localparam longint ONE = 64'sd65536;
+
+  // rate clamp and loop correction limit
+  localparam longint CORRECTION = 64'sd4096;
+  localparam longint RATE_MIN = ONE + CORRECTION;
+  localparam longint RATE_MAX = 64'sd98304;
   localparam logic [63:0] UNIQUE_WORD = 64'h1ACF_FC1D_2D3E_B94C;
 
   // rounding and saturation
@@ -238,8 +243,10 @@ package acq_model_pkg;
 
   typedef struct {
     logic [63:0] final_word;
-    int step_clamps_low;
-    int step_clamps_high;
+    int short_steps;
+    int long_steps;
+    int unit_steps;
+    int first_correction;
     int integ_clamps_low;
     int integ_clamps_high;
   } lane_result_t;
@@ -285,7 +292,7 @@ package acq_model_pkg;
     integ = state.integ;
     metric = state.metric;
     count = state.count;
-    nominal = clamp(rate, ONE, 2 * ONE);
+    nominal = clamp(rate, RATE_MIN, RATE_MAX);
     corr = integ;
     have_early = 0;
     have_mid = 0;
@@ -295,8 +302,10 @@ package acq_model_pkg;
     mid_q = 0;
     hist = '0;
     ndec = 0;
-    result.step_clamps_low = 0;
-    result.step_clamps_high = 0;
+    result.short_steps = 0;
+    result.long_steps = 0;
+    result.unit_steps = 0;
+    result.first_correction = 0;
     result.integ_clamps_low = 0;
     result.integ_clamps_high = 0;
     requests.delete();
@@ -322,9 +331,11 @@ package acq_model_pkg;
       y_i = sat(x0_i + rnd(mu * (x1_i - x0_i), 8), 12);
       y_q = sat(x0_q + rnd(mu * (x1_q - x0_q), 8), 12);
       step = nominal + corr;
-      if (step < ONE) result.step_clamps_low++;
-      if (step > 3 * ONE - 1) result.step_clamps_high++;
-      step = clamp(step, ONE, 3 * ONE - 1);
+      if (corr < 0) result.short_steps++;
+      if (corr > 0) result.long_steps++;
+      if (step == ONE) result.unit_steps++;
+      if (step < ONE || step > RATE_MAX + CORRECTION)
+        $error("lane model: step %0h outside 1.0 to 1.5625 samples", step);
       pos = pos + step - ONE;
 
       if (ontime == 0) begin
@@ -343,11 +354,12 @@ package acq_model_pkg;
         error = mid_i * (early_i - y_i) + mid_q * (early_q - y_q);
         scaled = sat(rnd(error, 6), 16);
         integ = integ + rnd(scaled, 5);
-        if (integ < -32768) result.integ_clamps_low++;
-        if (integ > 32767) result.integ_clamps_high++;
-        integ = sat(integ, 16);
+        if (integ < -CORRECTION) result.integ_clamps_low++;
+        if (integ > CORRECTION) result.integ_clamps_high++;
+        integ = clamp(integ, -CORRECTION, CORRECTION);
         pending_tick.push_back(tick + 4);
-        pending_value.push_back(sat(scaled + integ, 16));
+        pending_value.push_back(clamp(scaled + integ, -CORRECTION, CORRECTION));
+        if (result.first_correction == 0) result.first_correction = int'(pending_value[$]);
       end
 
       // lock metric

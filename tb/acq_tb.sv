@@ -133,6 +133,7 @@ module acq_tb;
     longint first_sample;
     longint last_sample;
     real symbol_samples;
+    real delay;
     int symbols;
     real amplitude;
     real rolloff;
@@ -195,7 +196,7 @@ module acq_tb;
                  * $cos(2.0 * 3.14159265358979 * (bursts[b].offset + 0.5 * sweep * elapsed) * elapsed / 16.0);
         base_q = base_i;
       end else begin
-        position = real'(n - bursts[b].first_sample) / (16.0 * bursts[b].symbol_samples);
+        position = (real'(n - bursts[b].first_sample) / 16.0 - bursts[b].delay) / bursts[b].symbol_samples;
         if (position < -6.0 || position > real'(bursts[b].symbols) + 6.0) continue;
         base_i = 0.0;
         base_q = 0.0;
@@ -221,13 +222,15 @@ module acq_tb;
     value_q = int'(clamp(longint'($floor(total_q + 0.5)), -512, 511));
   endfunction
 
+  // delay moves the symbols later by a number of channel samples
   function automatic void add_burst(int channel, longint first_sample, longint last_sample, real half_period,
-                                    real amplitude);
+                                    real amplitude, real delay = 0.0);
     burst_t burst;
     burst.channel = channel;
-    // symbols start on a block boundary, which puts a 1.0 half-period burst on the sample grid
+    // symbols start on a block boundary
     burst.first_sample = first_sample - first_sample % 16;
     burst.symbol_samples = 2.0 * half_period;
+    burst.delay = delay;
     burst.symbols = int'(real'(last_sample - first_sample) / (16.0 * burst.symbol_samples));
     burst.last_sample = last_sample;
     burst.amplitude = amplitude;
@@ -246,6 +249,7 @@ module acq_tb;
     burst.first_sample = first_sample;
     burst.last_sample = last_sample;
     burst.symbol_samples = 0.0;
+    burst.delay = 0.0;
     burst.symbols = 0;
     burst.amplitude = amplitude;
     burst.rolloff = 0.0;
@@ -317,7 +321,7 @@ module acq_tb;
   bit previous_ready;
   logic [63:0] previous_data;
   logic [63:0] last_taken;
-  int taken_rates [$];
+  logic [63:0] taken_reports [$];
   bit trace_reports;
 
   // read checks follow the model over the access window
@@ -550,7 +554,7 @@ module acq_tb;
         last_taken = rpt_data;
         reports_taken++;
         if (trace_reports) $display("report taken at cycle %0d: %s", core_cycle, report_fields(rpt_data));
-        if (taken_rates.size() < 64) taken_rates.push_back(int'(rpt_data[7:4]));
+        if (taken_reports.size() < 4096) taken_reports.push_back(rpt_data);
       end
       previous_valid = rpt_valid === 1'b1;
       previous_ready = rpt_ready === 1'b1;
@@ -568,6 +572,10 @@ module acq_tb;
   longint cfg_reset_cycles;
   longint core_reset_cfg_cycles;
   bit previous_ack;
+  bit request_dropped;
+  bit cfg_reset_seen;
+
+  always @(negedge rst_cfg_n) cfg_reset_seen = 1;
 
   always @(negedge clk_cfg) begin
     if (!checking) begin
@@ -584,6 +592,12 @@ module acq_tb;
     // an acknowledge in flight may still arrive just after the core reset begins
     if (cfg_ack === 1'b1 && !previous_ack && core_reset_cfg_cycles > 4)
       fail("R5: cfg_ack rises while the core is in reset");
+    // cfg_ack stays 1 until the host drops cfg_req, whatever the core does
+    if (cfg_ack === 1'b1 && !previous_ack) request_dropped = 0;
+    if (cfg_req !== 1'b1) request_dropped = 1;
+    if (checking && previous_ack && cfg_ack === 1'b0 && !request_dropped && rst_cfg_n === 1'b1 && !cfg_reset_seen)
+      fail($sformatf("S4: cfg_ack falls at core cycle %0d while cfg_req is held", core_cycle));
+    cfg_reset_seen = !rst_cfg_n;
     previous_ack = cfg_ack === 1'b1;
   end
 
@@ -896,15 +910,19 @@ module acq_tb;
     $display("test %s: chn_ samples %0d, report cycles %0d, reset cycles %0d, reports taken %0d, made %0d, dropped %0d",
              test_name, chn_compared, rpt_cycles_compared, reset_cycles_checked, reports_taken, engine.stat_reports,
              engine.stat_drops);
-    $display("test %s: passes %0d, requests %0d, grants %0d, hold cycles %0d (longest %0d), step clamps %0d low %0d high, register checks %0d",
+    $display("test %s: passes %0d, requests %0d, grants %0d, hold cycles %0d (longest %0d), steps %0d short %0d long %0d of 1.0, register checks %0d",
              test_name, engine.stat_passes, engine.stat_requests, engine.stat_grants, engine.stat_hold_cycles,
-             engine.stat_max_hold_run, engine.stat_step_clamps_low, engine.stat_step_clamps_high, register_checks);
+             engine.stat_max_hold_run, engine.stat_short_steps, engine.stat_long_steps, engine.stat_unit_steps,
+             register_checks);
+    $display("test %s: at 0x11000 %0d short steps, reports after a late start %0d, after an early start %0d; at 0x18000 reports %0d at %0d positions",
+             test_name, engine.stat_fast_short_steps, engine.stat_fast_late_reports, engine.stat_fast_early_reports,
+             engine.stat_slow_reports, $countones(engine.stat_slow_positions));
     begin
       string text;
       text = "";
       for (int l = 0; l < lanes; l++)
         text = {text, $sformatf(" %0d/%0d", engine.stat_integ_clamps_low[l], engine.stat_integ_clamps_high[l])};
-      $display("test %s: integrator updates clamped at -32768/32767 by lane%s", test_name, text);
+      $display("test %s: integrator updates clamped at -0x1000/0x1000 by lane%s", test_name, text);
     end
     $display("test %s: agreement counts below the threshold %0d, on it %0d", test_name, engine.stat_uw_below,
              engine.stat_uw_equal);
@@ -961,6 +979,8 @@ module acq_tb;
     cfg_reset_cycles = 0;
     core_reset_cfg_cycles = 0;
     previous_ack = 0;
+    request_dropped = 1;
+    cfg_reset_seen = 0;
     last_taken = '0;
     // the channelizer latency is learnt once and kept through core resets
     latency_steps = -1;

@@ -16,13 +16,13 @@ endfunction
 // Band of the full and the partial load, so that the two differ only in their
 // configuration. Every channel carries bursts from the first sample on, one
 // per round of the full sweep and back to back, with half-symbol periods across
-// the candidate range. At an amplitude of 70 each, the sum of all 16 is
-// clipped in about 5% of the samples.
+// the candidate range and at both ends of the clamp. At an amplitude of 70
+// each, the sum of all 16 is clipped in about 5% of the samples.
 task automatic load_band(longint enabled);
   real half_periods [3][16] = '{
-    '{1.2, 1.4667, 1.0, 1.7333, 1.1333, 1.9333, 1.3333, 1.0667, 1.5333, 1.0, 1.8, 1.0667, 1.2667, 1.1333, 1.6667, 2.0},
-    '{1.8667, 0.99, 1.3333, 1.0, 1.6, 1.2667, 1.0, 1.0667, 1.2, 1.6, 1.5333, 1.0, 1.9333, 1.4, 1.1333, 2.0},
-    '{1.0, 1.2, 1.7333, 1.4, 1.0667, 1.0, 1.8, 1.3333, 1.0, 1.4667, 1.2, 1.9333, 1.0667, 1.6, 1.2667, 1.1333}};
+    '{1.1445, 1.2539, 1.0625, 1.3633, 1.1172, 1.4453, 1.1992, 1.0898, 1.2813, 1.0625, 1.3906, 1.0898, 1.1719, 1.1172, 1.3359, 1.5},
+    '{1.418, 1.055, 1.1992, 1.0625, 1.3086, 1.1719, 1.0625, 1.0898, 1.1445, 1.3086, 1.2813, 1.0625, 1.4453, 1.2266, 1.1172, 1.5},
+    '{1.0625, 1.1445, 1.3633, 1.2266, 1.0898, 1.0625, 1.3906, 1.1992, 1.0625, 1.2539, 1.1445, 1.4453, 1.0898, 1.3086, 1.1719, 1.1172}};
 
   for (int round = 0; round < 3; round++) begin
     for (int channel = 0; channel < 16; channel++) begin
@@ -45,7 +45,7 @@ task automatic test_workload();
   longint passes;
   int figure;
 
-  finding = "workload: R6 R7 R14";
+  finding = "workload: R14 S1 S2";
   reports_required = 1;
   bench_start();
   probe_lanes();
@@ -86,7 +86,7 @@ task automatic test_workload();
   reg_check(ADDR_REPORT_DROPS, "(workload end)");
   reg_check(ADDR_STATUS, "(workload end)");
   $display("reports seen %0d, made %0d, dropped %0d", reports_taken, engine.stat_reports, engine.stat_drops);
-  require(engine.stat_step_clamps_low > 0, "R7: no lane step reached the 1.0 sample floor in the workload");
+  require(engine.stat_fast_short_steps > 0, "S1: no lane at 0x11000 shortened its step in the workload");
 endtask
 
 task automatic test_partial();
@@ -99,7 +99,7 @@ task automatic test_partial();
   probe_lanes();
   // the highest lane alone runs every candidate in rank order
   reg_write(ADDR_LANE_ENABLE, 32'h1 << (lanes - 1));
-  for (int r = 0; r < 16; r++) set_rate(r, 32'h10000 + 32'h800 * r);
+  for (int r = 0; r < 16; r++) set_rate(r, 32'h11000 + 32'h770 * r);
   // through the first visit every pass reports, which shows its candidate
   reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
   reg_write(ADDR_UW_THRESHOLD, 32'd0);
@@ -116,11 +116,11 @@ task automatic test_partial();
   reg_write(ADDR_LOCK_THRESHOLD, 32'h40);
   reg_write(ADDR_UW_THRESHOLD, 32'd28);
   wait_cycles(200);
-  require(taken_rates.size() >= 16, $sformatf("R8: %0d reports in the first visit, one per pass expected",
-                                               taken_rates.size()));
-  for (int n = 0; n < 16 && n < taken_rates.size(); n++)
-    require(taken_rates[n] == n, $sformatf("R8: report %0d of the first visit is for candidate %0d", n,
-                                           taken_rates[n]));
+  require(taken_reports.size() >= 16, $sformatf("R8: %0d reports in the first visit, one per pass expected",
+                                                 taken_reports.size()));
+  for (int n = 0; n < 16 && n < taken_reports.size(); n++)
+    require(taken_reports[n][7:4] == 4'(n), $sformatf("R8: report %0d of the first visit is for candidate %0d", n,
+                                                      taken_reports[n][7:4]));
 
   wait_until_cycle(enabled + 2100 + 4 * visit + 300);
   reg_check(ADDR_PASS_COUNT, "(partial end)");
@@ -142,34 +142,68 @@ task automatic test_idle();
   require(rpt_cycles_compared >= 4000, "idle: too few cycles checked");
 endtask
 
+// Every candidate at one rate, so the lanes of a pass lock in step and request
+// in the same cycles. The rate is the fast end of the clamp range first and
+// then the slow end, with bursts at exactly that rate.
 task automatic test_contention();
   longint enabled;
+  longint restart;
   logic [31:0] first_count;
   logic [31:0] second_count;
+  longint fast_reports;
+  int positions;
 
-  finding = "contention: R2 R3 R4 R14";
+  finding = "contention: R2 R3 R4 R14 S1 S2";
   reports_required = 1;
   bench_start();
   probe_lanes();
   reg_write(ADDR_LANE_ENABLE, all_lanes());
-  // every candidate at one rate: the lanes of a pass run in step
-  for (int r = 0; r < 16; r++) set_rate(r, 32'h10000);
+  for (int r = 0; r < 16; r++) set_rate(r, 32'h11000);
   reg_write(ADDR_CONTROL, 32'h1);
   // channels enabled before the first sample, so the first chn_ output fixes the latency
   reg_write(ADDR_CHANNEL_ENABLE, (32'h1 << 5) | (32'h1 << 11));
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 1.0, 220.0);
-  add_burst(11, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 1.0, 140.0);
+
+  // The symbols of channel 11 lie half a symbol later than those of channel
+  // 5, so a window that starts early on one starts late on the other.
+  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 5000), 1.0625, 220.0);
+  add_burst(11, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 5000), 1.0625, 140.0, 1.0625);
+  add_burst(5, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000), 1.5, 170.0);
+  add_burst(11, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000), 1.5, 120.0, 0.75);
   wait_passes(2);
   reg_read(ADDR_PASS_COUNT, first_count);
-  wait_until_cycle(enabled + 7600);
+  wait_until_cycle(enabled + 4800);
   reg_read(ADDR_PASS_COUNT, second_count);
-  require(second_count > first_count + 8, "R2: PASS_COUNT stops advancing under contention");
+  require(second_count > first_count + 6, "R2: PASS_COUNT stops advancing under contention");
+  fast_reports = engine.stat_reports;
+
+  // The slow end. The channels are disabled until the last visit is over
+  // and the rates are written, and enabled again. Their first visits then
+  // start from cleared table words on windows of the slow bursts. Every lane
+  // with 32 decisions requests, so a report shows that the loop found the word.
+  wait_pass_quiet();
+  reg_write(ADDR_CHANNEL_ENABLE, 32'h0);
+  wait_cycles(1000);
+  for (int r = 0; r < 16; r++) set_rate(r, 32'h18000);
+  reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
+  reg_write(ADDR_CHANNEL_ENABLE, (32'h1 << 5) | (32'h1 << 11));
+  restart = core_cycle;
+  wait_until_cycle(restart + 2100 + 3 * 2100);
+
+  positions = $countones(engine.stat_slow_positions);
+  $display("reports at 0x11000: %0d (%0d after a late start, %0d after an early start); at 0x18000: %0d at %0d positions",
+           fast_reports, engine.stat_fast_late_reports, engine.stat_fast_early_reports, engine.stat_slow_reports,
+           positions);
   require(engine.stat_max_hold_run == lanes - 1,
           $sformatf("contention: longest hold %0d cycles, the run must reach %0d", engine.stat_max_hold_run,
                     lanes - 1));
-  require(engine.stat_reports >= 8, "contention: too few reports under contention");
+  require(fast_reports >= 8, "contention: too few reports at 0x11000");
+  require(engine.stat_fast_late_reports > 0 && engine.stat_fast_early_reports > 0,
+          "S1: at 0x11000 reports must follow both late and early starts");
+  require(engine.stat_fast_short_steps > 0, "S1: no lane at 0x11000 shortened its step");
+  require(engine.stat_slow_reports >= 8 && positions >= 8,
+          "S2: at 0x18000 the unique word must be found at 8 or more window positions");
 endtask
 
 task automatic test_backpressure();
@@ -181,14 +215,14 @@ task automatic test_backpressure();
   bench_start();
   probe_lanes();
   reg_write(ADDR_LANE_ENABLE, all_lanes());
-  for (int r = 0; r < 16; r++) set_rate(r, 32'h10000);
+  for (int r = 0; r < 16; r++) set_rate(r, 32'h11000);
   reg_write(ADDR_UW_THRESHOLD, 32'd12);
   reg_write(ADDR_CONTROL, 32'h1);
   // channels enabled before the first sample, so the first chn_ output fixes the latency
   reg_write(ADDR_CHANNEL_ENABLE, 32'h1 << 9);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(9, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 8000), 1.0, 220.0);
+  add_burst(9, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 8000), 1.0625, 220.0);
 
   // random ready through the first visit
   ready_mode = 2;
@@ -217,24 +251,52 @@ task automatic test_backpressure();
   wait_until_cycle(enabled + 2100 + 3 * 2100);
 endtask
 
+// Reports of one visit whose passes started from cleared table words. The
+// first pass runs candidates 0 to LANES-1 and the second the next LANES on
+// one window each, so within a group the lanes run alike, and their reports
+// must be equal but for the candidate, whatever their out-of-range rates.
+task automatic check_clamp_groups(int first, string when);
+  for (int group = 0; group < 2; group++) begin
+    logic [63:0] reports [$];
+    for (int n = first; n < taken_reports.size(); n++) begin
+      int candidate;
+      candidate = int'(taken_reports[n][7:4]);
+      if (candidate >= group * lanes && candidate < (group + 1) * lanes) reports.push_back(taken_reports[n]);
+    end
+    if (reports.size() != lanes) begin
+      fail($sformatf("%s: %0d reports from the candidates clamped to %s %s, %0d expected", group == 0 ? "S1" : "S2", reports.size(),
+                     group == 0 ? "0x11000" : "0x18000", when, lanes));
+      continue;
+    end
+    foreach (reports[n]) begin
+      if ({reports[n][63:8], reports[n][3:0]} != {reports[0][63:8], reports[0][3:0]})
+        fail($sformatf("%s: candidate %0d reports %s, candidate %0d %s %s, though both clamp to %s",
+                       group == 0 ? "S1" : "S2", reports[n][7:4], report_fields(reports[n]), reports[0][7:4], report_fields(reports[0]), when,
+                       group == 0 ? "0x11000" : "0x18000"));
+    end
+    register_checks++;
+  end
+endtask
+
 task automatic test_limits();
+  logic [31:0] low_rates [5] = '{32'h11000, 32'h10FFF, 32'h00000, 32'h0FFFF, 32'h08000};
+  logic [31:0] high_rates [5] = '{32'h18000, 32'h18001, 32'h3FFFF, 32'h20000, 32'h1FFFF};
   longint enabled;
   longint sweep_start;
   longint visits_before;
+  int first_report;
   logic [31:0] value;
 
-  finding = "limits: R6 R7 R9";
+  finding = "limits: R9 S1 S2";
   reports_required = 1;
   bench_start();
   probe_lanes();
   reg_write(ADDR_LANE_ENABLE, all_lanes());
-  // rates beyond both ends are clamped where they are used
-  set_rate(0, 32'h00000);
-  set_rate(1, 32'h0FFFF);
-  set_rate(2, 32'h10000);
-  set_rate(13, 32'h20000);
-  set_rate(14, 32'h20001);
-  set_rate(15, 32'h3FFFF);
+  // rates at and beyond both ends of the clamp range
+  for (int k = 0; k < lanes; k++) begin
+    set_rate(k, low_rates[k]);
+    set_rate(lanes + k, high_rates[k]);
+  end
   // every lane with 32 decisions requests, which shows its timing loop, and the
   // unique-word threshold sits where agreement counts commonly fall
   reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
@@ -245,9 +307,13 @@ task automatic test_limits();
   samples_on = 1;
   gap_period = 4;
   enabled = core_cycle;
-  // a symbol clock faster than the fastest candidate, then the slow end
+  // A symbol clock faster than the fastest candidate holds the loop's
+  // correction at -0x1000 and the step at exactly 1.0 sample. The slow end
+  // follows.
   add_burst(3, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 4400), 0.985, 200.0);
-  add_burst(3, sample_at_cycle(enabled + 4400), sample_at_cycle(enabled + 14000), 2.0, 200.0);
+  add_burst(3, sample_at_cycle(enabled + 4400), sample_at_cycle(enabled + 14000), 1.5, 200.0);
+  wait_visits(3, 2);
+  check_clamp_groups(0, "in the first visit");
 
   // the only channel disabled and enabled again in the middle of its third visit
   wait_visits(3, 3);
@@ -259,39 +325,37 @@ task automatic test_limits();
   wait_cycles(2600);
   reg_read(ADDR_STATUS, value, "(R9: after the enable again)");
   require(value[0] == 1'b0, "R9: the table clear after enabling the channel again never finishes");
-  wait_cycles(1000);
-  require(engine.visits_of[3] > visits_before, "R9: the model visits the channel again");
+  wait_visits(3, visits_before + 1);
+  first_report = taken_reports.size();
+  wait_visits(3, visits_before + 2);
+  check_clamp_groups(first_report, "in the first visit after the enable again");
   reg_check(ADDR_PASS_COUNT, "(R9: the channel must be visited again)");
-  require(engine.stat_step_clamps_low > 0, "R7: the step never reached its 1.0 sample floor");
+  require(engine.stat_unit_steps > 0, "S1: no step of exactly 1.0 sample at 0x11000");
   require(engine.stat_uw_equal > 0 && engine.stat_uw_below > 0,
           "limits: no agreement count fell on or below UW_THRESHOLD");
-  require(engine.stat_rate_reports[15] > 0 || engine.stat_rate_reports[14] > 0,
-          "R6: no report from a candidate clamped to 2.0");
-  require(engine.stat_rate_reports[0] > 0 || engine.stat_rate_reports[1] > 0,
-          "R6: no report from a candidate clamped to 1.0");
 
-  // Integrator limits. A carrier pair at an offset of f cycles per channel
+  // Correction limits. A carrier pair at an offset of f cycles per channel
   // sample holds a timing loop at a step of about 1 / (4 f) samples. The
-  // offsets sweep that step upwards in channel 3, from 1.5 to 2.4, and
-  // downwards in channel 4, from 1.88 to 1.25, out of reach of the candidates at
-  // 1.45 and 1.95, so their integrators run into both limits. Every pass
-  // reports, which shows each loop's state in the phase field. The gaps fall
-  // between the slots of the two adjacent channels too.
+  // offsets sweep that step upwards in channel 3, from 1.04 to 1.56, and
+  // downwards in channel 4, past the reach of the candidates at 1.15 and 1.4,
+  // so their integrators run into both limits. Every pass reports, which
+  // shows each loop's state in the phase field. The gaps fall between the
+  // slots of the two adjacent channels too.
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0);
-  wait_until_cycle(enabled + 14000);
-  for (int r = 0; r < 16; r++) set_rate(r, (r < 8) ? 32'h1_7333 : 32'h1_F333);
+  wait_until_cycle(core_cycle + 1000);
+  for (int r = 0; r < 16; r++) set_rate(r, (r < 8) ? 32'h1_2666 : 32'h1_6666);
   reg_write(ADDR_UW_THRESHOLD, 32'd0);
   gap_period = 16;
   sweep_start = core_cycle;
-  add_pair(3, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 22000), 0.1667, 0.105, 480.0);
-  add_pair(4, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 22000), 0.133, 0.2, 480.0);
+  add_pair(3, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 9000), 0.24, 0.16, 480.0);
+  add_pair(4, sample_at_cycle(sweep_start), sample_at_cycle(sweep_start + 9000), 0.16, 0.24, 480.0);
   reg_write(ADDR_CHANNEL_ENABLE, 32'h18);
-  wait_until_cycle(sweep_start + 22000);
+  wait_until_cycle(sweep_start + 9000);
   for (int l = 0; l < lanes; l++) begin
     require(engine.stat_integ_clamps_high[l] > 0,
-            $sformatf("limits: the integrator of lane %0d never reached 32767", l));
+            $sformatf("limits: the integrator of lane %0d never reached 0x1000", l));
     require(engine.stat_integ_clamps_low[l] > 0,
-            $sformatf("limits: the integrator of lane %0d never reached -32768", l));
+            $sformatf("limits: the integrator of lane %0d never reached -0x1000", l));
   end
 endtask
 
@@ -359,7 +423,7 @@ task automatic test_registers();
                                   16'h0043, 16'h0080, 16'h1004, 16'h8040, 16'hFFFC};
   longint enabled;
 
-  finding = "registers: R6 R8";
+  finding = "registers: R8 S1 S2";
   reports_required = 1;
   bench_start();
 
@@ -391,7 +455,7 @@ task automatic test_registers();
   end
   reg_write(ADDR_LOCK_THRESHOLD, 32'hA5C3_8001);
   reg_write(ADDR_UW_THRESHOLD, 32'h0000_00D5);
-  for (int r = 0; r < 16; r++) set_rate(r, 32'h10000 + 32'h1111 * r);
+  for (int r = 0; r < 16; r++) set_rate(r, 32'h11000 + 32'h700 * r);
 
   // read-only registers ignore writes
   reg_write(ADDR_ID, 32'h0);
@@ -419,8 +483,8 @@ task automatic test_registers();
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0081);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(0, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 1.0, 200.0);
-  add_burst(7, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 2.0, 200.0);
+  add_burst(0, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 1.0625, 200.0);
+  add_burst(7, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 9000), 1.5, 200.0);
   wait_passes(1);
   wait_pass_quiet();
   reg_write(ADDR_LANE_ENABLE, 32'h5 & all_lanes());
@@ -448,16 +512,139 @@ task automatic test_registers();
   reg_check(ADDR_PASS_COUNT, "(traffic)");
   require(engine.stat_drops > 0, "registers: no drop to clear");
   require(engine.stat_rate_reports[1] > 0 || engine.stat_rate_reports[2] > 0,
-          "R6: no report from a candidate with an out-of-range rate");
+          "S1 S2: no report from a candidate with an out-of-range rate");
+endtask
+
+// A core reset after cfg_ack rose for a write of CONTROL.run = 1, with
+// cfg_req held for hold_cycles clk_cfg cycles after the release. cfg_ack must
+// stay 1 until cfg_req falls and never rise again for that access, and the
+// write must not be made again, so CONTROL keeps its reset value. With
+// read_first the host drops cfg_req in the reset instead and reads CONTROL in
+// the first clk_cfg cycle after the release.
+task automatic held_acknowledge(int delay, real offset_ns, int length, int hold_cycles, bit read_first);
+  int edges;
+  int dropped;
+  logic [31:0] value;
+
+  @(posedge clk_cfg);
+  cfg_write <= 1'b1;
+  cfg_addr <= ADDR_CONTROL;
+  cfg_wdata <= 32'h1;
+  cfg_req <= 1'b1;
+  registers.write_begin(ADDR_CONTROL, 32'h1);
+  edges = 0;
+  do begin
+    @(posedge clk_cfg);
+    edges++;
+  end while (cfg_ack !== 1'b1 && edges < 400);
+  registers.write_end();
+  if (cfg_ack !== 1'b1) begin
+    fail("register port: no acknowledge for a write of CONTROL");
+    cfg_req <= 1'b0;
+    return;
+  end
+  repeat (delay) @(posedge clk_cfg);
+  #(offset_ns);
+
+  fork
+    core_reset_pulse(length);
+  join_none
+  wait (rst_core_n === 1'b0);
+  if (read_first) begin
+    @(posedge clk_cfg);
+    cfg_req <= 1'b0;
+    wait (rst_core_n === 1'b1);
+    reg_read(ADDR_CONTROL, value, "(S4: read in the first cycle after the core reset)");
+    require(value == 32'h0, "S4: an acknowledged write of CONTROL is made again after a core reset");
+    return;
+  end
+  dropped = 0;
+  while (rst_core_n === 1'b0) begin
+    @(posedge clk_cfg);
+    if (cfg_ack !== 1'b1) dropped++;
+  end
+  repeat (hold_cycles) begin
+    @(posedge clk_cfg);
+    if (cfg_ack !== 1'b1) dropped++;
+  end
+  require(dropped == 0, $sformatf("S4: cfg_ack is 0 in %0d cycles of a core reset of %0d cycles and after it, with cfg_req held",
+                                  dropped, length));
+  cfg_req <= 1'b0;
+  edges = 0;
+  do begin
+    @(posedge clk_cfg);
+    edges++;
+  end while (cfg_ack !== 1'b0 && edges < 400);
+  repeat (24) begin
+    @(posedge clk_cfg);
+    if (cfg_ack !== 1'b0) fail("S4: a second acknowledge for a write acknowledged before a core reset");
+  end
+  reg_read(ADDR_CONTROL, value, "(S4: the write acknowledged before the core reset)");
+  require(value == 32'h0, "S4: an acknowledged write of CONTROL is made again after a core reset");
+endtask
+
+// A short core reset delay core cycles after the host raised a write of
+// CONTROL.run = 1 while CONTROL was already 1. If the core made the access
+// before the reset and its acknowledge still arrives, cfg_rdata shows 1 and
+// the reset has cleared CONTROL. If the access is made after the release, on
+// reset values, cfg_rdata shows 0 and CONTROL holds 1. Anything else means an
+// access made twice or lost.
+task automatic acknowledge_in_flight(int delay, int length, ref int kept, ref int repeated);
+  int edges;
+  int acknowledges;
+  logic [31:0] returned;
+  logic [31:0] value;
+
+  reg_write(ADDR_CONTROL, 32'h1);
+  @(posedge clk_cfg);
+  cfg_write <= 1'b1;
+  cfg_addr <= ADDR_CONTROL;
+  cfg_wdata <= 32'h1;
+  cfg_req <= 1'b1;
+  wait_cycles(delay);
+  #1.7;
+  core_reset_pulse(length);
+
+  edges = 0;
+  while (cfg_ack !== 1'b1 && edges < 400) begin
+    @(posedge clk_cfg);
+    edges++;
+  end
+  if (cfg_ack !== 1'b1) begin
+    fail($sformatf("S4: no acknowledge after a core reset %0d cycles into a write", delay));
+    cfg_req <= 1'b0;
+    return;
+  end
+  returned = cfg_rdata;
+  @(posedge clk_cfg);
+  cfg_req <= 1'b0;
+  acknowledges = 1;
+  repeat (16) begin
+    bit previous;
+    previous = cfg_ack === 1'b1;
+    @(posedge clk_cfg);
+    if (cfg_ack === 1'b1 && !previous) acknowledges++;
+  end
+  require(acknowledges == 1 && cfg_ack === 1'b0,
+          $sformatf("S4: %0d acknowledges for one write after a core reset %0d cycles into it", acknowledges, delay));
+
+  // the register model learns the outcome from the read
+  registers.set_only(REG_CONTROL, 32'h0);
+  registers.add(REG_CONTROL, 32'h1);
+  reg_read(ADDR_CONTROL, value, "(S4: after a core reset with the acknowledge in flight)");
+  if (returned == 32'h1 && value == 32'h0) kept++;
+  else if (returned == 32'h0 && value == 32'h1) repeated++;
+  else fail($sformatf("S4: a core reset %0d cycles into a write of CONTROL returns %08h and leaves %08h", delay,
+                      returned, value));
+  registers.set_only(REG_CONTROL, value);
 endtask
 
 // Core reset in the middle of traffic and of an access
 task automatic test_reset_core();
   int reset_steps [4] = '{24, 61, 95, 130};
   longint enabled;
-  bit acknowledge_fell;
 
-  finding = "reset_core: R5";
+  finding = "reset_core: R5 S4";
   reports_required = 1;
   bench_start();
   probe_lanes();
@@ -468,8 +655,8 @@ task automatic test_reset_core();
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0420);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.0, 200.0);
-  add_burst(10, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.2667, 150.0);
+  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.0625, 200.0);
+  add_burst(10, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 40000), 1.1719, 150.0);
   wait_reports_made(2);
 
   // reset while a write waits for its acknowledge; samples keep coming
@@ -485,27 +672,25 @@ task automatic test_reset_core();
   reg_check(ADDR_STATUS, "(after the core reset)");
   reg_check(ADDR_PASS_COUNT, "(after the core reset)");
 
-  // reset after the acknowledge while the host still holds the request
-  @(posedge clk_cfg);
-  cfg_write <= 1'b0;
-  cfg_addr <= ADDR_CONTROL;
-  cfg_req <= 1'b1;
-  wait (cfg_ack === 1'b1);
-  fork
-    core_reset_pulse(40);
-  join_none
-  wait (rst_core_n === 1'b0);
-  acknowledge_fell = 0;
-  while (rst_core_n === 1'b0) begin
-    @(posedge clk_cfg);
-    if (cfg_ack === 1'b0) acknowledge_fell = 1;
+  // Core resets after an acknowledged write of CONTROL.run, with the request
+  // held, at several moments and lengths. Then short resets while the
+  // acknowledge of a write is in flight.
+  held_acknowledge(0, 0.0, 3, 12, 0);
+  held_acknowledge(1, 3.1, 12, 12, 0);
+  held_acknowledge(3, 7.7, 40, 1, 0);
+  held_acknowledge(0, 13.9, 2, 3, 0);
+  held_acknowledge(2, 5.3, 30, 0, 1);
+  begin
+    int kept;
+    int repeated;
+    kept = 0;
+    repeated = 0;
+    for (int delay = 4; delay < 16; delay++) acknowledge_in_flight(delay, 2 + delay % 2, kept, repeated);
+    $display("core resets with the acknowledge in flight: %0d acknowledges kept, %0d accesses made after the release",
+             kept, repeated);
+    require(kept > 0, "S4: no core reset fell between an access and its acknowledge");
+    require(repeated > 0, "S4: no core reset fell before the access it interrupted");
   end
-  require(acknowledge_fell, "R5: cfg_ack stays high through a core reset");
-  wait (cfg_ack === 1'b1);
-  @(posedge clk_cfg);
-  require(cfg_rdata == 32'h0, $sformatf("R5: CONTROL read again after the core reset gives %08h", cfg_rdata));
-  cfg_req <= 1'b0;
-  wait (cfg_ack === 1'b0);
 
   // an access in the first cfg cycle after the release
   drive_in_reset = 0;
@@ -571,24 +756,69 @@ task automatic test_reset_core();
   drive_in_reset = 0;
 endtask
 
+// A cfg reset at 24 moments from the request of a write to the fall of its
+// acknowledge, each after the register was set to old_value. The register
+// must then hold old_value or new_value, never a mixture of the two, and the
+// caller checks that no other register changed.
+task automatic cfg_reset_sweep(logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value);
+  real lengths [3] = '{13.0, 35.0, 70.0};
+  int landed;
+  int lost;
+  landed = 0;
+  lost = 0;
+  for (int n = 0; n < 24; n++) begin
+    logic [31:0] value;
+    reg_write(address, old_value);
+    fork
+      reg_write(address, new_value);
+      begin
+        wait (cfg_req === 1'b1);
+        #(real'(n) * 7.3 + 0.9);
+        rst_cfg_n = 1'b0;
+        #(lengths[n % 3]);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    // the host sees the end of the reset only at a clk_cfg edge
+    @(posedge clk_cfg);
+    reg_read(address, value, $sformatf("(S3: cfg reset %0.1f ns into a write)", real'(n) * 7.3 + 0.9));
+    if (value == (new_value & register_mask(register_number(address), lanes))) landed++;
+    else if (value == (old_value & register_mask(register_number(address), lanes))) lost++;
+    registers.set_only(register_number(address), value);
+  end
+  $display("cfg resets around writes of %s: %0d landed, %0d lost", register_name(address), landed, lost);
+  require(landed > 0 && lost > 0,
+          $sformatf("S3: the cfg resets around writes of %s must stop some of them and let others land",
+                    register_name(address)));
+endtask
+
 // Register port reset in the middle of traffic and of an access
 task automatic test_reset_cfg();
   longint enabled;
   longint reports_before;
 
-  finding = "reset_cfg: R5";
+  finding = "reset_cfg: R5 S3";
   reports_required = 1;
   bench_start();
   probe_lanes();
   reg_write(ADDR_LANE_ENABLE, all_lanes());
   reg_write(ADDR_UW_THRESHOLD, 32'd20);
+
+  // resets around writes before the traffic starts, so that no pass samples
+  // a register while the bench cannot know its value
+  cfg_reset_sweep(ADDR_CHANNEL_ENABLE, 32'h0020, 32'hFFFF);
+  cfg_reset_sweep(ADDR_RATE + 16'd28, 32'h1_2C3A, 32'h2_D3C5);
+  check_all_registers("(S3: after cfg resets around writes)");
+
+  // candidates 0 to 5 run at the burst's rate
+  for (int r = 0; r < 6; r++) set_rate(r, 32'h11000);
   set_rate(15, 32'h20000);
   reg_write(ADDR_CONTROL, 32'h1);
   // channels enabled before the first sample, so the first chn_ output fixes the latency
   reg_write(ADDR_CHANNEL_ENABLE, 32'h0020);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 20000), 1.0, 200.0);
+  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 20000), 1.0625, 150.0);
   wait_reports_made(1);
 
   // a write that clamps to the same rate either lands or not
@@ -643,9 +873,9 @@ task automatic test_enables();
   reg_write(ADDR_CHANNEL_ENABLE, 32'hFFFF);
   samples_on = 1;
   enabled = core_cycle;
-  add_burst(0, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.0, 150.0);
-  add_burst(6, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.2, 150.0);
-  add_burst(11, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.0667, 150.0);
+  add_burst(0, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.0625, 150.0);
+  add_burst(6, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.1445, 150.0);
+  add_burst(11, sample_at_cycle(enabled), sample_at_cycle(enabled + 12000), 1.0898, 150.0);
 
   // every channel eligible, but CONTROL.run is 0 and then no lane is enabled
   wait_until_cycle(enabled + 2400);

@@ -11,7 +11,8 @@ fi
 test_name=$1
 shift
 
-build=build/bench
+# ACQ_BENCH_BUILD gives a build folder of its own, for runs side by side
+build=${ACQ_BENCH_BUILD:-build/bench}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # RTL as listed in design.json, else every file in rtl/ with packages first
 if [ -n "$ACQ_RTL_FILES" ]; then
