@@ -9,7 +9,7 @@ SIGNOFF_RUN := signoff run signoff/acq.toml --out build/signoff/acq
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := feed-points scan-flush four-state gated-flops power-final check-floorplan-final
+OWN_CHECKS := lane-range cfg-port feed-points scan-flush four-state gated-flops power-final check-floorplan-final
 
 signoff: final
 	@failed=""; \
@@ -72,18 +72,57 @@ check-floorplan-final:
 	grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
 	exit $$status
 
-# Power at idle and partial load against full load, from the testbench runs
-# on the placed netlist (parasitics estimated from placement)
+# Power at idle and partial load against full load, from the testbench runs,
+# judged at the slow corner. The placed netlist has parasitics estimated from
+# placement.
 power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 	scripts/power/run_power.py --netlist $(BUILD)/detail_place.v --layout $(BUILD)/detail_place.def \
 	    --build build/power --threads $(THREADS)
 
-# The same on the final netlist and layout
-power-final:
+# The same on the final netlist and layout, with extracted parasitics
+power-final: $(FINAL)/acq.slow.spef $(FINAL)/acq.typical.spef
 	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
+	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
 	    --build build/power-final --threads $(THREADS)
 
 # The README's layout picture, a reduced copy of the final layout picture
 .PHONY: doc-picture
 doc-picture:
 	convert $(REPORTS)/layout.png -resize 520x -colors 48 PNG8:doc/layout.png
+
+# Register port alone: random accesses and resets of both clocks, every
+# register file access checked against the host's own
+.PHONY: cfg-port cfg-port-bad
+cfg-port:
+	@scripts/cfg_port/run.sh rtl/acq_cfg_port.sv $(BUILD)/cfg_port/good
+
+# The same bench must fail on a copy of the port whose holding registers
+# take the cfg reset
+cfg-port-bad:
+	@mkdir -p $(BUILD)/cfg_port/bad
+	@python3 scripts/cfg_port/reset_holding.py rtl/acq_cfg_port.sv $(BUILD)/cfg_port/bad/acq_cfg_port.sv
+	@if scripts/cfg_port/run.sh $(BUILD)/cfg_port/bad/acq_cfg_port.sv $(BUILD)/cfg_port/bad > $(BUILD)/cfg_port/bad/result.txt; then \
+	    echo "FAIL cfg-port-bad: the port bench passed holding registers that take the cfg reset"; exit 1; fi
+	@if ! grep -q "holding registers change" $(BUILD)/cfg_port/bad/result.txt; then \
+	    tail -5 $(BUILD)/cfg_port/bad/result.txt; echo "FAIL cfg-port-bad: the port bench failed for another reason"; exit 1; fi
+	@echo "PASS cfg-port-bad: the port bench fails on holding registers that take the cfg reset"
+
+# Unique-word start positions at the ends of the rate range, on the reference
+# model
+.PHONY: lane-range lane-range-bad
+lane-range:
+	python3 model/lane_range.py
+
+# The same check must fail on a copy of the model with the old rate clamp of
+# 1.0 to 2.0 and the step saturated at 1.0
+lane-range-bad:
+	@mkdir -p $(BUILD)/lane_range
+	@sed -e 's/^CORRECTION = 0x1000$$/CORRECTION = 0x7FFF/' -e 's/^RATE_MIN = ONE + CORRECTION$$/RATE_MIN = ONE/' \
+	    -e 's/^RATE_MAX = 0x18000$$/RATE_MAX = 2 * ONE/' \
+	    -e 's/pos = pos + nominal + corr - ONE/pos = pos + max(ONE, nominal + corr) - ONE/' \
+	    model/acq_model.py > $(BUILD)/lane_range/old_rules.py
+	@if cmp -s model/acq_model.py $(BUILD)/lane_range/old_rules.py; then \
+	    echo "FAIL lane-range-bad: the model copy was not changed"; exit 1; fi
+	@if python3 model/lane_range.py --model $(BUILD)/lane_range/old_rules.py; then \
+	    echo "FAIL lane-range-bad: the check passed the old rate rules"; exit 1; fi
+	@echo "PASS lane-range-bad: the check fails on the old rate rules"

@@ -23,6 +23,12 @@ step() {
 # coverage (from RTL freeze on) and the mutants
 step function signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Own function checks: the reference model's word positions at the ends of
+# the rate range, and the register port alone under random resets, each with
+# its known-bad copy
+step lane-range make lane-range lane-range-bad
+step cfg-port make cfg-port cfg-port-bad
+
 # Flow through global placement, constraint and supply checks, floorplan
 # check, and the placed netlist proved equal to the RTL
 step flow make ci-flow
