@@ -170,3 +170,61 @@ $(BUILD)/equivalence/%.pass: $(STAMPS)/equivalence_%.hash
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Hand-off views
+# Parasitics are extracted once from the final layout, and each corner's
+# timing model is written in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+SPEF := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_TOP).$(corner).spef)
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN_TOP).,gds v sdc $(addsuffix .spef,$(VIEW_CORNERS)))
+VIEW_FILES := $(VIEW_COPIES) $(addprefix $(VIEWS)/$(DESIGN_TOP).,lef func.sdc shift.sdc $(addsuffix .lib,$(VIEW_CORNERS)))
+
+.PHONY: spef views
+spef: $(SPEF)
+views: $(VIEWS)/MANIFEST
+
+INPUTS_extract = $(FINAL)/$(DESIGN_TOP).odb flow/extract.tcl flow/settings.tcl tools/tools.mk
+INPUTS_abstract = $(FINAL)/$(DESIGN_TOP).odb flow/abstract.tcl $(FLOW_COMMON)
+VIEW_INPUTS = $(FINAL)/$(DESIGN_TOP).odb flow/views.tcl flow/settings.tcl $(SDC) tools/tools.mk
+INPUTS_views_slow = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).slow.spef
+INPUTS_views_typical = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).typical.spef
+INPUTS_views_fast = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).fast.spef
+HANDOFF_STAMPED := extract abstract $(addprefix views_,$(VIEW_CORNERS))
+$(foreach stamp,$(HANDOFF_STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
+
+$(FINAL)/$(DESIGN_TOP).typical.spef: $(STAMPS)/extract.hash
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/extract.log flow/extract.tcl > /dev/null || { tail -20 $(LOGS)/extract.log; exit 1; }
+
+$(FINAL)/$(DESIGN_TOP).slow.spef $(FINAL)/$(DESIGN_TOP).fast.spef: $(FINAL)/$(DESIGN_TOP).typical.spef ;
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/abstract.hash
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null || { tail -20 $(LOGS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_TOP).func.sdc $(VIEWS)/$(DESIGN_TOP).shift.sdc: $(VIEWS)/$(DESIGN_TOP).lef ;
+
+$(VIEWS)/$(DESIGN_TOP).%.lib: $(STAMPS)/views_%.hash
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_TOP).sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(filter-out %.sdc,$(VIEW_COPIES)): $(VIEWS)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/MANIFEST: $(VIEW_FILES)
+	@{ echo "$(DESIGN_TOP) hand-off views of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with local changes')"; \
+	  echo "Corners: slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAMs -55 C)."; \
+	  echo "The timing models are of func mode, written without the input drivers of the constraints."; \
+	  echo "$(DESIGN_TOP).sdc is read with SIGNOFF_MODE set to func or shift and needs the sign-off helper."; \
+	  echo "$(DESIGN_TOP).func.sdc and $(DESIGN_TOP).shift.sdc are the same constraints as read on this layout."; \
+	  echo "The slow and fast SPEF differ from the typical one in their capacitance unit (1.12 and 0.88 pF)."; \
+	  echo; \
+	  cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)); } > $@
+	@cat $@

@@ -1,29 +1,83 @@
-# Power of one testbench run on the placed design, typical corner
+# Power of one testbench run at one corner
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 package require json
 
-foreach name {POWER_DEF POWER_ACTIVITY POWER_SCOPE POWER_REPORT POWER_UNITS SDC_FILE} {
+foreach name {POWER_DEF POWER_ACTIVITY POWER_SCOPE POWER_REPORT POWER_UNITS POWER_CORNER SDC_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
 }
 
 # Kit
+set corner $::env(POWER_CORNER)
+set view_names {slow slow_1p08V_125C typical typ_1p20V_25C}
+if {![dict exists $view_names $corner]} {
+    error "unknown corner $corner"
+}
+set view [dict get $view_names $corner]
 foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
     read_lef $lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_$view.lib
 foreach master $sram_masters {
-    read_liberty [kit_view lib ${master}_typ_1p20V_25C.lib]
+    read_liberty [kit_view lib ${master}_$view.lib]
 }
 
-# Placed design
+# Layout
+# A routed layout also has its clock tree, so its clocks are propagated.
 read_def $::env(POWER_DEF)
+set routed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+}
+set ::clock_tree_built [expr {$routed_nets > 0}]
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
-source $rc_script
-estimate_parasitics -placement
+
+# Parasitics
+# Estimates serve only a layout that has no wires yet.
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$spef ne ""} {
+    if {$routed_nets == 0} {
+        error "$::env(POWER_DEF) has no wires for the parasitics of $spef"
+    }
+    read_spef $spef
+    set parasitics extracted
+} elseif {$routed_nets > 0} {
+    error "$::env(POWER_DEF) is routed, so its parasitics must be extracted"
+} else {
+    source $rc_script
+    estimate_parasitics -placement
+    set parasitics estimated
+}
+
+# Drivers without parasitics
+# Unused SRAM outputs drive no net and are listed too, so only a driver with
+# a load counts.
+set unannotated_drivers 0
+if {$parasitics eq "extracted"} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set block [ord::get_db_block]
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        if {[set pin [get_pins -quiet $name]] ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            error "no pin or port $name"
+        }
+        if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            puts "no parasitics: $name"
+            incr unannotated_drivers
+        }
+    }
+}
 
 # Activity
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
@@ -142,6 +196,9 @@ foreach sta_inst [get_cells *] {
 
 # Results
 set report [open $::env(POWER_REPORT) w]
+puts $report "parasitics $parasitics"
+puts $report "routed_nets $routed_nets"
+puts $report "unannotated_drivers $unannotated_drivers"
 puts $report "annotated_pins $annotated_pins"
 puts $report "total_pins $total_pins"
 puts $report "standard_cell_mw $cell_mw"

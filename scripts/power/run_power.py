@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and partial-load power of the placed netlist against full load."""
+"""Idle and partial-load power against full load, judged at the slow corner."""
 
 import argparse
 import hashlib
@@ -14,6 +14,8 @@ import time
 from pathlib import Path
 
 RUNS = ("workload", "partial", "idle")
+CORNERS = {"slow": "1.08 V, 125 C", "typical": "1.20 V, 25 C"}
+JUDGED = "slow"
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.65
 MIN_ANNOTATED_PCT = 95.0
@@ -147,33 +149,44 @@ def simulate(binary, build, runs, period_ns):
     return verdicts
 
 
-# Power of every run on the placed design
-def analyse(build, layout, activities):
+# Power of every run at every corner
+# Each corner has a session of its own, and at most as many sessions run at
+# once as the build may take threads.
+def analyse(build, layout, activities, spefs, threads):
     openroad = require_tool("OPENROAD", "openroad")
     require_file(layout)
+    for spef in spefs.values():
+        require_file(spef)
     started = time.time()
-    processes = {}
-    for run, activity in activities.items():
-        folder = build / run
-        folder.mkdir(parents=True, exist_ok=True)
-        for name in ("power.txt", "units.tsv"):
-            (folder / name).unlink(missing_ok=True)
-        environment = dict(os.environ, POWER_DEF=str(layout), POWER_ACTIVITY=str(require_file(activity)),
-                           POWER_SCOPE=SCOPE, POWER_REPORT=str(folder / "power.txt"),
-                           POWER_UNITS=str(folder / "units.tsv"), SDC_FILE="constraints/acq.sdc")
-        command = [*openroad, "-exit", "-no_splash", "-threads", "1", "-log", str(folder / "power.log"),
-                   str(HERE / "power.tcl")]
-        processes[run] = subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT,
-                                          cwd=ROOT, env=environment)
-    for process in processes.values():
-        process.wait()
-    results = {}
-    for run, process in processes.items():
-        folder = build / run
-        if process.returncode != 0:
-            raise PowerError(f"power of {run} failed, see {folder / 'power.log'}")
-        results[run] = read_results(folder)
-    print(f"power: {len(activities)} runs in {time.time() - started:.0f} s")
+    jobs = [(run, corner) for corner in CORNERS for run in activities]
+    running = {}
+    failed = []
+    while jobs or running:
+        while jobs and len(running) < max(threads, 1):
+            run, corner = jobs.pop(0)
+            folder = build / run / corner
+            folder.mkdir(parents=True, exist_ok=True)
+            for name in ("power.txt", "units.tsv"):
+                (folder / name).unlink(missing_ok=True)
+            environment = dict(os.environ, POWER_DEF=str(layout), POWER_ACTIVITY=str(require_file(activities[run])),
+                               POWER_SCOPE=SCOPE, POWER_REPORT=str(folder / "power.txt"),
+                               POWER_UNITS=str(folder / "units.tsv"), POWER_CORNER=corner,
+                               POWER_SPEF=str(spefs.get(corner, "")), SDC_FILE="constraints/acq.sdc")
+            command = [*openroad, "-exit", "-no_splash", "-threads", "1", str(HERE / "power.tcl")]
+            with open(folder / "power.log", "w") as log:
+                running[(run, corner)] = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
+                                                          cwd=ROOT, env=environment)
+        time.sleep(1)
+        for key, process in list(running.items()):
+            if process.poll() is not None:
+                del running[key]
+                if process.returncode != 0:
+                    failed.append(key)
+    if failed:
+        logs = ", ".join(str(build / run / corner / "power.log") for run, corner in failed)
+        raise PowerError(f"power failed, see {logs}")
+    results = {(run, corner): read_results(build / run / corner) for corner in CORNERS for run in activities}
+    print(f"power: {len(activities)} runs at {len(CORNERS)} corners in {time.time() - started:.0f} s")
     return results
 
 
@@ -181,8 +194,8 @@ def read_results(folder):
     figures = {}
     for line in (folder / "power.txt").read_text().splitlines():
         key, value = line.split()
-        figures[key] = float(value)
-    for key in ("annotated_pins", "total_pins", "standard_cell_mw", "sram_mw"):
+        figures[key] = value if key == "parasitics" else float(value)
+    for key in ("parasitics", "unannotated_drivers", "annotated_pins", "total_pins", "standard_cell_mw", "sram_mw"):
         if key not in figures:
             raise PowerError(f"{folder / 'power.txt'} has no {key}")
     if figures["total_pins"] <= 0 or figures["standard_cell_mw"] <= 0:
@@ -198,32 +211,48 @@ def read_results(folder):
 
 
 def report(results, verdicts):
-    lines = []
-    full = results["workload"]["standard_cell_mw"]
-    misses = []
-    lines.append(f"{'run':<10}{'cells mW':>10}{'SRAM mW':>10}{'of full':>9}{'limit':>7}{'annotated':>11}  bench")
-    for run in RUNS:
-        figures = results[run]
-        ratio = figures["standard_cell_mw"] / full
-        limit = {"idle": IDLE_LIMIT, "partial": PARTIAL_LIMIT}.get(run)
-        annotated = 100.0 * figures["annotated_pins"] / figures["total_pins"]
-        lines.append(f"{run:<10}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}{ratio:>9.3f}"
-                     f"{limit if limit else '':>7}{annotated:>10.1f}%  {verdicts.get(run, 'not run')}")
-        if limit is not None and ratio > limit:
-            misses.append(f"{run}/full is {ratio:.3f}, above {limit}")
-        if annotated < MIN_ANNOTATED_PCT:
-            misses.append(f"{run} activity annotates {annotated:.1f}% of the pins, under {MIN_ANNOTATED_PCT}%")
-
-    rows = sorted({row for run in RUNS for row in results[run]["units"]},
-                  key=lambda row: -results["workload"]["units"].get(row, (0, 0.0))[1])
+    kinds = {figures["parasitics"] for figures in results.values()}
+    if kinds == {"extracted"}:
+        lines = ["Parasitics extracted from the routed layout, one SPEF a corner."]
+    elif kinds == {"estimated"}:
+        lines = ["Parasitics estimated from placement, since the layout has no wires yet."]
+    else:
+        raise PowerError("the corners were given parasitics of different kinds")
+    others = " and ".join(corner for corner in CORNERS if corner != JUDGED)
+    lines.append(f"Limits apply at the {JUDGED} corner ({CORNERS[JUDGED]}), and the {others} figures are"
+                 f" for information.")
     lines.append("")
-    lines.append(f"{'instances (mW)':<28}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
+    lines.append(f"{'corner':<9}{'run':<10}{'cells mW':>10}{'SRAM mW':>10}{'of full':>9}{'limit':>7}"
+                 f"{'annotated':>11}  bench")
+    misses = []
+    for corner in CORNERS:
+        full = results[("workload", corner)]["standard_cell_mw"]
+        for run in RUNS:
+            figures = results[(run, corner)]
+            ratio = figures["standard_cell_mw"] / full
+            limit = {"idle": IDLE_LIMIT, "partial": PARTIAL_LIMIT}.get(run) if corner == JUDGED else None
+            annotated = 100.0 * figures["annotated_pins"] / figures["total_pins"]
+            lines.append(f"{corner:<9}{run:<10}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}"
+                         f"{ratio:>9.3f}{limit if limit else '':>7}{annotated:>10.1f}%  {verdicts.get(run, 'not run')}")
+            if limit is not None and ratio > limit:
+                misses.append(f"{run}/full is {ratio:.3f} at the {corner} corner, above {limit}")
+            if annotated < MIN_ANNOTATED_PCT:
+                misses.append(f"{run} activity annotates {annotated:.1f}% of the pins, under {MIN_ANNOTATED_PCT}%")
+            if figures["unannotated_drivers"] > 0:
+                misses.append(f"{run} at the {corner} corner has {figures['unannotated_drivers']:.0f} loaded drivers"
+                              f" without parasitics")
+
+    units = {run: results[(run, JUDGED)]["units"] for run in RUNS}
+    rows = sorted({row for run in RUNS for row in units[run]}, key=lambda row: -units["workload"].get(row, (0, 0.0))[1])
+    lines.append("")
+    lines.append(f"{f'instances, {JUDGED} (mW)':<28}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
     for row in rows:
-        cells = max(results[run]["units"].get(row, (0, 0.0))[0] for run in RUNS)
-        powers = "".join(f"{results[run]['units'].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
+        cells = max(units[run].get(row, (0, 0.0))[0] for run in RUNS)
+        powers = "".join(f"{units[run].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
         lines.append(f"{row:<28}{cells:>7}{powers}")
     lines.append("")
-    lines += [f"FAIL {miss}" for miss in misses] or ["PASS idle and partial load within their limits"]
+    lines += [f"FAIL {miss}" for miss in dict.fromkeys(misses)] or [
+        f"PASS idle and partial load within their limits at the {JUDGED} corner"]
     return "\n".join(lines), misses
 
 
@@ -235,6 +264,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=SAIF",
                         help="take this run's activity from a file instead of the bench")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=SPEF",
+                        help="extracted parasitics of a routed layout, for every corner; without them the"
+                             " parasitics of a placed layout are estimated")
     arguments = parser.parse_args()
     activities = {}
     for item in arguments.activity:
@@ -242,6 +274,14 @@ def main():
         if run not in RUNS or not path:
             parser.error(f"--activity takes RUN=SAIF with RUN one of {', '.join(RUNS)}")
         activities[run] = Path(path).resolve()
+    spefs = {}
+    for item in arguments.spef:
+        corner, _, path = item.partition("=")
+        if corner not in CORNERS or not path:
+            parser.error(f"--spef takes CORNER=SPEF with CORNER one of {', '.join(CORNERS)}")
+        spefs[corner] = Path(path).resolve()
+    if spefs and set(spefs) != set(CORNERS):
+        parser.error(f"--spef is needed for every corner: {', '.join(CORNERS)}")
 
     os.chdir(ROOT)
     started = time.time()
@@ -257,7 +297,7 @@ def main():
             binary = build_bench(build, arguments.netlist, arguments.threads, design)
             verdicts = simulate(binary, build, simulated, period_ns)
             activities.update({run: build / run / "activity.saif" for run in simulated})
-        results = analyse(build, arguments.layout, {run: activities[run] for run in RUNS})
+        results = analyse(build, arguments.layout, {run: activities[run] for run in RUNS}, spefs, arguments.threads)
         text, misses = report(results, verdicts)
     except (PowerError, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"FAIL power check could not run: {error}", file=sys.stderr)
