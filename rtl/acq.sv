@@ -222,16 +222,27 @@ module acq #(
   );
 
   // Hypothesis lanes
+  // A lane that sits out the pass takes nothing from the broadcast, so its copy is held at 0
+  // to keep the wires and input registers of idle lanes still. Active is fixed from the pass
+  // start, when the lane samples it, to the next pass start.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [6:0]  lane_tick;
+    logic [11:0] lane_i;
+    logic [11:0] lane_q;
+
+    assign lane_tick = bcast_tick & {7{lane_active[i]}};
+    assign lane_i = bcast_i & {12{lane_active[i]}};
+    assign lane_q = bcast_q & {12{lane_active[i]}};
+
     acq_lane u_lane (
       .clk            (clk_core),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .hold           (hold),
       .bcast_valid    (bcast_valid),
-      .bcast_tick     (bcast_tick),
-      .bcast_i        (bcast_i),
-      .bcast_q        (bcast_q),
+      .bcast_tick     (lane_tick),
+      .bcast_i        (lane_i),
+      .bcast_q        (lane_q),
       .pass_start     (pass_start),
       .active         (lane_active[i]),
       .candidate      (lane_candidate[4*i +: 4]),

@@ -33,6 +33,7 @@ module acq_buffers (
   logic [23:0] write_data;
   logic [6:0]  write_pointer [16];
   logic [6:0]  slot_pointer;
+  logic [15:0] pointer_select;
 
   logic        read_awake;
   logic        read_clk;
@@ -75,7 +76,14 @@ module acq_buffers (
   end
 
   // Write address and data
-  assign slot_pointer = write_pointer[slot_index];
+  // The pointer is picked with the slot's own select, so that the address stays still
+  // through the slots of disabled channels.
+  always_comb begin
+    slot_pointer = '0;
+    for (int c = 0; c < 16; c++) begin
+      slot_pointer = slot_pointer | (write_pointer[c] & {7{pointer_select[c]}});
+    end
+  end
 
   acq_clock_gate u_write_word_gate (
     .clk     (write_clk),
@@ -90,13 +98,16 @@ module acq_buffers (
   end
 
   // Write pointers, one gated word per channel
+  // Each pointer counts on its own, so that its D pins only move when it does.
   for (genvar c = 0; c < 16; c++) begin : g_pointer
     logic       gclk;
     logic [6:0] pointer;
 
+    assign pointer_select[c] = slot_valid & (slot_index == 4'(c));
+
     acq_clock_gate u_gate (
       .clk     (write_clk),
-      .enable  (slot_valid & (slot_index == 4'(c))),
+      .enable  (pointer_select[c]),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -105,7 +116,7 @@ module acq_buffers (
       if (!rst_n) begin
         pointer <= '0;
       end else begin
-        pointer <= slot_pointer + 7'd1;
+        pointer <= pointer + 7'd1;
       end
     end
 
@@ -242,8 +253,10 @@ module acq_buffers (
     .gclk    (skid_high_clk)
   );
 
+  // The high word loads only in a cycle after a held one, so its data is kept at 0 in the
+  // others to hold its D pins still.
   always_ff @(posedge skid_high_clk) begin
-    skid_high <= captured;
+    skid_high <= captured & {24{held_last}};
   end
 
   // Broadcast register

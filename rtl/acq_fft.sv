@@ -18,8 +18,6 @@ module acq_fft (
   logic signed [12:0] a_im;
   logic signed [13:0] span4_re;
   logic signed [13:0] span4_im;
-  logic signed [13:0] b_re;
-  logic signed [13:0] b_im;
   logic signed [13:0] turned_re;
   logic signed [13:0] turned_im;
   logic signed [13:0] c_re;
@@ -64,16 +62,13 @@ module acq_fft (
     .out_im   (span4_im)
   );
 
-  always_ff @(posedge clk) begin
-    b_re <= span4_re;
-    b_im <= span4_im;
-  end
-
-  // Twiddle
+  // Twiddle, which holds the stage B output register
   acq_fft_twiddle u_twiddle (
-    .position (position + 4'd2),
-    .in_re    (b_re),
-    .in_im    (b_im),
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .position (position + 4'd3),
+    .in_re    (span4_re),
+    .in_im    (span4_im),
     .out_re   (turned_re),
     .out_im   (turned_im)
   );

@@ -76,21 +76,28 @@ module acq_fft_stage #(
 
     assign address = position[ADDRESS_BITS-1:0];
 
+    // A word takes the new value only in its own step and holds its own value at D otherwise,
+    // so that its D pins stay still while the other words are written.
     for (genvar w = 0; w < SPAN; w++) begin : g_word
       logic                  word_clk;
+      logic                  word_select;
       logic signed [WIDTH:0] value_re;
       logic signed [WIDTH:0] value_im;
 
+      assign word_select = address == ADDRESS_BITS'(w);
+
       acq_clock_gate u_word_gate (
         .clk     (clk),
-        .enable  (address == ADDRESS_BITS'(w)),
+        .enable  (word_select),
         .scan_en (scan_en),
         .gclk    (word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        value_re <= next_re;
-        value_im <= next_im;
+        if (word_select) begin
+          value_re <= next_re;
+          value_im <= next_im;
+        end
       end
 
       assign word_re[w] = value_re;

@@ -18,11 +18,14 @@ module acq_polyphase (
 
   localparam int ROWS = 3;
   localparam int BRANCHES = 16;
+  localparam int GROUPS = 8;
+  localparam int GROUP_WORDS = BRANCHES / GROUPS;
 
   logic [19:0]         delay_word [ROWS][BRANCHES];
   logic [19:0]         older_word [ROWS];
   logic [BRANCHES-1:0] branch_select;
-  logic signed [11:0]  coefficient_new;
+  logic [GROUPS-1:0]   group_select;
+  logic signed [7:0]   coefficient_new;
   logic signed [11:0]  coefficient_row [ROWS];
   logic signed [21:0]  pair0_i;
   logic signed [21:0]  pair0_q;
@@ -80,7 +83,23 @@ module acq_polyphase (
   endfunction
 
   // Delay line, one gate per word
+  // The write data reaches only the two words of the group being written and is held at 0
+  // elsewhere. The clocks of the words are gated either way, but a scan flop draws power on
+  // every change at its D pin, clocked or not.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_select
+    assign group_select[g] = |branch_select[GROUP_WORDS*g +: GROUP_WORDS];
+  end
+
   for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [19:0] row_data;
+    logic [19:0] group_data [GROUPS];
+
+    assign row_data = {sample_i, sample_q} & {20{row == 2'(r)}};
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_data[g] = row_data & {20{group_select[g]}};
+    end
+
     for (genvar n = 0; n < BRANCHES; n++) begin : g_branch
       logic        word_clk;
       logic [19:0] sample;
@@ -96,7 +115,7 @@ module acq_polyphase (
         if (!rst_n) begin
           sample <= 20'd0;
         end else begin
-          sample <= {sample_i, sample_q};
+          sample <= group_data[n / GROUP_WORDS];
         end
       end
 
@@ -122,12 +141,13 @@ module acq_polyphase (
 
   // Coefficients
   // They are looked up one step ahead to keep the table off the multiplier path, so the
-  // reset loads those of position 0 in row 0. Tap t of branch n has c[16t + 15 - n].
+  // reset loads those of position 0 in row 0. Tap t of branch n has c[16t + 15 - n]. Tap 0
+  // only takes c[0] to c[15], which lie between -113 and 0, so its multipliers are 8 bits wide.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coefficient_new <= coefficient(6'd15);
+      coefficient_new <= 8'(coefficient(6'd15));
     end else begin
-      coefficient_new <= coefficient({2'd0, ~next_position});
+      coefficient_new <= 8'(coefficient({2'd0, ~next_position}));
     end
   end
 
