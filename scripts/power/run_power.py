@@ -234,6 +234,8 @@ def report(results, verdicts):
             annotated = 100.0 * figures["annotated_pins"] / figures["total_pins"]
             lines.append(f"{corner:<9}{run:<10}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}"
                          f"{ratio:>9.3f}{limit if limit else '':>7}{annotated:>10.1f}%  {verdicts.get(run, 'not run')}")
+            if corner == JUDGED and run in verdicts and verdicts[run] != "PASS":
+                misses.append(f"bench run {run} on the netlist ended {verdicts[run]}, so its activity is not trusted")
             if limit is not None and ratio > limit:
                 misses.append(f"{run}/full is {ratio:.3f} at the {corner} corner, above {limit}")
             if annotated < MIN_ANNOTATED_PCT:
