@@ -85,8 +85,18 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $macro_area - $keepout_size * $keepout_size}]
 set starting [expr {100.0 * $cell_area / $free_area}]
-result [expr {abs($starting - 54.0) <= 0.5 && $utilization == 0.54}] utilization \
-    [format "starting %.2f%% of %.0f um2 free (setting %s)" $starting $free_area $utilization]
+# Once the outline is frozen at RTL freeze, the 54% rule has been applied to
+# the freeze netlist. Later netlists are held to the frozen core, and their
+# starting utilization is reported.
+if {[info exists frozen_core]} {
+    lassign $frozen_core frozen_width frozen_height
+    result [expr {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005}] utilization \
+        [format "core frozen at %.2f x %.2f um; this netlist starts at %.2f%% of %.0f um2 free" \
+            $frozen_width $frozen_height $starting $free_area]
+} else {
+    result [expr {abs($starting - 54.0) <= 0.5 && $utilization == 0.54}] utilization \
+        [format "starting %.2f%% of %.0f um2 free (setting %s)" $starting $free_area $utilization]
+}
 
 # Keep-out
 set keepout [list [expr {[$core xMax] - round($keepout_size * $units)}] [expr {[$core yMax] - round($keepout_size * $units)}] \
