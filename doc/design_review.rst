@@ -58,7 +58,8 @@ pass yet is listed as a miss in the README.
      - serious
      - Four-phase level handshake with both levels reset to 0. A core reset
        drops ``cfg_ack`` and serves a pending request once after release. A
-       cfg reset withdraws the request.
+       cfg reset withdraws the request. (Since S4 an acknowledged access keeps
+       ``cfg_ack`` up through a core reset.)
      - ``reset_core`` and ``reset_cfg`` runs, each in mid-traffic and
        mid-access with an access in the first cycle after release
    * - R6
@@ -66,8 +67,9 @@ pass yet is listed as a miss in the README.
        word is never found, and the history carries decisions of another rate
        and channel.
      - serious
-     - Rates are clamped to 1.0 to 2.0 samples per half-symbol. The history is
-       cleared at pass start and requests start after 32 decisions of the pass.
+     - Rates are clamped to 1.0 to 2.0 samples per half-symbol (now 1.0625 to
+       1.5, see S1 and S2). The history is cleared at pass start and requests
+       start after 32 decisions of the pass.
      - ``limits`` run (both ends of the rate range); ``registers`` run (a rate
        out of range)
    * - R7
@@ -75,9 +77,10 @@ pass yet is listed as a miss in the README.
        between the same two samples, the lane makes one, and the on-time and
        mid-symbol order slips against the model.
      - serious
-     - The NCO step saturates at 1.0 sample in the model and the RTL.
-     - ``limits`` run (rate 1.0 with a fast symbol clock), compared with the
-       model
+     - The NCO step saturates at 1.0 sample in the model and the RTL. Since S1
+       the rate clamp and the correction limit keep the step at 1.0 or more, so
+       it never needs to saturate.
+     - ``limits`` run (steps of exactly 1.0 sample), compared with the model
    * - R8
      - ``LANE_ENABLE`` written in mid-visit changes the lane count after the
        next pass was prefetched, and with only lane 3 enabled candidates 3 to
@@ -103,7 +106,10 @@ pass yet is listed as a miss in the README.
      - serious
      - Delay line, FFT feedback and reorder are addressed banks with a gate per
        word, and a disabled channel's slot skips reorder, rounding, output and
-       buffer write. The ratio is measured on the first placed netlist.
+       buffer write. The ratio is measured on the first placed netlist. After
+       route-3 missed the target, the banks' write data were also kept away
+       from the words not being written, because a scan flop draws power on
+       every change at its D pin even with its clock gated.
      - power script on the placed netlist with the ``workload``, ``partial`` and
        ``idle`` activities
    * - R11
@@ -144,3 +150,77 @@ pass yet is listed as a miss in the README.
        assumed TopMetal2 crossings are its boundary, and the integration notes
        state the assumption.
      - sign-off ``ir`` with those feed points
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases
+through it. Four held and changed the design, and the fifth changed how a
+target is measured. The rows R6 and R7 above were superseded by S1 and S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A lane at a rate of 1.0 starts late on a carrier of that rate. The
+       detector asks for a shorter step, but the step saturates at 1.0, so the
+       phase never moves while the integrator winds up and is written back.
+       Late starts never lock, and a model written from the plan agrees.
+     - serious
+     - The rate clamp starts at 1.0625 and the correction and integrator are
+       held to 1/16 sample either way, so the step never has to saturate and
+       the loop corrects both ways at every rate.
+     - ``lane_range`` check of the reference model (fails on the old rules);
+       ``contention`` run (reports after late and early starts at 0x11000);
+       ``limits`` run (steps of exactly 1.0 sample, integrators at the limit)
+   * - S2
+     - At a rate of 2.0 a window holds 32 symbols, so a lane requests the
+       correlator at most once, with a history that starts at the window's first
+       symbol. A word one symbol later is cut off, and the next pass clears the
+       history.
+     - serious
+     - The rate clamp ends at 1.5, which gives 42 decisions a window: one to
+       settle, the 32 of the word and 8 start positions with one spare.
+     - ``lane_range`` check (every start decision from 2 to 9 at both ends and
+       the middle of the range); ``contention`` run (reports at 0x18000 at a
+       dozen word positions)
+   * - S3
+     - A cfg reset arrives while a write's request is in the core's
+       synchronizer. If the cfg side's address and data registers were reset,
+       the core could store a mixture of old and cleared bits, possibly at
+       another address. Zero-delay simulation and static timing hide it.
+     - serious
+     - Already in the design: the holding registers have no reset and load
+       only when a new request is taken, with the request level, the
+       acknowledge and its synchronized copy all low.
+     - ``reset_cfg`` run (old or new value after cfg resets around a write);
+       ``cfg-port`` bench of the port alone under random resets, which fails
+       on a copy whose holding registers take the reset
+   * - S4
+     - The host holds ``cfg_req`` after ``cfg_ack`` and the core is reset. The
+       core's acknowledge resets, ``cfg_ack`` falls while ``cfg_req`` is still
+       high, and the core takes the standing request level as a new access and
+       makes it again after the reset.
+     - serious
+     - The cfg side drops its request level on the first synchronized
+       acknowledge and holds ``cfg_ack`` until ``cfg_req`` falls. After its
+       reset the core waits 8 cycles before it takes a request, so an
+       acknowledge in flight lands first.
+     - ``reset_core`` run (core resets with ``cfg_req`` held after
+       ``cfg_ack``, and while the acknowledge is in flight); ``cfg-port``
+       bench
+   * - S5
+     - The power targets are set at the slow corner (1.08 V, 125 C), but the
+       plan measures them at the typical corner, where a layout can pass that
+       misses at the specified corner.
+     - serious
+     - The power script reports all three loads and both ratios at the slow
+       corner, with extracted parasitics after routing and estimated ones on
+       the placed netlist, and gives typical figures only beside them.
+     - ``scripts/power`` in ``make power`` and ``make signoff``

@@ -9,8 +9,12 @@ Views
 
 The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
 each corner, a Liberty timing view for each corner (slow, typical, fast), the
-SDC of both modes and the power report of the three loads. ``make`` builds
-them from a clean checkout. The current state of each is in the README.
+SDC of both modes and the power report of the three loads. ``make views``
+builds all but the power report into ``build/acq/views/`` with a manifest,
+and ``make power-final`` writes the power report. The timing views are of
+``func`` mode and were written one corner to a session. The SPEF is
+extracted once, and the slow and fast files scale its capacitance by 1.12
+and 0.88 as the sign-off command does.
 
 Clocks and resets
 -----------------
@@ -21,6 +25,9 @@ asynchronously and released inside the block through its own synchronizers,
 so the chip may drive them straight from its reset controller. With
 ``scan_mode`` at 1 the synchronizers are bypassed. The behaviour of each
 reset alone is specified in *Interface of the acquisition engine*.
+``clk_cfg`` must not run slower than 30 MHz, or an acknowledge that is in
+flight when the core is reset may no longer land before the core takes
+requests again.
 
 Port timing
 -----------
@@ -54,7 +61,8 @@ Floorplan and keep-out
 The outline, pin sides and macro places are in *Floorplan and clocking*. The
 north-east corner keeps a 320 um square (300 um for the chip's sampling-clock
 PLL plus a 20 um halo) free of cells, signal routing and power grid, and the
-PLL is placed there by the chip.
+PLL is placed there by the chip. The abstract LEF therefore has an L-shaped
+outline without that corner, and its obstructions leave the corner free.
 
 Power
 -----

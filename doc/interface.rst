@@ -197,7 +197,11 @@ synchronizer, and ``cfg_rdata`` is captured from the core's held read data in
 the ``clk_cfg`` cycle in which the synchronized acknowledge is first seen.
 With both clocks at their nominal rates ``cfg_ack`` rises about 120 ns after
 ``cfg_req`` (about 5 ``clk_cfg`` and 4 ``clk_core`` cycles), and back-to-back
-accesses take about 160 ns each.
+accesses take about 160 ns each. Outside the first 16 ``clk_core`` cycles after
+a core reset and the first 8 ``clk_cfg`` cycles after a cfg reset, ``cfg_ack``
+rises within 5 ``clk_cfg`` periods plus 4 ``clk_core`` periods of the rise of
+``cfg_req``, or of the fall of the previous ``cfg_ack`` for a request raised
+before it, which is 7 ``clk_cfg`` cycles at the nominal rates.
 
 The request level falls as soon as the synchronized acknowledge is seen, so
 the core makes each access once. ``cfg_ack`` then stays at 1 until the host
@@ -309,7 +313,8 @@ made an access but before the acknowledge reached the ``clk_cfg`` side, either
 the acknowledge still arrives, with the read data of that access, or it is
 lost with the reset and the access is made again on the reset values. After
 its reset ends the core takes no request for 8 cycles, which lets an
-acknowledge that was in flight land on the ``clk_cfg`` side first.
+acknowledge that was in flight land on the ``clk_cfg`` side first. That
+covers the trip while ``clk_cfg`` runs at 30 MHz or faster.
 
 ``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: the ``cfg_req``
 input register, the request level, the acknowledge synchronizer and

@@ -472,7 +472,12 @@ at most 15% of full load, and partial load (4 channels, one lane) at most 65%.
 The channelizer, read side and pass control stay fully busy in partial load,
 so their banks are addressed words with a gate each rather than shift
 registers, and a disabled channel's slot skips the reorder, rounding, output
-and buffer write.
+and buffer write. The kit's scan flop draws about as much power for a change
+at its D pin as for a clock edge, even while its clock is gated. So the
+delay line's write data reach only the pair of words being written and are
+held at 0 elsewhere, each FFT feedback word holds its own value at D, the
+twiddle stage leaves its multipliers still for the elements that turn by
+``W^0``, and a lane that sits out a pass sees a broadcast held at 0.
 
 Main sizes and margins
 ----------------------

@@ -1,5 +1,5 @@
-route-3: the sign-off run of record
-===================================
+route-3: the first whole sign-off run that passed
+=================================================
 
 The flow of commit a24b9c2 rebuilt the design from synthesis to the GDS in
 about four minutes, with the RTL frozen at 2602214 and the testbench of

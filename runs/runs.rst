@@ -55,6 +55,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 670,065
+   * - route-4
+     - 8d790f6
+     - GDS, whole sign-off
+     - +0.417
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 672,453
 
 Records
 -------
@@ -68,4 +77,7 @@ run's name.
   name clash in the netlist and an unbounded scan crossing.
 - route-2: the flow's timing against sign-off's, and chains that ended
   on unreset flops.
-- route-3: the sign-off run of record.
+- route-3: the first whole sign-off run that passed, with partial-load
+  power still over its target.
+- route-4: the second review's fixes and the partial-load power cut; the
+  sign-off run of record.

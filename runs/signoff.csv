@@ -1,15 +1,15 @@
 name,figure,value
 acq,bench_pass_cycles,138
-acq,cell_area_um2,670065
+acq,cell_area_um2,672453
 acq,core_area_um2,1.92165e+06
 acq,die_area_um2,1.94295e+06
 acq,excepted_endpoints,4244
 acq,exceptions,14
-acq,hold_slack_ns,0.067568
+acq,hold_slack_ns,0.043322
 acq,max_delays_ns,8
 acq,period_ns,8.333
-acq,power_mw,31.0052
-acq,setup_slack_ns,0.458598
-acq,synth_cells,32025
-acq,timed_endpoints,27170
-acq,wire_length_um,2.07651e+06
+acq,power_mw,27.9348
+acq,setup_slack_ns,0.417135
+acq,synth_cells,33360
+acq,timed_endpoints,27204
+acq,wire_length_um,2.05091e+06
