@@ -86,6 +86,7 @@ module acq_tb;
   string finding;
   bit reports_required;
   bit checking;
+  bit model_paused;
 
   // every failed check ends here
   task automatic fail(string message);
@@ -425,7 +426,7 @@ module acq_tb;
         if (rpt_valid !== 1'b0) fail($sformatf("rpt_valid is %b during the core reset", rpt_valid));
         reset_cycles_checked++;
       end
-    end else if (test_name != "" && engine != null) begin
+    end else if (test_name != "" && engine != null && !model_paused) begin
       bit show_valid;
       int show_index;
       int show_i;
@@ -599,6 +600,67 @@ module acq_tb;
       fail($sformatf("S4: cfg_ack falls at core cycle %0d while cfg_req is held", core_cycle));
     cfg_reset_seen = !rst_cfg_n;
     previous_ack = cfg_ack === 1'b1;
+  end
+
+  // Acknowledge latency. The request takes two clk_cfg edges, the core up to
+  // four clk_core edges and the acknowledge up to three clk_cfg edges, so
+  // cfg_ack rises within 5 clk_cfg plus 4 clk_core periods of cfg_req. A
+  // request raised while cfg_ack is still 1 is timed from the fall of cfg_ack.
+  // Accesses near a reset are not timed: the core takes no request for 8
+  // cycles after its reset, and a cfg reset restarts the handshake.
+  int ack_limit;
+  int ack_wait;
+  bit ack_timed;
+  bit ack_seen;
+  bit cfg_reset_hit;
+  longint core_up_cycles;
+  int cfg_up_cycles;
+  longint acks_timed;
+  int ack_wait_longest;
+
+  initial begin
+    ack_wait = 0;
+    ack_timed = 0;
+    ack_seen = 0;
+    cfg_reset_hit = 0;
+    core_up_cycles = 0;
+    cfg_up_cycles = 0;
+    acks_timed = 0;
+    ack_wait_longest = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_up_cycles <= 0;
+    else core_up_cycles <= core_up_cycles + 1;
+  end
+
+  // a cfg reset may begin and end between two samples
+  always @(negedge rst_cfg_n) cfg_reset_hit = 1;
+
+  always @(negedge clk_cfg) begin
+    bit settled;
+    if (!rst_cfg_n || cfg_reset_hit) cfg_up_cycles = 0;
+    else cfg_up_cycles++;
+    cfg_reset_hit = 0;
+    settled = checking && rst_core_n === 1'b1 && core_up_cycles >= 16 && cfg_up_cycles > 8;
+    ack_limit = 5 + int'($ceil(4.0 * period_ns / 20.0));
+    if (cfg_ack === 1'b1) begin
+      if (!ack_seen && ack_wait > 0 && ack_timed) begin
+        acks_timed++;
+        if (ack_wait > ack_wait_longest) ack_wait_longest = ack_wait;
+      end
+      ack_wait = 0;
+    end else if (cfg_req === 1'b1) begin
+      if (ack_wait == 0) ack_timed = settled;
+      else if (!settled) ack_timed = 0;
+      ack_wait++;
+      if (ack_timed && ack_wait == ack_limit + 1)
+        fail($sformatf("register port: no acknowledge %0d clk_cfg cycles after the request for %s at core cycle %0d, %0d at most",
+                       ack_wait, register_name(cfg_addr), core_cycle, ack_limit));
+    end else begin
+      ack_wait = 0;
+    end
+    ack_seen = cfg_ack === 1'b1;
   end
 
   longint access_begin;
@@ -924,6 +986,8 @@ module acq_tb;
         text = {text, $sformatf(" %0d/%0d", engine.stat_integ_clamps_low[l], engine.stat_integ_clamps_high[l])};
       $display("test %s: integrator updates clamped at -0x1000/0x1000 by lane%s", test_name, text);
     end
+    $display("test %s: acknowledges timed %0d, longest %0d clk_cfg cycles, %0d allowed", test_name, acks_timed,
+             ack_wait_longest, ack_limit);
     $display("test %s: agreement counts below the threshold %0d, on it %0d", test_name, engine.stat_uw_below,
              engine.stat_uw_equal);
     begin
@@ -972,6 +1036,7 @@ module acq_tb;
     finding = "";
     reports_required = 0;
     checking = 0;
+    model_paused = 0;
     watch_active = 0;
     watch_kind = 0;
     core_in_reset = 0;
@@ -1031,6 +1096,7 @@ module acq_tb;
     if (chn_compared == 0 && test_name != "idle") fail("no chn_ sample was compared");
     if (reports_required && reports_taken == 0) fail("no report was compared in a run that must make reports");
     if (rpt_cycles_compared == 0) fail("no report cycle was compared");
+    if (acks_timed == 0) fail("no acknowledge was timed");
     errors += engine.errors;
     if (errors == 0) begin
       $display("vectors compared %0d, model self-test passed", vectors_compared);

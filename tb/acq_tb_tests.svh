@@ -753,6 +753,51 @@ task automatic test_reset_core();
             $sformatf("reset_core: a visit after the core reset at step %0d of a pass does not report",
                       reset_steps[n]));
   end
+
+  // Selection pointer after a reset
+  // We reset the core in the first pass of a visit of channel 5 and keep
+  // CONTROL.run at 0 until channels 5 and 10 are both eligible, so that the
+  // first selection sees both. Starting from channel 15 it must pick 5, and a
+  // pointer left at 5 by the reset would pick 10. The cycle in which the write
+  // of CONTROL lands decides when the visit starts, which the model cannot
+  // know, so the model pauses and we read the channel of the first reports
+  // from rpt_data. A last core reset brings the model back in step.
+  begin
+    longint visits;
+    longint deadline;
+    int channels [$];
+    visits = engine.visits_of[5];
+    wait_visits(5, visits + 1);
+    wait_cycles(50);
+    require(engine.previous_channel == 5, "reset_core: the core reset must fall in a visit of channel 5");
+    core_reset_pulse(20);
+    reg_write(ADDR_LANE_ENABLE, all_lanes());
+    reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
+    reg_write(ADDR_UW_THRESHOLD, 32'd0);
+    reg_write(ADDR_CHANNEL_ENABLE, 32'h0420);
+    wait_cycles(2400);
+    model_paused = 1;
+    reg_write(ADDR_CONTROL, 32'h1);
+    deadline = core_cycle + 3 * visit_cycles();
+    while (core_cycle < deadline && (channels.size() == 0 || channels[channels.size() - 1] == 5)) begin
+      @(negedge clk_core);
+      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) channels.push_back(int'(rpt_data[3:0]));
+    end
+    if (channels.size() == 0) begin
+      fail("reset_core: no report after the last core reset");
+    end else begin
+      $display("reports after the last core reset but one: %0d, the first of channel %0d, the last of channel %0d",
+               channels.size(), channels[0], channels[channels.size() - 1]);
+      if (channels[0] != 5)
+        fail($sformatf("reset_core: the first visit after a core reset is of channel %0d, 5 is the first eligible after 15",
+                       channels[0]));
+      else if (channels[channels.size() - 1] != 10)
+        fail("reset_core: channel 10 is not visited after channel 5");
+    end
+    wait_cycles(1);
+    core_reset_pulse(20);
+    model_paused = 0;
+  end
   drive_in_reset = 0;
 endtask
 
