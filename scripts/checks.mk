@@ -3,7 +3,8 @@
 FINAL := $(BUILD)/final
 SCAN_CHAINS := $(REPORTS)/scan_chains.rpt
 FOUR_STATE := tools/four_state.sh
-SIGNOFF_RUN := signoff run signoff/acq.toml --out build/signoff/acq
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN := signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/acq
 
 .PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final
 
