@@ -118,5 +118,6 @@ utilization. Partial load passes with 0.005 to spare, so a small change in
 the clock tree can tip it. The equivalence tool's own proof of the placed
 netlist was inconclusive within its budget (189 points in the lane
 multipliers), and the sign-off command's rtl check rests 293 points on random
-cycles. Two of the mutant survivors are new (14 and 31) and are answered by
-tests after this run.
+cycles. Two of the mutant survivors are new (14 and 31). A latency bound
+added to the bench after this run catches 14, and 31 was judged unable to
+change an output (run clean-1).

@@ -64,6 +64,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 672,453
+   * - clean-1
+     - 10fa202
+     - ``make signoff`` from a clean checkout
+     - +0.417
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 672,453
 
 Records
 -------
@@ -79,5 +88,6 @@ run's name.
   on unreset flops.
 - route-3: the first whole sign-off run that passed, with partial-load
   power still over its target.
-- route-4: the second review's fixes and the partial-load power cut; the
-  sign-off run of record.
+- route-4: the second review's fixes and the partial-load power cut.
+- clean-1: ``make signoff`` in one go from a clean checkout; the sign-off
+  run of record.
