@@ -222,7 +222,7 @@ $(VIEWS)/MANIFEST: $(VIEW_FILES)
 	@{ echo "$(DESIGN_TOP) hand-off views of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with local changes')"; \
 	  echo "Corners: slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAMs -55 C)."; \
 	  echo "The timing models are of func mode, written without the input drivers of the constraints."; \
-	  echo "$(DESIGN_TOP).sdc is read with SIGNOFF_MODE set to func or shift and needs the sign-off helper."; \
+	  echo "$(DESIGN_TOP).sdc is read with SIGNOFF_MODE set to func or shift and needs the sign-off command's SDC procedures."; \
 	  echo "$(DESIGN_TOP).func.sdc and $(DESIGN_TOP).shift.sdc are the same constraints as read on this layout."; \
 	  echo "The slow and fast SPEF differ from the typical one in their capacitance unit (1.12 and 0.88 pF)."; \
 	  echo; \

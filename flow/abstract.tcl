@@ -55,7 +55,7 @@ close $file
 
 # Constraints by mode
 # The written files give each port budget against a register clock pin of
-# this layout, so they need neither the mode variable nor the sign-off helper.
+# this layout, so they need neither the mode variable nor the sign-off command's SDC procedures.
 set ::clock_tree_built 1
 read_constraints {func shift}
 foreach mode {func shift} {
