@@ -32,6 +32,11 @@ A *cycle* is one period of ``clk_core``. "``chn_`` shows channel ``c`` in cycle
 synthesis to the value whose cell count came nearest 32,000. That is 3 (run
 trial-1). The rules below hold for any value.
 
+The planned size of the block is about 32,000 cells, and ``LANES`` is set
+against it. The limit of 64,000 cells on the synthesized count is a ceiling at
+twice the planned size, because synthesis settings alone move a count by about
+half; a count between the two is not a miss.
+
 Channelizer
 -----------
 

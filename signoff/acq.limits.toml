@@ -64,3 +64,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_pass_cycles"
 max = 140
+
+# Outline fixed at RTL freeze: die 1,557.60 x 1,247.40 um, core 1,549.92 x
+# 1,239.84 um, from 54% starting utilization and width 1.25 times height
+[[goal]]
+figure = "die_area_um2"
+min = 1942950
+max = 1942951
