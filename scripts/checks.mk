@@ -10,7 +10,7 @@ SIGNOFF_RUN := signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) --record --out bu
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := lane-range cfg-port feed-points scan-flush four-state gated-flops power-final check-floorplan-final
+OWN_CHECKS := lane-range cfg-port bench-lanes feed-points scan-flush four-state gated-flops power-final check-floorplan-final
 
 signoff: final
 	@failed=""; \
@@ -127,3 +127,9 @@ lane-range-bad:
 	@if python3 model/lane_range.py --model $(BUILD)/lane_range/old_rules.py; then \
 	    echo "FAIL lane-range-bad: the check passed the old rate rules"; exit 1; fi
 	@echo "PASS lane-range-bad: the check fails on the old rate rules"
+
+# Bench runs at four and five lanes, each lane count in a build folder of its
+# own
+.PHONY: bench-lanes
+bench-lanes:
+	@scripts/bench_lanes.sh build 4 5

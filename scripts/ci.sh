@@ -29,6 +29,9 @@ step function signoff run signoff/acq.toml --only lock,design,bench,coverage,mut
 step lane-range make lane-range lane-range-bad
 step cfg-port make cfg-port cfg-port-bad
 
+# Every bench run on the RTL built with four and with five lanes
+step bench-lanes make bench-lanes
+
 # Flow through global placement, constraint and supply checks, floorplan
 # check, and the placed netlist proved equal to the RTL
 step flow make ci-flow

@@ -671,7 +671,8 @@ package acq_engine_pkg;
             visit_passes = (16 + popcount(lane_set) - 1) / popcount(lane_set);
             pass_index = 0;
             start_pending = 1;
-            start_earliest = now + 8;
+            // the table needs L cycles to prefetch and three more to stage
+            start_earliest = now + ((popcount(lane_set) + 4 > 8) ? popcount(lane_set) + 4 : 8);
             selected_at = now;
             idle = 0;
           end

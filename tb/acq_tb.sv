@@ -30,7 +30,12 @@ module acq_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // ACQ_LANES overrides the lane count of the design for runs at other sizes
+`ifdef ACQ_LANES
+  acq #(.LANES(`ACQ_LANES)) dut (
+`else
   acq dut (
+`endif
     .clk_core   (clk_core),
     .clk_cfg    (clk_cfg),
     .rst_core_n (rst_core_n),

@@ -152,6 +152,7 @@ task automatic test_contention();
   logic [31:0] second_count;
   longint fast_reports;
   int positions;
+  int slow_rounds;
 
   finding = "contention: R2 R3 R4 R14 S1 S2";
   reports_required = 1;
@@ -169,8 +170,12 @@ task automatic test_contention();
   // 5, so a window that starts early on one starts late on the other.
   add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 5000), 1.0625, 220.0);
   add_burst(11, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 5000), 1.0625, 140.0, 1.0625);
-  add_burst(5, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000), 1.5, 170.0);
-  add_burst(11, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000), 1.5, 120.0, 0.75);
+  // With four or five lanes a visit has four passes, and its revisits of a
+  // channel repeat fewer word positions, so the slow end runs twice as long.
+  slow_rounds = lanes == 3 ? 3 : 6;
+  add_burst(5, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000 + (slow_rounds - 3) * 2100), 1.5, 170.0);
+  add_burst(11, sample_at_cycle(enabled + 5000), sample_at_cycle(enabled + 15000 + (slow_rounds - 3) * 2100), 1.5, 120.0,
+            0.75);
   wait_passes(2);
   reg_read(ADDR_PASS_COUNT, first_count);
   wait_until_cycle(enabled + 4800);
@@ -189,7 +194,7 @@ task automatic test_contention();
   reg_write(ADDR_LOCK_THRESHOLD, 32'h8000);
   reg_write(ADDR_CHANNEL_ENABLE, (32'h1 << 5) | (32'h1 << 11));
   restart = core_cycle;
-  wait_until_cycle(restart + 2100 + 3 * 2100);
+  wait_until_cycle(restart + 2100 + slow_rounds * 2100);
 
   positions = $countones(engine.stat_slow_positions);
   $display("reports at 0x11000: %0d (%0d after a late start, %0d after an early start); at 0x18000: %0d at %0d positions",

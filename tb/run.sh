@@ -11,8 +11,18 @@ fi
 test_name=$1
 shift
 
-# ACQ_BENCH_BUILD gives a build folder of its own, for runs side by side
-build=${ACQ_BENCH_BUILD:-build/bench}
+# ACQ_LANES builds the design at another lane count, in a folder of its own
+# unless ACQ_BENCH_BUILD gives one (also for runs side by side)
+lanes_define=
+default_build=build/bench
+if [ -n "$ACQ_LANES" ]; then
+  case $ACQ_LANES in
+    *[!0-9]*) echo "ACQ_LANES must be a number, not $ACQ_LANES" >&2; exit 2 ;;
+  esac
+  lanes_define=+define+ACQ_LANES=$ACQ_LANES
+  default_build=build/bench-lanes$ACQ_LANES
+fi
+build=${ACQ_BENCH_BUILD:-$default_build}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # RTL as listed in design.json, else every file in rtl/ with packages first
 if [ -n "$ACQ_RTL_FILES" ]; then
@@ -30,16 +40,17 @@ cell_files="tb/models/sg13g2_slgcp_1.v
 mkdir -p $build
 binary=$build/obj/Vacq_tb
 stale=1
-if [ -x $binary ]; then
+if [ -x $binary ] && [ "$(cat $build/lanes 2>/dev/null)" = "$lanes_define" ]; then
   stale=$(find $rtl_files $bench_files tb/acq_tb_tests.svh tb/models -newer $binary | head -1)
 fi
 if [ -n "$stale" ]; then
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module acq_tb -Mdir $build/obj +define+FUNCTIONAL +incdir+tb \
+    --top-module acq_tb -Mdir $build/obj +define+FUNCTIONAL $lanes_define +incdir+tb \
     $cell_files $rtl_files $bench_files > $build/verilator.log 2>&1 || {
       tail -40 $build/verilator.log >&2
       exit 1
     }
+  echo "$lanes_define" > $build/lanes
 fi
 
 exec $binary +test=$test_name "$@" +period_ns=8.333
