@@ -17,4 +17,10 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 # Equivalence of a netlist with the RTL: tools/equivalence.sh WORK_DIR NETLIST
 PROVE_EQUIVALENT = tools/equivalence.sh
 
+# Equivalence of two netlists, gate to gate:
+# tools/equivalence_netlists.sh WORK_DIR GOLDEN CANDIDATE; exit 1 means a
+# difference was found, 2 no answer.
+PROVE_NETLISTS_EQUIVALENT = tools/equivalence_netlists.sh
+NOT_EQUIVALENT_STATUS := 1
+
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE_TOOL) --version; poppy --version; openroad -version
