@@ -30,7 +30,7 @@ route: $(FINAL)/$(DESIGN_TOP).def
 gds: $(FINAL)/$(DESIGN_TOP).gds
 final: gds $(REPORTS)/layout.png
 picture: $(REPORTS)/layout.png
-equivalence: $(BUILD)/equivalence/detail_place.pass
+equivalence: $(BUILD)/equivalence/final.pass
 timing: $(REPORTS)/timing.rpt
 check-floorplan: $(REPORTS)/check_floorplan_detail_place.pass
 
@@ -70,7 +70,7 @@ INPUTS_check_floorplan_scan_stitch = $(BUILD)/scan_stitch.def $(NETLIST) scripts
 INPUTS_check_place_func = $(BUILD)/scan_stitch.odb scripts/check_place.tcl $(FLOW_COMMON)
 INPUTS_check_place_shift = $(INPUTS_check_place_func)
 INPUTS_equivalence_scan_stitch = $(BUILD)/scan_stitch.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
-INPUTS_equivalence_detail_place = $(BUILD)/detail_place.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
+INPUTS_equivalence_final = $(FINAL)/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v tools/equivalence_netlists.sh tools/tools.mk flow/settings.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -80,7 +80,7 @@ $(STAMPS)/%.hash: FORCE
 # Inputs that the build makes are also prerequisites of their hash
 STAMPED := synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish gds \
 	picture timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
-	equivalence_scan_stitch equivalence_detail_place
+	equivalence_scan_stitch equivalence_final
 $(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
 
 # Synthesis
@@ -158,13 +158,37 @@ check-floorplan-bad: $(BUILD)/detail_place.def
 	    echo "check_floorplan passed a cell inside the keep-out"; exit 1; fi
 	@grep -E "^FAIL" $(LOGS)/check_floorplan_bad.log
 
-# Equivalence of a placed netlist with the RTL
-$(BUILD)/equivalence/%.pass: $(STAMPS)/equivalence_%.hash
+# Equivalence of the stitched netlist with the RTL
+$(BUILD)/equivalence/scan_stitch.pass: $(STAMPS)/equivalence_scan_stitch.hash
 	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" STAGE_DIR=$(STAGES) \
-	$(PROVE_EQUIVALENT) $(BUILD)/equivalence/$* $(BUILD)/$*.v > $(LOGS)/equivalence_$*.log 2>&1 \
-	    || { tail -20 $(LOGS)/equivalence_$*.log; exit 1; }
-	@tail -3 $(LOGS)/equivalence_$*.log
+	$(PROVE_EQUIVALENT) $(BUILD)/equivalence/scan_stitch $(BUILD)/scan_stitch.v > $(LOGS)/equivalence_scan_stitch.log 2>&1 \
+	    || { tail -20 $(LOGS)/equivalence_scan_stitch.log; exit 1; }
+	@tail -3 $(LOGS)/equivalence_scan_stitch.log
 	@touch $@
+
+# Equivalence of the final netlist with the RTL, in two proofs
+# Timing repair remaps gates in the lane multipliers, so the synthesis steps
+# no longer describe their structure and a direct proof against the RTL stays
+# undecided there. The stitched netlist still has that structure, so it is
+# proved against the RTL, and the final netlist against it gate to gate.
+$(BUILD)/equivalence/final.pass: $(BUILD)/equivalence/scan_stitch.pass $(STAMPS)/equivalence_final.hash
+	DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(BUILD)/equivalence/final $(BUILD)/scan_stitch.v $(FINAL)/$(DESIGN_TOP).v \
+	    > $(LOGS)/equivalence_final.log 2>&1 || { tail -20 $(LOGS)/equivalence_final.log; exit 1; }
+	@tail -3 $(LOGS)/equivalence_final.log
+	@touch $@
+
+# The gate-to-gate proof must find a difference in a copy of the final
+# netlist with one gate of a lane multiplier inverted
+.PHONY: equivalence-bad
+equivalence-bad: $(FINAL)/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v
+	@mkdir -p $(BUILD)/equivalence/broken_netlist
+	python3 scripts/invert_gate.py $(FINAL)/$(DESIGN_TOP).v $(BUILD)/equivalence/broken_netlist/acq.v
+	@DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(BUILD)/equivalence/broken $(BUILD)/scan_stitch.v \
+	    $(BUILD)/equivalence/broken_netlist/acq.v > $(LOGS)/equivalence_broken.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne $(NOT_EQUIVALENT_STATUS) ]; then \
+	    tail -5 $(LOGS)/equivalence_broken.log; echo "FAIL equivalence-bad: exit $$status, not a difference found"; exit 1; fi
+	@echo "PASS equivalence-bad: the proof finds the inverted gate"
 
 # Landing checks, as .ci/run calls them
 .PHONY: ci

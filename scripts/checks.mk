@@ -10,7 +10,7 @@ SIGNOFF_RUN := signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) --record --out bu
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := lane-range cfg-port bench-lanes feed-points scan-flush four-state gated-flops power-final check-floorplan-final
+OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes feed-points scan-flush four-state gated-flops power-final check-floorplan-final
 
 signoff: final
 	@failed=""; \
