@@ -130,6 +130,12 @@ $(REPORTS)/layout.png: $(STAMPS)/picture.hash
 	FLOW_BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
+# The floorplan document's picture of the units and the data flow
+.PHONY: unit-picture
+unit-picture: $(FINAL)/$(DESIGN_TOP).def
+	klayout -zz -rd def_file=$< -rd lef_files="$(call kit_views,$$cell_lef $$sram_lefs)" \
+	    -rd out_file=doc/placement.png -r flow/unit_picture.py
+
 $(REPORTS)/timing.rpt: $(STAMPS)/timing.hash
 	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/timing.log flow/timing.tcl > /dev/null
 	@grep -E "^(worst|total)" $@
@@ -252,3 +258,35 @@ $(VIEWS)/MANIFEST: $(VIEW_FILES)
 	  echo; \
 	  cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)); } > $@
 	@cat $@
+
+# Read-back of the views
+# A top with two copies of the block reads the abstract and every corner's
+# Liberty, and its pins and port times are set against the final layout's.
+READBACK := $(BUILD)/readback
+READBACK_BLOCK := $(foreach corner,$(VIEW_CORNERS),$(READBACK)/block_$(corner).txt)
+READBACK_INPUTS = $(FINAL)/$(DESIGN_TOP).def flow/readback_block.tcl flow/port_timing.tcl flow/settings.tcl $(SDC) tools/tools.mk
+INPUTS_readback_slow = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).slow.spef
+INPUTS_readback_typical = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).typical.spef
+INPUTS_readback_fast = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).fast.spef
+$(foreach stamp,$(addprefix readback_,$(VIEW_CORNERS)),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
+
+.PHONY: readback readback-bad
+
+$(READBACK)/block_%.txt: $(STAMPS)/readback_%.hash
+	@mkdir -p $(LOGS)
+	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/readback_block_$*.log flow/readback_block.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/readback_block_$*.log; exit 1; }
+
+readback: $(VIEWS)/MANIFEST $(READBACK_BLOCK)
+	@$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/readback.log flow/readback.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS) readback" $(LOGS)/readback.log || echo "FAIL readback: no verdict (see $(LOGS)/readback.log)"; \
+	exit $$status
+
+# The read-back must fail on views with a pin moved and a setup time changed
+readback-bad: $(VIEWS)/MANIFEST $(READBACK_BLOCK)
+	tclsh tests/cases/readback_damage.tcl $(VIEWS) $(BUILD)/tests/readback_views
+	@if $(LAYOUT_ENV) READBACK_VIEWS=$(BUILD)/tests/readback_views READBACK_OUT=$(BUILD)/tests/readback \
+	    $(RUN_LAYOUT) -log $(LOGS)/readback_bad.log flow/readback.tcl > /dev/null; then \
+	    echo "the read-back passed damaged views"; exit 1; fi
+	@grep -E "^FAIL" $(LOGS)/readback_bad.log

@@ -7,6 +7,25 @@ on the west, the sample buffers stand in a column along the west edge, the
 channelizer fills the middle, the lanes sit as a cluster east of it under the
 PLL keep-out, and the channel stream and reports leave on the east edge.
 
+.. image:: placement.png
+   :alt: routed block with its units in colours: the sample buffers in the
+         west column, the channelizer in the north and between the buffer
+         pairs, the three lanes in the south middle, the arbiter, correlator
+         and report queue at the east edge below the keep-out, and arrows for
+         the data flow
+
+The picture shows the routed layout with every unit in its own colour and
+arrows along the data flow: samples from the west pins into the channelizer,
+the channelizer into the sample buffers and out on ``chn_``, the buffers into
+each lane, the lanes' requests through the arbiter to the correlator, and the
+report queue out on ``rpt_``. The register pins on the south edge feed the
+register port. Registers carry their unit's name, and every other cell is
+given the unit of most of its neighbours, leaving out the clock, reset and
+scan nets. Clock tree cells are grey. Fill cells and about 2,000 cells that
+join no unit, mostly buffers of the scan enable and the resets, are left
+out. ``make unit-picture`` drew the picture with ``flow/unit_picture.py``
+from the final DEF of run readback-1, which is the layout of run clean-1.
+
 Outline
 -------
 

@@ -2,32 +2,129 @@ Integration notes
 =================
 
 ``acq`` is handed over as one flat hard block. The chip carries two copies,
-one per tuner, and each copy is the same GDS, LEF, Liberty and netlist.
+one for each tuner, and both use the same GDS, LEF, Liberty and netlist. This
+note gives what the chip needs to place, connect, time, supply and test
+them. Ports, registers and the behaviour of the block are in *Interface of
+the acquisition engine*, and its floorplan in *Floorplan and clocking*.
 
 Views
 -----
 
-The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
-each corner, a Liberty timing view for each corner (slow, typical, fast), the
-SDC of both modes and the power report of the three loads. ``make views``
-builds all but the power report into ``build/acq/views/`` with a manifest,
-and ``make power-final`` writes the power report. The timing views are of
-``func`` mode and were written one corner to a session. The SPEF is
-extracted once, and the slow and fast files scale its capacitance by 1.12
-and 0.88 as the sign-off command does.
+``make views`` writes every view but the power report into
+``build/acq/views/``, with a manifest of checksums, and ``make readback``
+reads the abstract and the Liberty views back into a top with two copies (run
+readback-1).
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk_core`` (120 MHz, the decimator's sample clock) and ``clk_cfg`` (50 MHz)
-are asynchronous and enter on the west edge. Both resets are asserted
-asynchronously and released inside the block through its own synchronizers,
-so the chip may drive them straight from its reset controller. With
-``scan_mode`` at 1 the synchronizers are bypassed. The behaviour of each
-reset alone is specified in *Interface of the acquisition engine*.
-``clk_cfg`` must not run slower than 30 MHz, or an acknowledge that is in
-flight when the core is reset may no longer land before the core takes
-requests again.
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``acq.gds``
+     - the final DEF merged with the kit's cell and SRAM layouts in KLayout
+   * - abstract
+     - ``acq.lef``
+     - the router's abstract of the final layout, with the keep-out's
+       routing blockages dropped and an L-shaped outline (see Keep-out and
+       abstract)
+   * - netlist
+     - ``acq.v``
+     - the final netlist, without fill cells
+   * - parasitics
+     - ``acq.slow.spef``, ``acq.typical.spef``, ``acq.fast.spef``
+     - extracted once from the final layout with the kit's RC rules; the
+       slow and fast files scale the capacitance by 1.12 and 0.88, as
+       sign-off does
+   * - timing
+     - ``acq.slow.lib``, ``acq.typical.lib``, ``acq.fast.lib``
+     - a timing model of the final layout at each corner, one corner to a
+       session, in ``func`` mode with that corner's SPEF and the constraints
+       without their input drivers
+   * - constraints
+     - ``acq.sdc``, ``acq.func.sdc``, ``acq.shift.sdc``
+     - ``acq.sdc`` is the block's own and needs the sign-off command's SDC
+       procedures; the other two are the same constraints written out for
+       this layout, with every port budget set against a register clock pin
+   * - power
+     - report of ``make power-final``
+     - the testbench's three loads on the final netlist with extracted
+       parasitics (see Power)
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, SRAMs -55 C). The Liberty views carry the block's 5% derate
+in their setup and hold times but not in their clock-to-output arcs. The chip
+must therefore derate the block's cell delays as it derates its own
+(``set_timing_derate -cell_delay``, which leaves timing checks alone). With
+that derate, every port time of the Liberty views agrees with the block's own
+timing on the routed layout within 13 ps at all three corners, and without
+it the clock-to-output times are 5% off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - feeds
+   * - ``clk_core``
+     - 120 MHz, the decimator's sample clock
+     - every register but the ``clk_cfg`` side of the register port
+   * - ``clk_cfg``
+     - 50 MHz, timed at 20 ns; never below 30 MHz
+     - the register port's input registers, request level, acknowledge
+       synchronizer, ``cfg_ack`` and read-data register
+
+The clocks are asynchronous to each other and enter on the west edge. The
+lower limit of ``clk_cfg`` comes from the core reset: after its release the
+core takes no request for 8 cycles, so that an acknowledge that was in flight
+lands on the ``clk_cfg`` side first, and that covers the trip only while
+``clk_cfg`` runs at 30 MHz or faster. Sign-off of run clean-1 measured an
+insertion delay of 1.812 ns at the slow corner, a skew of 0.225 ns and a
+spread of 0.090 ns across the port registers. The Liberty views carry each
+clock's insertion delay as clock tree arcs.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released inside the
+block through a two-stage synchronizer in their own clock, so the chip may
+drive them straight from its reset controller. The constraints hold the
+assertion path from each reset port under 8 ns, one core period, and leave
+the release to the synchronizers. With ``scan_mode`` at 1 the synchronizers
+are bypassed. Either reset may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - while asserted and after
+   * - ``rst_core_n``
+     - every ``clk_core`` register, the channelizer's delay line and
+       pipeline, the pass engine, the report queue, the register file and
+       the core half of the register port
+     - the ``clk_cfg`` side of the register port
+     - ``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and no
+       access is acknowledged; after the release the table is swept clear
+       (256 cycles), sample numbering restarts at 0 and no request is taken
+       for 8 cycles
+   * - ``rst_cfg_n``
+     - the ``cfg_req`` input register, the request level, the acknowledge
+       synchronizer and ``cfg_ack``
+     - every register of the register file, and the held direction,
+       address and write data
+     - the request is withdrawn and the core drops its acknowledge; an
+       access is written whole or not at all, and the host must repeat one
+       that the reset interrupted
+
+An access that the core had already acknowledged is never made again after
+a core reset. The cases in full are in *Interface of the acquisition
+engine*, sections Resets and Where requests meet.
 
 Port timing
 -----------
@@ -48,37 +145,142 @@ mean clock arrival at the block's port registers.
      - 4.5 ns each way, since the demodulators are far
    * - ``cfg_*``
      - 10 ns each way on ``clk_cfg``
-   * - scan ports in shift
+   * - ``scan_*`` in ``shift``
      - 20 ns each way at 25 MHz
 
-``rpt_ready`` is not registered at the pin. It drives the report queue's
-output registers and read pointer directly, so the chip must meet its 4.5 ns
-budget exactly. Every other functional port is registered at its pin.
+Every functional port is registered at its pin except ``rpt_ready``. It
+drives the load enable of the report queue's output registers and its read
+pointer directly, and the block keeps 3.58 ns of the period for that logic,
+so the chip must meet its 4.5 ns budget in full. Inputs see ``sg13g2_buf_4`` as
+their driver in the constraints, and outputs a load of 20 fF. Bits 18 to 31
+of ``cfg_wdata`` are read by no register.
 
-Floorplan and keep-out
-----------------------
+Keep-out and abstract
+---------------------
 
-The outline, pin sides and macro places are in *Floorplan and clocking*. The
-north-east corner keeps a 320 um square (300 um for the chip's sampling-clock
-PLL plus a 20 um halo) free of cells, signal routing and power grid, and the
-PLL is placed there by the chip. The abstract LEF therefore has an L-shaped
-outline without that corner, and its obstructions leave the corner free.
+The north-east corner keeps a 320 um square (300 um for the chip's
+sampling-clock PLL plus a 20 um halo) free of cells, signal routing and power
+grid, and the chip places the PLL there. In the block's coordinates it spans
+1,233.76 to 1,557.60 um in x and 923.62 to 1,247.40 um in y. The abstract
+(1,557.6 x 1,247.4 um) has an L-shaped overlap outline without that corner,
+and no obstruction or pin shape of it lies there.
 
-Power
------
+The signal pins are 0.2 by 0.72 um, on Metal3 on the west and east edges and
+on Metal2 on the south edge. ``VDD`` and ``VSS`` are pins of TopMetal1 straps
+across the block. The obstructions are the block's own shapes on Metal1 to
+TopMetal1, not a full cover of each layer, so a chip router may use what they
+leave free unless the chip blocks it. The read-back found every pin of the
+abstract equal to the final DEF in direction, layer and rectangle.
 
-The block's grid ends on TopMetal1 straps running north to south. TopMetal2
-belongs to the chip. The block's analysis assumes that the chip's TopMetal2
-straps cross it every 150 um and connect to its TopMetal1 straps at every
-crossing, and it takes those crossings as ideal sources. The 3% static drop
-limit is the block's own, from those points to its cells, and the drop in the
-chip's grid above them is the chip's budget.
+Power grid
+----------
+
+The block's grid ends on TopMetal1 straps running north to south, 2.2 um wide
+in VDD and VSS pairs 5 um apart, a pair every 75 um. The straps in line with
+the keep-out stop at its south edge. TopMetal2 belongs to the chip. The block's
+analysis assumes that the chip's TopMetal2 straps cross it east to west every
+150 um, a VDD and VSS pair at each place and the first 75 um above the south
+edge, and connect to every TopMetal1 strap of their net that they cross. That
+makes 158 feed points on each net, listed in the sign-off configuration and
+checked against the final DEF by ``make feed-points``, and the analysis takes
+them as ideal sources.
+
+The 3% static drop limit is the block's own, from those points to its cells.
+The drop in the chip's grid down to them adds to it and is the chip's
+budget, and no total for the two is set. Run clean-1 measured 0.10%
+(1.16 mV) in the block at 27.9 mW of workload power.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` once stitched,
-with ``scan_en`` as shift enable and as the test enable of every clock gate,
-and ``scan_mode`` holding the reset synchronizers in bypass. The chains shift
-at 25 MHz with both clocks in phase. The SRAMs' built-in test ports are tied
-off inside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - scan chains
+     - 8, from ``scan_in[i]`` to ``scan_out[i]``, 5,497 flops: chain 3 of
+       688 flops and the others of 687
+   * - clock domains
+     - chain 0 starts with the 77 ``clk_cfg`` flops and passes to ``clk_core``
+       through a lockup latch, which adds no shift cycle
+   * - ``scan_en``
+     - shift enable of every scan flop and test enable of every clock gate,
+       buffered inside the block; 1 for the whole of shift
+   * - ``scan_mode``
+     - 1 in test, bypasses the reset synchronizers so that every flop's reset
+       follows its reset port
+   * - resets in shift
+     - both held inactive
+   * - shift
+     - 25 MHz, both clocks in phase, 20 ns budget each way on every port
+   * - SRAMs
+     - the built-in test ports of all five macros are tied off inside the
+       block, so the chip has no access to them
+
+In functional use ``scan_en`` and ``scan_mode`` are tied to 0. The constraints
+cover ``func`` and ``shift`` only, not capture. No test patterns were
+generated for the block. A flush of a pattern through all eight chains of the
+final netlist is simulated by ``make scan-flush``.
+
+Input level
+-----------
+
+The lanes have no gain control, and their loop gain grows with the square of
+the signal amplitude. The specification promises that a lane finds the
+unique word at every start position only for carriers of 200 to 400 per rail
+at the lane input, which is the channel sample of 12 bits on ``chn_i`` and
+``chn_q``. Above that the loop rings and fewer words are found. The
+channelizer gives a tone at a channel centre about twice its input amplitude,
+so the front end must hold each carrier at about 100 to 200 per rail on
+``smp_i`` and ``smp_q``, while the sum of all carriers fits the 10-bit input
+range. How much clipping of that sum the lanes tolerate is not specified.
+The testbench's bands carry 70 per carrier, about 140 at the lane input, and
+clip about 5% of samples. Its runs pass, but that level lies below the
+promised range.
+
+Power
+-----
+
+.. note::
+
+   The figures below are those of run clean-1 (the layout of run route-4),
+   and will be replaced by those of the release run.
+
+Standard-cell and SRAM power of the final netlist with extracted parasitics,
+from the testbench's three loads. ``workload`` is full load (16 channels, all
+lanes), ``partial`` is 4 channels with one lane, and ``idle`` is the clock
+running with ``smp_valid`` at 0 and no channel enabled. The limits are set at
+the slow corner, and the typical figures are given beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - cells, slow (mW)
+     - SRAMs, slow (mW)
+     - of full load, slow
+     - limit
+     - cells, typical (mW)
+     - SRAMs, typical (mW)
+   * - ``workload``
+     - 22.754
+     - 0.785
+     - 1.000
+     -
+     - 27.122
+     - 1.000
+   * - ``partial``
+     - 14.679
+     - 1.460
+     - 0.645
+     - 0.65
+     - 17.562
+     - 1.799
+   * - ``idle``
+     - 0.653
+     - 0.011
+     - 0.029
+     - 0.15
+     - 0.757
+     - 0.004

@@ -73,6 +73,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 672,453
+   * - readback-1
+     - bbbfc41
+     - hand-off views of the clean-1 layout read back
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 Records
 -------
@@ -91,3 +100,5 @@ run's name.
 - route-4: the second review's fixes and the partial-load power cut.
 - clean-1: ``make signoff`` in one go from a clean checkout; the sign-off
   run of record.
+- readback-1: the abstract and the Liberty views read into a top with two
+  copies, against the final layout's pins and port timing at every corner.
