@@ -167,9 +167,9 @@ and no obstruction or pin shape of it lies there.
 
 The signal pins are 0.2 by 0.72 um, on Metal3 on the west and east edges and
 on Metal2 on the south edge. ``VDD`` and ``VSS`` are pins of TopMetal1 straps
-across the block. The obstructions are the block's own shapes on Metal1 to
-TopMetal1, not a full cover of each layer, so a chip router may use what they
-leave free unless the chip blocks it. The read-back found every pin of the
+across the block. Each of Metal1 to TopMetal1 is blocked over the whole L
+shape, so the chip routes across the block on TopMetal2 alone and reaches the
+signal pins from outside the edge. The read-back found every pin of the
 abstract equal to the final DEF in direction, layer and rectangle.
 
 Power grid

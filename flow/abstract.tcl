@@ -35,7 +35,9 @@ foreach obstruction [$block getObstructions] {
 
 # Abstract
 set lef $views_dir/$design.lef
-write_abstract_lef $lef
+# Every layer that the block uses is blocked over the whole outline, so that
+# the chip routes across the block on TopMetal2 alone.
+write_abstract_lef -bloat_occupied_layers $lef
 set keepout_left [microns [expr {[lindex $keepout 0] - [$die xMin]}]]
 set keepout_bottom [microns [expr {[lindex $keepout 1] - [$die yMin]}]]
 set width [microns [$die dx]]
@@ -48,6 +50,24 @@ set abstract [read $file]
 close $file
 if {![regsub -line {^  OBS$} $abstract $outline abstract]} {
     error "$lef has no OBS section for the outline"
+}
+
+# Each layer's blockage takes the L shape of the outline
+set lines {}
+set blocked_layers 0
+foreach line [split $abstract \n] {
+    if {[regexp {^( +)RECT +(\S+) +(\S+) +(\S+) +(\S+) *;$} $line -> indent x0 y0 x1 y1]
+            && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 0.001 && abs($y1 - $height) < 0.001} {
+        lappend lines "${indent}RECT 0 0 $width $keepout_bottom ;" \
+            "${indent}RECT 0 $keepout_bottom $keepout_left $height ;"
+        incr blocked_layers
+    } else {
+        lappend lines $line
+    }
+}
+set abstract [join $lines \n]
+if {$blocked_layers < 6} {
+    error "$lef blocks $blocked_layers layers over the outline, Metal1 to TopMetal1 expected"
 }
 set file [open $lef w]
 puts -nonewline $file $abstract

@@ -44,10 +44,13 @@ all 221 signal pins connected.
       west Metal3: 43 pins: clk_cfg clk_core rst_cfg_n rst_core_n scan_en scan_in[*] scan_mode scan_out[*] smp_i[*] smp_q[*] smp_valid
     keep-out 1233.76 923.62 1557.6 1247.4 um: 0 shapes of the abstract in it
 
-The abstract's obstructions are the block's own shapes on each layer, not a
-full cover. Merged, they take 93% of the outline on Metal1, 91% on Metal2 and
-Metal3, 78% on Metal4, 76% on Metal5 and 53% on TopMetal1. These shares were
-measured separately from the LEF and are not part of ``make readback``.
+In the first read-back the abstract's obstructions were the block's own
+shapes on each layer, not a full cover (93% of the outline on Metal1, 91% on
+Metal2 and Metal3, 78% on Metal4, 76% on Metal5 and 53% on TopMetal1,
+measured once from the LEF outside ``make readback``). A chip router could
+then have run wires through the gaps. The abstract now blocks each of Metal1
+to TopMetal1 over the whole L shape, and ``make readback`` on it gave the
+same pins, keep-out and timing result.
 
 Port timing at the slow corner
 ------------------------------
