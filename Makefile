@@ -290,3 +290,32 @@ readback-bad: $(VIEWS)/MANIFEST $(READBACK_BLOCK)
 	    $(RUN_LAYOUT) -log $(LOGS)/readback_bad.log flow/readback.tcl > /dev/null; then \
 	    echo "the read-back passed damaged views"; exit 1; fi
 	@grep -E "^FAIL" $(LOGS)/readback_bad.log
+
+# Routing to the block's pins through the abstract
+# A top with one copy of the block routes nets from its die edge to a few
+# pins on each pin edge, with a net between neighbouring pins on each edge,
+# and a second top takes every signal pin out.
+PIN_ACCESS_TOPS := acq_pin_access acq_pin_access_full
+
+.PHONY: pin-access pin-access-bad
+
+pin-access: $(VIEWS)/$(DESIGN_TOP).lef
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for top in $(PIN_ACCESS_TOPS); do \
+	    FLOW_BUILD_DIR=$(BUILD) PIN_ACCESS_TOP=$$top $(RUN_LAYOUT) -log $(LOGS)/pin_access_$$top.log \
+	        flow/pin_access.tcl > /dev/null || status=1; \
+	    grep -E "^(FAIL|PASS) pin-access" $(LOGS)/pin_access_$$top.log \
+	        || echo "FAIL pin-access: $$top has no verdict (see $(LOGS)/pin_access_$$top.log)"; \
+	done; \
+	exit $$status
+
+# The check must fail on an abstract with one pin moved inside the blockage
+pin-access-bad: $(VIEWS)/$(DESIGN_TOP).lef
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/pin_access_damage.tcl $< $(BUILD)/tests/pin_access_damaged.lef
+	@if FLOW_BUILD_DIR=$(BUILD) PIN_ACCESS_LEF=$(BUILD)/tests/pin_access_damaged.lef PIN_ACCESS_OUT=$(BUILD)/tests/pin_access \
+	    $(RUN_LAYOUT) -log $(LOGS)/pin_access_bad.log flow/pin_access.tcl > /dev/null; then \
+	    echo "the pin-access check passed a pin closed off by the blockage"; exit 1; fi
+	@grep -E "^(FAIL|\[ERROR)" $(LOGS)/pin_access_bad.log
+	@echo "PASS pin-access-bad: the route fails to reach clk_cfg inside the blockage"

@@ -229,3 +229,38 @@ views are of ``func`` mode, so ``shift`` timing, the scan ports and the reset
 ports are not compared, nor are the minimum pulse width, minimum period and
 clock insertion arcs. The block's side is the flow's own timing with the
 flow's extracted SPEF, not a sign-off run.
+
+Routing to the pins
+-------------------
+
+``make pin-access`` (``flow/pin_access.tcl``) checks that a chip router can
+reach the signal pins although the abstract blocks Metal1 to TopMetal1 over
+the whole outline. A test top places one copy of the block with a 201.6 um
+margin on each side and routes 62 nets from its die edge to 20 west, 18 east
+and 20 south pins, one of them between neighbouring block pins on each edge
+(0.84 um apart on Metal3, 0.96 um on Metal2). A second top takes all 221
+signal pins out. Both route completely with 0 router violations, and every
+wire enters on the pin layer and ends inside the 0.72 um pin shape.
+OpenROAD's own detailed router, run once by hand on the same tops, also
+ended with 0 violations and no pin without an access point.
+``make pin-access-bad`` moves ``clk_cfg`` 10 um inside the blockage, and
+global routing then overflows at that pin, as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - nets routed
+     - block pins reached
+     - router violations
+   * - 58 ports and 4 neighbour nets
+     - 62 of 62
+     - 66 of 66
+     - 0
+   * - every signal pin
+     - 221 of 221
+     - 221 of 221
+     - 0
+
+No DRC ran on a merged top GDS, the test tops have no power grid, and
+crossing the block on TopMetal2 was not routed.

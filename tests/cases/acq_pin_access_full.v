@@ -1,0 +1,56 @@
+// One acquisition engine with every signal pin taken to a port, for routing to all of the abstract's pins
+module acq_pin_access_full (
+  input         clk_core,
+  input         clk_cfg,
+  input         rst_core_n,
+  input         rst_cfg_n,
+  input         smp_valid,
+  input  [9:0]  smp_i,
+  input  [9:0]  smp_q,
+  output        chn_valid,
+  output [3:0]  chn_index,
+  output [11:0] chn_i,
+  output [11:0] chn_q,
+  output        rpt_valid,
+  output [63:0] rpt_data,
+  input         rpt_ready,
+  input         cfg_req,
+  input         cfg_write,
+  input  [15:0] cfg_addr,
+  input  [31:0] cfg_wdata,
+  output        cfg_ack,
+  output [31:0] cfg_rdata,
+  input         scan_en,
+  input         scan_mode,
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
+);
+
+  acq u_acq (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .smp_valid(smp_valid),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .chn_valid(chn_valid),
+    .chn_index(chn_index),
+    .chn_i(chn_i),
+    .chn_q(chn_q),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
