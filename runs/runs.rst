@@ -82,6 +82,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - not routed
      - not run
      - not measured
+   * - equivalence-1
+     - a0002d0
+     - final netlist proved equal to the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 672,453
 
 Records
 -------
@@ -102,3 +111,5 @@ run's name.
   run of record.
 - readback-1: the abstract and the Liberty views read into a top with two
   copies, against the final layout's pins and port timing at every corner.
+- equivalence-1: the final netlist proved equal to the RTL through the
+  stitched netlist, with every point decided.
