@@ -202,17 +202,20 @@ ci:
 	scripts/ci.sh
 
 # Hand-off views
-# Parasitics are extracted once from the final layout, and each corner's
-# timing model is written in a session of its own.
-VIEWS := $(BUILD)/views
+# Every view is built from the final layout into one folder, with a manifest
+# of the run, the commit and each file's checksum. Parasitics are extracted
+# once, and each corner's timing model is written in a session of its own.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= local build
 VIEW_CORNERS := slow typical fast
 SPEF := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_TOP).$(corner).spef)
-VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN_TOP).,gds v sdc $(addsuffix .spef,$(VIEW_CORNERS)))
-VIEW_FILES := $(VIEW_COPIES) $(addprefix $(VIEWS)/$(DESIGN_TOP).,lef func.sdc shift.sdc $(addsuffix .lib,$(VIEW_CORNERS)))
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN_TOP).,gds v sdc $(addsuffix .spef,$(VIEW_CORNERS)))
+HANDOFF_FILES := $(HANDOFF_COPIES) $(addprefix $(HANDOFF)/$(DESIGN_TOP).,lef func.sdc shift.sdc \
+	$(addsuffix .lib,$(VIEW_CORNERS))) $(HANDOFF)/power_report.txt
 
-.PHONY: spef views
+.PHONY: spef handoff
 spef: $(SPEF)
-views: $(VIEWS)/MANIFEST
+handoff: $(HANDOFF)/MANIFEST
 
 INPUTS_extract = $(FINAL)/$(DESIGN_TOP).odb flow/extract.tcl flow/settings.tcl tools/tools.mk
 INPUTS_abstract = $(FINAL)/$(DESIGN_TOP).odb flow/abstract.tcl $(FLOW_COMMON)
@@ -229,35 +232,34 @@ $(FINAL)/$(DESIGN_TOP).typical.spef: $(STAMPS)/extract.hash
 
 $(FINAL)/$(DESIGN_TOP).slow.spef $(FINAL)/$(DESIGN_TOP).fast.spef: $(FINAL)/$(DESIGN_TOP).typical.spef ;
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/abstract.hash
+$(HANDOFF)/$(DESIGN_TOP).lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null || { tail -20 $(LOGS)/abstract.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_TOP).func.sdc $(VIEWS)/$(DESIGN_TOP).shift.sdc: $(VIEWS)/$(DESIGN_TOP).lef ;
+$(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc: $(HANDOFF)/$(DESIGN_TOP).lef ;
 
-$(VIEWS)/$(DESIGN_TOP).%.lib: $(STAMPS)/views_%.hash
+$(HANDOFF)/$(DESIGN_TOP).%.lib: $(STAMPS)/views_%.hash
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_TOP).sdc: $(SDC)
+# Copies are compared with their sources at every call, since file dates in
+# build/ can't be trusted
+$(HANDOFF)/$(DESIGN_TOP).sdc: $(SDC) FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || cp $< $@
 
-$(filter-out %.sdc,$(VIEW_COPIES)): $(VIEWS)/%: $(FINAL)/%
+$(filter-out %.sdc,$(HANDOFF_COPIES)): $(HANDOFF)/%: $(FINAL)/% FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || cp $< $@
 
-$(VIEWS)/MANIFEST: $(VIEW_FILES)
-	@{ echo "$(DESIGN_TOP) hand-off views of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with local changes')"; \
-	  echo "Corners: slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAMs -55 C)."; \
-	  echo "The timing models are of func mode, written without the input drivers of the constraints."; \
-	  echo "$(DESIGN_TOP).sdc is read with SIGNOFF_MODE set to func or shift and needs the sign-off command's SDC procedures."; \
-	  echo "$(DESIGN_TOP).func.sdc and $(DESIGN_TOP).shift.sdc are the same constraints as read on this layout."; \
-	  echo "The slow and fast SPEF differ from the typical one in their capacitance unit (1.12 and 0.88 pF)."; \
-	  echo; \
-	  cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)); } > $@
-	@cat $@
+# The power report is handed off only once its check has passed
+$(HANDOFF)/power_report.txt: $(POWER_FINAL)/power.pass
+	@mkdir -p $(@D)
+	cp $(POWER_FINAL)/power_report.txt $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py FORCE
+	python3 flow/manifest.py --folder $(HANDOFF) --design $(DESIGN_TOP) --run "$(HANDOFF_RUN)" $(notdir $(HANDOFF_FILES))
 
 # Read-back of the views
 # A top with two copies of the block reads the abstract and every corner's
@@ -272,20 +274,23 @@ $(foreach stamp,$(addprefix readback_,$(VIEW_CORNERS)),$(eval $(STAMPS)/$(stamp)
 
 .PHONY: readback readback-bad
 
+# The read-back reads the abstract and the timing models
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)))
+
 $(READBACK)/block_%.txt: $(STAMPS)/readback_%.hash
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/readback_block_$*.log flow/readback_block.tcl > /dev/null \
 	    || { tail -20 $(LOGS)/readback_block_$*.log; exit 1; }
 
-readback: $(VIEWS)/MANIFEST $(READBACK_BLOCK)
+readback: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
 	@$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/readback.log flow/readback.tcl > /dev/null; \
 	status=$$?; \
 	grep -E "^(FAIL|PASS) readback" $(LOGS)/readback.log || echo "FAIL readback: no verdict (see $(LOGS)/readback.log)"; \
 	exit $$status
 
 # The read-back must fail on views with a pin moved and a setup time changed
-readback-bad: $(VIEWS)/MANIFEST $(READBACK_BLOCK)
-	tclsh tests/cases/readback_damage.tcl $(VIEWS) $(BUILD)/tests/readback_views
+readback-bad: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
+	tclsh tests/cases/readback_damage.tcl $(HANDOFF) $(BUILD)/tests/readback_views
 	@if $(LAYOUT_ENV) READBACK_VIEWS=$(BUILD)/tests/readback_views READBACK_OUT=$(BUILD)/tests/readback \
 	    $(RUN_LAYOUT) -log $(LOGS)/readback_bad.log flow/readback.tcl > /dev/null; then \
 	    echo "the read-back passed damaged views"; exit 1; fi
@@ -299,7 +304,7 @@ PIN_ACCESS_TOPS := acq_pin_access acq_pin_access_full
 
 .PHONY: pin-access pin-access-bad
 
-pin-access: $(VIEWS)/$(DESIGN_TOP).lef
+pin-access: $(HANDOFF)/$(DESIGN_TOP).lef
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for top in $(PIN_ACCESS_TOPS); do \
@@ -311,7 +316,7 @@ pin-access: $(VIEWS)/$(DESIGN_TOP).lef
 	exit $$status
 
 # The check must fail on an abstract with one pin moved inside the blockage
-pin-access-bad: $(VIEWS)/$(DESIGN_TOP).lef
+pin-access-bad: $(HANDOFF)/$(DESIGN_TOP).lef
 	@mkdir -p $(LOGS)
 	tclsh tests/cases/pin_access_damage.tcl $< $(BUILD)/tests/pin_access_damaged.lef
 	@if FLOW_BUILD_DIR=$(BUILD) PIN_ACCESS_LEF=$(BUILD)/tests/pin_access_damaged.lef PIN_ACCESS_OUT=$(BUILD)/tests/pin_access \

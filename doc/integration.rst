@@ -10,10 +10,31 @@ the acquisition engine*, and its floorplan in *Floorplan and clocking*.
 Views
 -----
 
-``make views`` writes every view but the power report into
-``build/acq/views/``, with a manifest of checksums, and ``make readback``
-reads the abstract and the Liberty views back into a top with two copies (run
-readback-1).
+The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
+each corner, a Liberty timing view for each corner (slow, typical, fast), the
+SDC of both modes and the power report of the three loads. ``make handoff``
+builds all of them from the final layout into ``build/acq/handoff/``, with a
+manifest that gives the run, the commit and the SHA-256 of every file. The
+run is named by ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=route-4``, for
+example) and is called "local build" otherwise, and a commit with edits not
+yet committed is marked as such. ``make signoff`` builds the same folder
+after its checks. ``make readback`` reads the abstract and the Liberty views
+back into a top with two copies, and ``make pin-access`` routes a test top to
+the pins through the abstract (run readback-1).
+
+The timing views are of ``func`` mode and were written one corner to a
+session. The SPEF is extracted once, and the slow and fast files scale its
+capacitance by 1.12 and 0.88 as the sign-off command does.
+
+The power report has a table for each load (full, partial, idle), each from
+its own testbench run on the final netlist, at the slow corner with the
+typical corner beside it. Standard-cell power is split once by kind (clock
+tree with the clock gates, registers, logic) and once by unit, and both
+splits are checked to add up to the total. The cells that the layout flow
+added have no unit and are listed on a line of their own. The report is
+copied into the folder only when the power check has passed. SRAM power
+stands on its own line and is marked as an estimate, because the macros'
+Liberty views hold a single energy per clock edge for each kind of access.
 
 .. list-table::
    :header-rows: 1

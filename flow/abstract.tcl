@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set design $::env(DESIGN_TOP)
-set views_dir $build_dir/views
-file mkdir $views_dir
+set handoff_dir $build_dir/handoff
+file mkdir $handoff_dir
 
 read_kit
 read_db $build_dir/final/$design.odb
@@ -34,7 +34,7 @@ foreach obstruction [$block getObstructions] {
 }
 
 # Abstract
-set lef $views_dir/$design.lef
+set lef $handoff_dir/$design.lef
 # Every layer that the block uses is blocked over the whole outline, so that
 # the chip routes across the block on TopMetal2 alone.
 write_abstract_lef -bloat_occupied_layers $lef
@@ -80,5 +80,5 @@ set ::clock_tree_built 1
 read_constraints {func shift}
 foreach mode {func shift} {
     set_mode $mode
-    write_sdc -no_timestamp $views_dir/$design.$mode.sdc
+    write_sdc -no_timestamp $handoff_dir/$design.$mode.sdc
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set build_dir $::env(FLOW_BUILD_DIR)
-set abstract [expr {[info exists ::env(PIN_ACCESS_LEF)] ? $::env(PIN_ACCESS_LEF) : "$build_dir/views/acq.lef"}]
+set abstract [expr {[info exists ::env(PIN_ACCESS_LEF)] ? $::env(PIN_ACCESS_LEF) : "$build_dir/handoff/acq.lef"}]
 set top [expr {[info exists ::env(PIN_ACCESS_TOP)] ? $::env(PIN_ACCESS_TOP) : "acq_pin_access"}]
 set out_dir [expr {[info exists ::env(PIN_ACCESS_OUT)] ? $::env(PIN_ACCESS_OUT) : "$build_dir/pin_access/$top"}]
 file mkdir $out_dir

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] port_timing.tcl]
 
 set build_dir $::env(FLOW_BUILD_DIR)
 set design $::env(DESIGN_TOP)
-set views_dir [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "$build_dir/views"}]
+set views_dir [expr {[info exists ::env(READBACK_VIEWS)] ? $::env(READBACK_VIEWS) : "$build_dir/handoff"}]
 set block_dir $build_dir/readback
 set out_dir [expr {[info exists ::env(READBACK_OUT)] ? $::env(READBACK_OUT) : $block_dir}]
 set view_corners {slow typical fast}

@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set build_dir $::env(FLOW_BUILD_DIR)
 set design $::env(DESIGN_TOP)
 set corner $::env(VIEW_CORNER)
-set views_dir $build_dir/views
-file mkdir $views_dir/work
+set handoff_dir $build_dir/handoff
+set work_dir $build_dir/timing_model
+file mkdir $handoff_dir $work_dir
 
 # Kit at this corner alone
 # With several corners in one session the fast model would take the slow
@@ -28,7 +29,7 @@ set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
-set model_sdc $views_dir/work/$design.$corner.sdc
+set model_sdc $work_dir/$design.$corner.sdc
 set target [open $model_sdc w]
 puts -nonewline $target $constraints
 close $target
@@ -39,4 +40,4 @@ read_sdc $model_sdc
 read_spef $build_dir/final/$design.$corner.spef
 
 # Model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/$design.$corner.lib

@@ -18,8 +18,9 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
-	echo "PASS signoff: the sign-off command and every own check"
+	echo "PASS signoff: the sign-off command, every own check and the hand-off views"
 
 # Supply feed points of the final DEF against the configuration
 feed-points:
@@ -80,11 +81,24 @@ power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 	scripts/power/run_power.py --netlist $(BUILD)/detail_place.v --layout $(BUILD)/detail_place.def \
 	    --build build/power --threads $(THREADS)
 
-# The same on the final netlist and layout, with extracted parasitics
-power-final: $(FINAL)/acq.slow.spef $(FINAL)/acq.typical.spef
+# The same on the final netlist and layout, with extracted parasitics. It
+# also writes the readable report of the three loads for the hand-off, and
+# runs again only when one of its inputs has changed.
+POWER_FINAL := build/power-final
+INPUTS_power_final = $(FINAL)/acq.v $(FINAL)/acq.def $(FINAL)/acq.slow.spef $(FINAL)/acq.typical.spef \
+	$(wildcard scripts/power/*.py scripts/power/*.tcl scripts/power/*.sv scripts/power/*.vlt) \
+	$(wildcard tb/*.sv tb/*.svh tb/models/*.v tests/cases/vectors/*) design.json flow/settings.tcl constraints/acq.sdc
+$(STAMPS)/power_final.hash: $(filter $(BUILD)/%,$(INPUTS_power_final))
+
+power-final: $(POWER_FINAL)/power.pass
+	@grep -E "^(PASS|FAIL)" $(POWER_FINAL)/power.rpt
+
+$(POWER_FINAL)/power.pass: $(STAMPS)/power_final.hash
+	@rm -f $@
 	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
 	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
-	    --build build/power-final --threads $(THREADS)
+	    --build $(POWER_FINAL) --threads $(THREADS)
+	@touch $@
 
 # The README's layout picture, a reduced copy of the final layout picture
 .PHONY: doc-picture

@@ -20,8 +20,9 @@ foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
     read_lef $lef
 }
 read_liberty $platform_dir/lib/sg13g2_stdcell_$view.lib
-foreach master $sram_masters {
-    read_liberty [kit_view lib ${master}_$view.lib]
+set sram_liberty [lmap master $sram_masters { kit_view lib ${master}_$view.lib }]
+foreach liberty $sram_liberty {
+    read_liberty $liberty
 }
 
 # Layout
@@ -137,14 +138,18 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
 }
 
 # Units
-# Flops, gates and macros carry their unit in the name, and the channelizer
-# is split into its three parts. Unnamed cells take the unit of the named
-# cells they feed, nearest first, or failing that of the cells that feed them.
+# Flops, clock gates and macros carry their unit in the name. The
+# channelizer, the register file and the table are split out of their
+# parents. Synthesis names its gates without the hierarchy (_1234_), so a gate
+# takes the unit of the named cells it feeds, nearest first, or failing that
+# of the cells that feed it. The search passes through the cells that the
+# layout flow added, but those keep a row of their own.
 array set unit {}
 set queue {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^(u_channelizer\.u_(?:polyphase|fft|reorder)|u_[a-z_]+|g_[a-z_]+\[[0-9]+\])[.\[]} $name -> prefix]} {
+    if {[regexp {^(u_channelizer\.u_(?:polyphase|fft|reorder)|u_pass_control\.u_table|u_cfg_port\.u_regfile|u_[a-z_]+|g_[a-z_]+\[[0-9]+\])[.\[]} \
+            $name -> prefix]} {
         set unit($inst) $prefix
         lappend queue $inst
     }
@@ -167,31 +172,45 @@ foreach {from to} {isInputSignal isOutputSignal isOutputSignal isInputSignal} {
     }
 }
 
-# Instance power by unit
+# Registers
+# Flops, the scan lockup latches and any other latch, as timing sees them
+array set register {}
+foreach sta_inst [all_registers -cells] {
+    set register([sta::sta_to_db_inst $sta_inst]) 1
+}
+
+# Instance power by unit and kind
 set scene [sta::cmd_scene]
-array set unit_mw {}
-array set unit_cells {}
+array set row_mw {}
+array set row_cells {}
 foreach sta_inst [get_cells *] {
     set inst [sta::sta_to_db_inst $sta_inst]
     set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
     if {[$master isBlock]} {
-        set row "SRAM macros"
-    } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
-        set row "clock gates"
-    } elseif {[info exists clock_tree($inst)]} {
-        set row "clock tree"
-    } elseif {[info exists unit($inst)]} {
-        set row $unit($inst)
+        set kind sram
+    } elseif {[string match sg13g2_slgcp_* [$master getName]] || [info exists clock_tree($inst)]} {
+        set kind clock
+    } elseif {[info exists register($inst)]} {
+        set kind register
     } else {
-        set row "unassigned"
+        set kind logic
+    }
+    if {[info exists unit($inst)] && ([regexp {^_[0-9]+_$} $name]
+            || [string equal -length [string length $unit($inst)] $unit($inst) $name])} {
+        set row [list $unit($inst) $kind]
+    } else {
+        set row [list none $kind]
     }
     set power [lindex [sta::instance_power $sta_inst $scene] 3]
-    if {![info exists unit_mw($row)]} {
-        set unit_mw($row) 0.0
-        set unit_cells($row) 0
+    if {![info exists row_mw($row)]} {
+        set row_mw($row) 0.0
+        set row_cells($row) 0
     }
-    set unit_mw($row) [expr {$unit_mw($row) + $power * 1e3}]
-    incr unit_cells($row)
+    set row_mw($row) [expr {$row_mw($row) + $power * 1e3}]
+    if {[$master getType] ne "CORE_SPACER"} {
+        incr row_cells($row)
+    }
 }
 
 # Results
@@ -206,10 +225,13 @@ puts $report "sram_mw $group_mw(Macro)"
 puts $report "sequential_mw $group_mw(Sequential)"
 puts $report "combinational_mw $group_mw(Combinational)"
 puts $report "clock_mw $group_mw(Clock)"
+foreach liberty $sram_liberty {
+    puts $report "sram_liberty [file normalize $liberty]"
+}
 close $report
 
 set units [open $::env(POWER_UNITS) w]
-foreach row [lsort -dictionary [array names unit_mw]] {
-    puts $units [join [list $row $unit_cells($row) $unit_mw($row)] \t]
+foreach row [lsort -dictionary [array names row_mw]] {
+    puts $units [join [list {*}$row $row_cells($row) $row_mw($row)] \t]
 }
 close $units

@@ -20,6 +20,23 @@ IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.65
 MIN_ANNOTATED_PCT = 95.0
 SCOPE = "acq_power_bench/bench/dut"
+LOADS = {
+    "workload": "Full load (workload run): 16 channels, every lane",
+    "partial": "Partial load (partial run): 4 of 16 channels, one lane",
+    "idle": "Idle (idle run): clock running, no valid samples, all channels disabled",
+}
+KINDS = {
+    "clock": "clock tree: buffers, inverters, gates",
+    "register": "registers",
+    "logic": "logic",
+}
+NO_UNIT = "no unit prefix (layout flow cells)"
+# Lines are printed to 1 uW. The design total of the power analysis differs
+# from the sum of its own instances by up to about 15 ppm (0.00035 mW of
+# 27 mW was seen), so a sum of lines must meet its total to half a printed
+# digit or 50 ppm, whichever is larger.
+PRINTED_MW = 0.001
+SUM_TOLERANCE = 50e-6
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
@@ -191,26 +208,196 @@ def analyse(build, layout, activities, spefs, threads):
 
 
 def read_results(folder):
-    figures = {}
+    figures = {"sram_liberty": []}
     for line in (folder / "power.txt").read_text().splitlines():
         key, value = line.split()
-        figures[key] = value if key == "parasitics" else float(value)
+        if key == "sram_liberty":
+            figures[key].append(Path(value))
+        else:
+            figures[key] = value if key == "parasitics" else float(value)
     for key in ("parasitics", "unannotated_drivers", "annotated_pins", "total_pins", "standard_cell_mw", "sram_mw"):
         if key not in figures:
             raise PowerError(f"{folder / 'power.txt'} has no {key}")
     if figures["total_pins"] <= 0 or figures["standard_cell_mw"] <= 0:
         raise PowerError(f"{folder / 'power.txt'} has no power or no pins")
-    units = {}
+    if not figures["sram_liberty"]:
+        raise PowerError(f"{folder / 'power.txt'} names no SRAM Liberty view")
+    rows = {}
     for line in (folder / "units.tsv").read_text().splitlines():
-        row, cells, power = line.split("\t")
-        units[row] = (int(cells), float(power))
-    if not units:
+        unit, kind, cells, power = line.split("\t")
+        if kind not in KINDS and kind != "sram":
+            raise PowerError(f"{folder / 'units.tsv'} has an unknown kind {kind}")
+        rows[(unit, kind)] = (int(cells), float(power))
+    if not rows:
         raise PowerError(f"{folder / 'units.tsv'} is empty")
-    figures["units"] = units
+    figures["rows"] = rows
     return figures
 
 
-def report(results, verdicts):
+def unit_totals(rows):
+    totals = {}
+    for (unit, kind), (cells, power) in rows.items():
+        name = "SRAM macros" if kind == "sram" else NO_UNIT if unit == "none" else unit
+        count, total = totals.get(name, (0, 0.0))
+        totals[name] = (count + cells, total + power)
+    return totals
+
+
+def split(rows, key):
+    totals = {}
+    for (unit, kind), (cells, power) in rows.items():
+        if kind == "sram":
+            continue
+        count, total = totals.get(key(unit, kind), (0, 0.0))
+        totals[key(unit, kind)] = (count + cells, total + power)
+    return totals
+
+
+def unit_order(unit):
+    if unit == "none":
+        return (1, [])
+    return (0, [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", unit)])
+
+
+# Sums
+# Both splits of every load and corner must add up to the standard-cell total
+# of the power report, and the macros to its macro group.
+def check_sums(results):
+    misses = []
+    for (run, corner), figures in results.items():
+        rows = figures["rows"]
+        total = figures["standard_cell_mw"]
+        for name, lines in (("unit", split(rows, lambda unit, kind: unit)),
+                            ("kind", split(rows, lambda unit, kind: kind))):
+            summed = sum(power for _, power in lines.values())
+            if abs(summed - total) > max(PRINTED_MW / 2, SUM_TOLERANCE * total):
+                misses.append(f"the {name} lines of {run} at the {corner} corner sum to {summed:.4f} mW,"
+                              f" not to the standard-cell total of {total:.4f} mW")
+        sram = sum(power for (unit, kind), (_, power) in rows.items() if kind == "sram")
+        if abs(sram - figures["sram_mw"]) > max(PRINTED_MW / 2, SUM_TOLERANCE * figures["sram_mw"]):
+            misses.append(f"the SRAM macros of {run} at the {corner} corner sum to {sram:.4f} mW,"
+                          f" not to the macro total of {figures['sram_mw']:.4f} mW")
+    return misses
+
+
+# SRAM views
+# The macros' power rests on their Liberty views alone, so the report says
+# what those views hold at each corner.
+def sram_views(results):
+    views = {}
+    corners = {}
+    for (run, corner), figures in results.items():
+        for liberty in figures["sram_liberty"]:
+            views.setdefault(corner, {})[liberty.name] = liberty
+            master = re.sub(r"_(slow|typ|fast)_\w+\.lib$", "", liberty.name)
+            corners[master] = sorted(path.name.removeprefix(master + "_").removesuffix(".lib")
+                                     for path in liberty.parent.glob(f"{master}_*.lib"))
+    notes = []
+    for corner, named in views.items():
+        for name, liberty in sorted(named.items()):
+            text = require_file(liberty).read_text(errors="replace")
+            voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", text, re.M)
+            temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[\d.]+)", text, re.M)
+            leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([\d.]+)", text, re.M)
+            energy_values = re.findall(r"internal_power\s*\(\s*\)\s*\{[^}]*?values\s*\(\s*\"?([-\d.]+)", text)
+            energies = [float(value) for value in energy_values]
+            supplies = sorted(set(re.findall(r"^\s*pg_pin\s*\(\s*(\w+)\s*\)", text, re.M)))
+            powered = sorted(set(re.findall(r"related_power_pin\s*:\s*(\w+)", text)))
+            condition = (f"{voltage.group(1)} V, {temperature.group(1)} C" if voltage and temperature
+                         else "no nominal conditions")
+            if condition != CORNERS[corner]:
+                condition += f", not the {corner} corner"
+            tables = "access energy tables" if any(energies) else "no access energy"
+            unpowered = [supply for supply in supplies if supply not in powered and not supply.startswith("VSS")]
+            notes.append((corner, name.removesuffix(".lib"), condition, tables,
+                          f"leakage {float(leakage.group(1)):.0f} nW" if leakage else "no leakage figure",
+                          f"no table on {', '.join(unpowered)}" if unpowered else "tables on every supply"))
+    return notes, corners
+
+
+def power_report(results, verdicts, sources, misses):
+    lines = ["Power of the acquisition engine at three loads", ""]
+    lines.append(f"Netlist: {sources['netlist']} (sha256 {sources['netlist_sha256'][:16]})")
+    lines.append(f"Layout: {sources['layout']}")
+    parasitics = {figures["parasitics"] for figures in results.values()}
+    lines.append("Parasitics: " + ("extracted from the routed layout, one SPEF a corner" if parasitics == {"extracted"}
+                                   else "estimated from placement"))
+    lines.append("Activity: each load from its own testbench run on this netlist, read at the block's pins and"
+                 " cell pins")
+    lines.append(f"Corners: {JUDGED} ({CORNERS[JUDGED]}) is judged, "
+                 + ", ".join(f"{corner} ({condition})" for corner, condition in CORNERS.items() if corner != JUDGED)
+                 + " is given beside it")
+    lines.append("")
+    lines.append("Units are read from the instance names of the flat netlist. Synthesis names its gates without")
+    lines.append("the hierarchy, so each of those takes the unit of the named cells it feeds. Cells that the")
+    lines.append("layout flow added (clock tree, repair, hold, port and scan-enable buffers, antenna diodes)")
+    lines.append("have no unit prefix and stand on a line of their own. Clock gates count in their unit and in")
+    lines.append("the clock tree. Cell counts leave out fill and decap cells, whose leakage stays in the totals.")
+    lines.append("The limits apply to standard-cell power. SRAM figures are estimates, see the notes at the end.")
+
+    width = 44
+    header = f"  {'':<{width}}{'cells':>7}" + "".join(f"{corner + ' mW':>14}" for corner in CORNERS)
+
+    def line(label, cells, powers):
+        count = f"{cells:>7}" if cells is not None else " " * 7
+        return f"  {label:<{width}}{count}" + "".join(f"{power:>14.3f}" for power in powers)
+
+    for run in RUNS:
+        figures = {corner: results[(run, corner)] for corner in CORNERS}
+        annotated = 100.0 * figures[JUDGED]["annotated_pins"] / figures[JUDGED]["total_pins"]
+        title = (f"{LOADS[run]}, bench {verdicts.get(run, 'not run, activity given')},"
+                 f" {annotated:.1f}% of pins annotated")
+        lines += ["", title, "-" * len(title), header]
+        kinds = {corner: split(figures[corner]["rows"], lambda unit, kind: kind) for corner in CORNERS}
+        units = {corner: split(figures[corner]["rows"], lambda unit, kind: unit) for corner in CORNERS}
+        lines.append("  standard cells by kind")
+        for kind, label in KINDS.items():
+            lines.append(line("  " + label, kinds[JUDGED].get(kind, (0, 0.0))[0],
+                              [kinds[corner].get(kind, (0, 0.0))[1] for corner in CORNERS]))
+        lines.append("  standard cells by unit")
+        names = sorted({unit for corner in CORNERS for unit in units[corner]}, key=unit_order)
+        for unit in names:
+            label = NO_UNIT if unit == "none" else unit
+            if any(other.startswith(unit + ".") for other in names):
+                label += ", other cells"
+            lines.append(line("  " + label, units[JUDGED].get(unit, (0, 0.0))[0],
+                              [units[corner].get(unit, (0, 0.0))[1] for corner in CORNERS]))
+        cells = sum(count for count, _ in units[JUDGED].values())
+        lines.append(line("standard cells, total", cells, [figures[corner]["standard_cell_mw"] for corner in CORNERS]))
+        macros = sum(count for (unit, kind), (count, _) in figures[JUDGED]["rows"].items() if kind == "sram")
+        lines.append(line("SRAM macros, estimate", macros, [figures[corner]["sram_mw"] for corner in CORNERS]))
+        lines.append(line("block with SRAM, estimate", None,
+                          [figures[corner]["standard_cell_mw"] + figures[corner]["sram_mw"] for corner in CORNERS]))
+
+    title = "Ratios of standard-cell power to full load"
+    lines += ["", title, "-" * len(title)]
+    lines.append(f"  {'':<22}" + "".join(f"{corner:>10}" for corner in CORNERS) + f"{'limit':>8}  verdict")
+    for run, limit in (("partial", PARTIAL_LIMIT), ("idle", IDLE_LIMIT)):
+        ratios = {corner: results[(run, corner)]["standard_cell_mw"] / results[("workload", corner)]["standard_cell_mw"]
+                  for corner in CORNERS}
+        verdict = "PASS" if ratios[JUDGED] <= limit else "FAIL"
+        lines.append(f"  {run + ' / workload':<22}" + "".join(f"{ratios[corner]:>10.3f}" for corner in CORNERS)
+                     + f"{limit:>8.2f}  {verdict} at the {JUDGED} corner")
+
+    title = "Notes"
+    lines += ["", title, "-" * len(title)]
+    lines.append("The SRAM power comes from the kit's Liberty views of the macros. They hold one energy per")
+    lines.append("clock edge for each kind of access (read, write, both, none), and the analysis weighs these by")
+    lines.append("the chance of each kind, taken from the duty of the enables as if they were independent. The")
+    lines.append("SRAM lines and the block totals are therefore estimates. The views used:")
+    views, corners = sram_views(results)
+    for corner, name, condition, tables, leakage, supplies in views:
+        lines.append(f"  {corner:<9}{name:<48}{condition}")
+        lines.append(f"  {'':<9}{tables}, {leakage}, {supplies}")
+    for master, found in corners.items():
+        lines.append(f"The kit has views of {master} at {', '.join(found)}.")
+    lines.append("")
+    lines += [f"FAIL {miss}" for miss in dict.fromkeys(misses)] or [
+        f"PASS idle and partial load within their limits at the {JUDGED} corner, and every split adds up"]
+    return "\n".join(lines)
+
+
+def report(results, verdicts, extra_misses):
     kinds = {figures["parasitics"] for figures in results.values()}
     if kinds == {"extracted"}:
         lines = ["Parasitics extracted from the routed layout, one SPEF a corner."]
@@ -244,14 +431,15 @@ def report(results, verdicts):
                 misses.append(f"{run} at the {corner} corner has {figures['unannotated_drivers']:.0f} loaded drivers"
                               f" without parasitics")
 
-    units = {run: results[(run, JUDGED)]["units"] for run in RUNS}
+    units = {run: unit_totals(results[(run, JUDGED)]["rows"]) for run in RUNS}
     rows = sorted({row for run in RUNS for row in units[run]}, key=lambda row: -units["workload"].get(row, (0, 0.0))[1])
     lines.append("")
-    lines.append(f"{f'instances, {JUDGED} (mW)':<28}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
+    lines.append(f"{f'instances, {JUDGED} (mW)':<36}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
     for row in rows:
         cells = max(units[run].get(row, (0, 0.0))[0] for run in RUNS)
         powers = "".join(f"{units[run].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
-        lines.append(f"{row:<28}{cells:>7}{powers}")
+        lines.append(f"{row:<36}{cells:>7}{powers}")
+    misses += extra_misses
     lines.append("")
     lines += [f"FAIL {miss}" for miss in dict.fromkeys(misses)] or [
         f"PASS idle and partial load within their limits at the {JUDGED} corner"]
@@ -289,7 +477,8 @@ def main():
     started = time.time()
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
-    (build / "power.rpt").unlink(missing_ok=True)
+    for name in ("power.rpt", "power_report.txt"):
+        (build / name).unlink(missing_ok=True)
     try:
         design = json.loads(require_file("design.json").read_text())
         period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
@@ -300,13 +489,17 @@ def main():
             verdicts = simulate(binary, build, simulated, period_ns)
             activities.update({run: build / run / "activity.saif" for run in simulated})
         results = analyse(build, arguments.layout, {run: activities[run] for run in RUNS}, spefs, arguments.threads)
-        text, misses = report(results, verdicts)
+        text, misses = report(results, verdicts, check_sums(results))
+        sources = {"netlist": arguments.netlist, "layout": arguments.layout,
+                   "netlist_sha256": hashlib.sha256(require_file(arguments.netlist).read_bytes()).hexdigest()}
+        readable = power_report(results, verdicts, sources, misses)
     except (PowerError, OSError, ValueError, KeyError, StopIteration) as error:
         print(f"FAIL power check could not run: {error}", file=sys.stderr)
         return 2
     (build / "power.rpt").write_text(text + "\n")
+    (build / "power_report.txt").write_text(readable + "\n")
     print(text)
-    print(f"power check took {time.time() - started:.0f} s")
+    print(f"power check took {time.time() - started:.0f} s, report in {build / 'power_report.txt'}")
     return 1 if misses else 0
 
 
