@@ -10,7 +10,8 @@ SIGNOFF_RUN := signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) --record --out bu
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes feed-points scan-flush four-state gated-flops power-final check-floorplan-final
+OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush four-state \
+	gated-flops power-final check-floorplan-final
 
 signoff: final
 	@failed=""; \
@@ -147,3 +148,37 @@ lane-range-bad:
 .PHONY: bench-lanes
 bench-lanes:
 	@scripts/bench_lanes.sh build 4 5
+
+# Mutants that survive the bench, each proved to change no output of its unit
+# from reset (scripts/mutants). The invariants that two of them assume are
+# proved within their jobs.
+.PHONY: mutant-proofs mutant-proofs-bad
+MUTANT_PROOFS := operand-swap visit-channel filter-valid
+MUTANT_PROOFS_BAD := clear-address-bad request-bad request-window-bad
+# A proof that runs past this limit fails
+MUTANT_PROOF_LIMIT := 30m
+
+mutant-proofs:
+	@status=0; \
+	for job in $(MUTANT_PROOFS); do \
+	    timeout $(MUTANT_PROOF_LIMIT) scripts/mutants/prove.sh $$job $(BUILD)/mutants/$$job \
+	        || { echo "FAIL mutant proof $$job: exit $$? (124 is the time limit)"; status=1; }; \
+	done; \
+	exit $$status
+
+# The same proofs must end in a counterexample on registers next to the
+# proved ones whose lost reset does change an output
+mutant-proofs-bad:
+	@mkdir -p $(BUILD)/mutants
+	@status=0; \
+	for job in $(MUTANT_PROOFS_BAD); do \
+	    if timeout $(MUTANT_PROOF_LIMIT) scripts/mutants/prove.sh $$job $(BUILD)/mutants/$$job > $(BUILD)/mutants/$$job.txt; then \
+	        echo "FAIL mutant-proofs-bad: the proof passed $$job"; status=1; \
+	    elif ! grep -q "FAIL mutant proof $$job: counterexample" $(BUILD)/mutants/$$job.txt; then \
+	        tail -3 $(BUILD)/mutants/$$job.txt; echo "FAIL mutant-proofs-bad: $$job failed for another reason"; status=1; \
+	    else \
+	        grep "FAIL mutant proof $$job" $(BUILD)/mutants/$$job.txt; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS mutant-proofs-bad: every known-bad mutant ends in a counterexample"; \
+	exit $$status

@@ -32,6 +32,10 @@ step cfg-port make cfg-port cfg-port-bad
 # Every bench run on the RTL built with four and with five lanes
 step bench-lanes make bench-lanes
 
+# Proofs that the mutants surviving the bench change no output, with their
+# known-bad neighbours
+step mutant-proofs make mutant-proofs mutant-proofs-bad
+
 # Flow through global placement, constraint and supply checks, floorplan
 # check, and the placed netlist proved equal to the RTL
 step flow make ci-flow
