@@ -103,7 +103,7 @@ The clocks are asynchronous to each other and enter on the west edge. The
 lower limit of ``clk_cfg`` comes from the core reset: after its release the
 core takes no request for 8 cycles, so that an acknowledge that was in flight
 lands on the ``clk_cfg`` side first, and that covers the trip only while
-``clk_cfg`` runs at 30 MHz or faster. Sign-off of run clean-1 measured an
+``clk_cfg`` runs at 30 MHz or faster. Sign-off of run release-1.0 measured an
 insertion delay of 1.812 ns at the slow corner, a skew of 0.225 ns and a
 spread of 0.090 ns across the port registers. The Liberty views carry each
 clock's insertion delay as clock tree arcs.
@@ -208,7 +208,7 @@ them as ideal sources.
 
 The 3% static drop limit is the block's own, from those points to its cells.
 The drop in the chip's grid down to them adds to it and is the chip's
-budget, and no total for the two is set. Run clean-1 measured 0.10%
+budget, and no total for the two is set. Run release-1.0 measured 0.10%
 (1.16 mV) in the block at 27.9 mW of workload power.
 
 Test
@@ -263,11 +263,6 @@ promised range.
 Power
 -----
 
-.. note::
-
-   The figures below are those of run clean-1 (the layout of run route-4),
-   and will be replaced by those of the release run.
-
 Standard-cell and SRAM power of the final netlist with extracted parasitics,
 from the testbench's three loads. ``workload`` is full load (16 channels, all
 lanes), ``partial`` is 4 channels with one lane, and ``idle`` is the clock
@@ -305,3 +300,8 @@ the slow corner, and the typical figures are given beside them.
      - 0.15
      - 0.757
      - 0.004
+
+These are the figures of run release-1.0. SRAM power is an estimate, because
+the macros' Liberty views hold one energy per clock edge for each kind of
+access, and the split of each load by kind and by unit is in the hand-off's
+power report.

@@ -91,6 +91,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - not routed
      - not run
      - 672,453
+   * - release-1.0
+     - e25b92e
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.417
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 672,453
 
 Records
 -------
@@ -108,8 +117,10 @@ run's name.
   power still over its target.
 - route-4: the second review's fixes and the partial-load power cut.
 - clean-1: ``make signoff`` in one go from a clean checkout; the sign-off
-  run of record.
+  run of record before release 1.0.
 - readback-1: the abstract and the Liberty views read into a top with two
   copies, against the final layout's pins and port timing at every corner.
 - equivalence-1: the final netlist proved equal to the RTL through the
   stitched netlist, with every point decided.
+- release-1.0: ``make signoff`` of the release commit in one go from a clean
+  clone, and the sign-off command's release run; the run of record.
