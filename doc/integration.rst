@@ -30,11 +30,14 @@ The power report has a table for each load (full, partial, idle), each from
 its own testbench run on the final netlist, at the slow corner with the
 typical corner beside it. Standard-cell power is split once by kind (clock
 tree with the clock gates, registers, logic) and once by unit, and both
-splits are checked to add up to the total. The cells that the layout flow
-added have no unit and are listed on a line of their own. The report is
-copied into the folder only when the power check has passed. SRAM power
-stands on its own line and is marked as an estimate, because the macros'
-Liberty views hold a single energy per clock edge for each kind of access.
+splits are checked to add up to the total. A cell that the layout flow added
+counts in a unit when all its loads lie in that unit, with the clock tree
+followed through clock gates to the flops it clocks and an output port
+counted in the unit that drives it. The added cells that serve several
+units, or none, are listed by role. The report is copied into the folder
+only when the power check has passed. SRAM power stands on its own line and
+is marked as an estimate, because the macros' Liberty views hold a single
+energy per clock edge for each kind of access.
 
 .. list-table::
    :header-rows: 1

@@ -143,15 +143,19 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
 # parents. Synthesis names its gates without the hierarchy (_1234_), so a gate
 # takes the unit of the named cells it feeds, nearest first, or failing that
 # of the cells that feed it. The search passes through the cells that the
-# layout flow added, but those keep a row of their own.
+# layout flow added, which are given their units further down.
 array set unit {}
+array set design_cell {}
 set queue {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^(u_channelizer\.u_(?:polyphase|fft|reorder)|u_pass_control\.u_table|u_cfg_port\.u_regfile|u_[a-z_]+|g_[a-z_]+\[[0-9]+\])[.\[]} \
             $name -> prefix]} {
         set unit($inst) $prefix
+        set design_cell($inst) 1
         lappend queue $inst
+    } elseif {[regexp {^_[0-9]+_$} $name]} {
+        set design_cell($inst) 1
     }
 }
 foreach {from to} {isInputSignal isOutputSignal isOutputSignal isInputSignal} {
@@ -170,6 +174,115 @@ foreach {from to} {isInputSignal isOutputSignal isOutputSignal isInputSignal} {
             }
         }
     }
+}
+
+# Units of the layout flow's cells
+# A cell that the layout flow added serves the units of its loads. The search
+# goes on through other such cells and, from a clock pin, through clock gates
+# to the flops and macros they clock. An output port counts as the unit that
+# drives it, found back through such cells. An empty name stands for a load
+# of no unit, such as an input port fed straight through.
+proc port_net {net direction} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq $direction} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driving_units {inst} {
+    if {[info exists ::drivers($inst)]} {
+        return $::drivers($inst)
+    }
+    set ::drivers($inst) {}
+    set units {}
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} {
+            continue
+        }
+        if {[port_net $net INPUT]} {
+            lappend units {}
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set other [$driver getInst]
+            if {![info exists ::design_cell($other)]} {
+                lappend units {*}[driving_units $other]
+            } elseif {[info exists ::unit($other)]} {
+                lappend units $::unit($other)
+            } else {
+                lappend units {}
+            }
+        }
+    }
+    set ::drivers($inst) [lsort -unique $units]
+}
+
+proc served_units {inst} {
+    if {[info exists ::served($inst)]} {
+        return $::served($inst)
+    }
+    set ::served($inst) {}
+    set units {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+            continue
+        }
+        if {[port_net $net OUTPUT]} {
+            lappend units {*}[driving_units $inst]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set other [$load getInst]
+            set clock_pin [expr {[string match sg13g2_slgcp_* [[$other getMaster] getName]]
+                                 && [[$load getMTerm] getName] eq "CLK"}]
+            if {![info exists ::design_cell($other)] || $clock_pin} {
+                lappend units {*}[served_units $other]
+            } elseif {[info exists ::unit($other)]} {
+                lappend units $::unit($other)
+            } else {
+                lappend units {}
+            }
+        }
+    }
+    set ::served($inst) [lsort -unique $units]
+}
+
+# Cells whose loads lie in several units, or that have none, stand on lines
+# by their role. Roles come from the structure where it shows them and from
+# the names that the layout steps give otherwise.
+proc layout_role {inst name} {
+    set master [$inst getMaster]
+    if {[info exists ::clock_tree($inst)]} {
+        return clock
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        return filler
+    } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        return antenna
+    } elseif {[string match sg13g2_tie* [$master getName]]} {
+        return tie
+    } elseif {[info exists ::register($inst)]} {
+        return lockup
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [set net [$iterm getNet]] ne "NULL" && [port_net $net INPUT]} {
+            return port
+        }
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" && [port_net $net OUTPUT]} {
+            return port
+        }
+    }
+    if {[string match scan_enable_* $name]} {
+        return scan_enable
+    } elseif {[regexp {^hold[0-9]+$} $name]} {
+        return hold
+    }
+    return repair
 }
 
 # Registers
@@ -196,11 +309,16 @@ foreach sta_inst [get_cells *] {
     } else {
         set kind logic
     }
-    if {[info exists unit($inst)] && ([regexp {^_[0-9]+_$} $name]
-            || [string equal -length [string length $unit($inst)] $unit($inst) $name])} {
-        set row [list $unit($inst) $kind]
+    if {[info exists design_cell($inst)]} {
+        set row [list [expr {[info exists unit($inst)] ? $unit($inst) : "rest/gate/nounit"}] $kind design]
     } else {
-        set row [list none $kind]
+        set units [served_units $inst]
+        if {[llength $units] == 1 && [lindex $units 0] ne ""} {
+            set row [list [lindex $units 0] $kind layout]
+        } else {
+            set reach [expr {[llength $units] == 0 ? "none" : [llength $units] == 1 ? "nounit" : "several"}]
+            set row [list rest/[layout_role $inst $name]/$reach $kind layout]
+        }
     }
     set power [lindex [sta::instance_power $sta_inst $scene] 3]
     if {![info exists row_mw($row)]} {

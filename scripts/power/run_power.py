@@ -10,6 +10,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -30,7 +31,23 @@ KINDS = {
     "register": "registers",
     "logic": "logic",
 }
-NO_UNIT = "no unit prefix (layout flow cells)"
+# Lines of the cells that serve no single unit, by role and by where their
+# loads lie. A load of no unit is, for example, an output port fed straight
+# from an input port.
+ROLES = {
+    "clock": "clock tree",
+    "repair": "repair buffers and gates",
+    "hold": "hold buffers",
+    "scan_enable": "scan-enable buffers",
+    "port": "port buffers",
+    "lockup": "scan lockup latches",
+    "tie": "tie cells",
+    "antenna": "antenna diodes",
+    "filler": "fill and decap cells",
+    "gate": "synthesis gates",
+}
+REACHES = {"several": "serving several units", "nounit": "serving no unit", "none": "without loads"}
+ORIGINS = ("design", "layout")
 # Lines are printed to 1 uW. The design total of the power analysis differs
 # from the sum of its own instances by up to about 15 ppm (0.00035 mW of
 # 27 mW was seen), so a sum of lines must meet its total to half a printed
@@ -224,20 +241,35 @@ def read_results(folder):
         raise PowerError(f"{folder / 'power.txt'} names no SRAM Liberty view")
     rows = {}
     for line in (folder / "units.tsv").read_text().splitlines():
-        unit, kind, cells, power = line.split("\t")
+        unit, kind, origin, cells, power = line.split("\t")
         if kind not in KINDS and kind != "sram":
             raise PowerError(f"{folder / 'units.tsv'} has an unknown kind {kind}")
-        rows[(unit, kind)] = (int(cells), float(power))
+        if origin not in ORIGINS:
+            raise PowerError(f"{folder / 'units.tsv'} has an unknown origin {origin}")
+        if unit.startswith("rest/"):
+            _, role, reach = unit.split("/")
+            if role not in ROLES or reach not in REACHES:
+                raise PowerError(f"{folder / 'units.tsv'} has an unknown line {unit}")
+        rows[(unit, kind, origin)] = (int(cells), float(power))
     if not rows:
         raise PowerError(f"{folder / 'units.tsv'} is empty")
     figures["rows"] = rows
     return figures
 
 
+def unit_label(unit):
+    if not unit.startswith("rest/"):
+        return unit
+    _, role, reach = unit.split("/")
+    if role in ("antenna", "filler") and reach == "none":
+        return ROLES[role]
+    return f"{ROLES[role]} {REACHES[reach]}"
+
+
 def unit_totals(rows):
     totals = {}
-    for (unit, kind), (cells, power) in rows.items():
-        name = "SRAM macros" if kind == "sram" else NO_UNIT if unit == "none" else unit
+    for (unit, kind, origin), (cells, power) in rows.items():
+        name = "SRAM macros" if kind == "sram" else unit_label(unit)
         count, total = totals.get(name, (0, 0.0))
         totals[name] = (count + cells, total + power)
     return totals
@@ -245,7 +277,7 @@ def unit_totals(rows):
 
 def split(rows, key):
     totals = {}
-    for (unit, kind), (cells, power) in rows.items():
+    for (unit, kind, origin), (cells, power) in rows.items():
         if kind == "sram":
             continue
         count, total = totals.get(key(unit, kind), (0, 0.0))
@@ -254,9 +286,21 @@ def split(rows, key):
 
 
 def unit_order(unit):
-    if unit == "none":
-        return (1, [])
+    if unit.startswith("rest/"):
+        _, role, reach = unit.split("/")
+        return (1, list(ROLES).index(role), list(REACHES).index(reach))
     return (0, [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", unit)])
+
+
+def layout_cells(rows):
+    given = [0, 0.0]
+    rest = [0, 0.0]
+    for (unit, kind, origin), (cells, power) in rows.items():
+        if origin == "layout":
+            share = rest if unit.startswith("rest/") else given
+            share[0] += cells
+            share[1] += power
+    return given, rest
 
 
 # Sums
@@ -273,7 +317,7 @@ def check_sums(results):
             if abs(summed - total) > max(PRINTED_MW / 2, SUM_TOLERANCE * total):
                 misses.append(f"the {name} lines of {run} at the {corner} corner sum to {summed:.4f} mW,"
                               f" not to the standard-cell total of {total:.4f} mW")
-        sram = sum(power for (unit, kind), (_, power) in rows.items() if kind == "sram")
+        sram = sum(power for (unit, kind, origin), (_, power) in rows.items() if kind == "sram")
         if abs(sram - figures["sram_mw"]) > max(PRINTED_MW / 2, SUM_TOLERANCE * figures["sram_mw"]):
             misses.append(f"the SRAM macros of {run} at the {corner} corner sum to {sram:.4f} mW,"
                           f" not to the macro total of {figures['sram_mw']:.4f} mW")
@@ -328,14 +372,26 @@ def power_report(results, verdicts, sources, misses):
                  + ", ".join(f"{corner} ({condition})" for corner, condition in CORNERS.items() if corner != JUDGED)
                  + " is given beside it")
     lines.append("")
-    lines.append("Units are read from the instance names of the flat netlist. Synthesis names its gates without")
-    lines.append("the hierarchy, so each of those takes the unit of the named cells it feeds. Cells that the")
-    lines.append("layout flow added (clock tree, repair, hold, port and scan-enable buffers, antenna diodes)")
-    lines.append("have no unit prefix and stand on a line of their own. Clock gates count in their unit and in")
-    lines.append("the clock tree. Cell counts leave out fill and decap cells, whose leakage stays in the totals.")
-    lines.append("The limits apply to standard-cell power. SRAM figures are estimates, see the notes at the end.")
+    given, rest = layout_cells(results[("workload", JUDGED)]["rows"])
+    paragraph = (
+        "Units are read from the instance names of the flat netlist. Synthesis names its gates without"
+        " the hierarchy, so each of those takes the unit of the named cells it feeds. The cells that"
+        " the layout flow added (clock tree, repair, hold, port and scan-enable buffers, antenna diodes,"
+        " tie cells) have no unit in their names. Such a cell is given to a unit when all its loads lie"
+        " in that unit, and every line of the unit table counts as a unit here. A clock tree buffer or"
+        " inverter is followed down the tree, through further buffers, inverters and clock gates, to"
+        " the flops and macros it clocks. Any other added cell is followed through further added cells"
+        " to the cells it drives. An input port buffer thus goes to the unit that the port feeds. An"
+        " output port counts as a load in the unit that drives it, so an output port buffer goes to the"
+        " unit whose output it carries."
+        f" Of the {given[0] + rest[0]} added cells, {given[0]} are given to units in this way. The other"
+        f" {rest[0]} ({rest[1]:.3f} mW at full load and the {JUDGED} corner) serve several units or have"
+        " no loads, and they stand on lines by role. Clock gates count in their unit and in the clock"
+        " tree. Cell counts leave out fill and decap cells, whose leakage stays on a line of its own."
+        " The limits apply to standard-cell power. SRAM figures are estimates, see the notes at the end.")
+    lines += textwrap.wrap(paragraph, width=96, break_on_hyphens=False)
 
-    width = 44
+    width = 52
     header = f"  {'':<{width}}{'cells':>7}" + "".join(f"{corner + ' mW':>14}" for corner in CORNERS)
 
     def line(label, cells, powers):
@@ -357,14 +413,16 @@ def power_report(results, verdicts, sources, misses):
         lines.append("  standard cells by unit")
         names = sorted({unit for corner in CORNERS for unit in units[corner]}, key=unit_order)
         for unit in names:
-            label = NO_UNIT if unit == "none" else unit
+            label = unit_label(unit)
             if any(other.startswith(unit + ".") for other in names):
                 label += ", other cells"
-            lines.append(line("  " + label, units[JUDGED].get(unit, (0, 0.0))[0],
+            cells = units[JUDGED].get(unit, (0, 0.0))[0]
+            lines.append(line("  " + label, None if unit.startswith("rest/filler/") else cells,
                               [units[corner].get(unit, (0, 0.0))[1] for corner in CORNERS]))
         cells = sum(count for count, _ in units[JUDGED].values())
         lines.append(line("standard cells, total", cells, [figures[corner]["standard_cell_mw"] for corner in CORNERS]))
-        macros = sum(count for (unit, kind), (count, _) in figures[JUDGED]["rows"].items() if kind == "sram")
+        macros = sum(count for (unit, kind, origin), (count, _) in figures[JUDGED]["rows"].items()
+                     if kind == "sram")
         lines.append(line("SRAM macros, estimate", macros, [figures[corner]["sram_mw"] for corner in CORNERS]))
         lines.append(line("block with SRAM, estimate", None,
                           [figures[corner]["standard_cell_mw"] + figures[corner]["sram_mw"] for corner in CORNERS]))
@@ -434,11 +492,11 @@ def report(results, verdicts, extra_misses):
     units = {run: unit_totals(results[(run, JUDGED)]["rows"]) for run in RUNS}
     rows = sorted({row for run in RUNS for row in units[run]}, key=lambda row: -units["workload"].get(row, (0, 0.0))[1])
     lines.append("")
-    lines.append(f"{f'instances, {JUDGED} (mW)':<36}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
+    lines.append(f"{f'instances, {JUDGED} (mW)':<50}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
     for row in rows:
         cells = max(units[run].get(row, (0, 0.0))[0] for run in RUNS)
         powers = "".join(f"{units[run].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
-        lines.append(f"{row:<36}{cells:>7}{powers}")
+        lines.append(f"{row:<50}{cells:>7}{powers}")
     misses += extra_misses
     lines.append("")
     lines += [f"FAIL {miss}" for miss in dict.fromkeys(misses)] or [
