@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: four_state.sh WORK_DIR [NETLIST], on the RTL of design.json without a netlist
+# Usage: four_state.sh WORK_DIR [NETLIST], on the RTL of DESIGN_JSON (design.json) without a netlist
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -118,7 +118,7 @@ HARNESS
     if [ -n "$netlist" ]; then
         echo "$netlist"
     else
-        python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+        python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"
     fi
     echo "$work/acq_reset_harness.sv"
 } > "$work/files.f"
