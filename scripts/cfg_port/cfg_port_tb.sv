@@ -1,4 +1,4 @@
-// Register port alone under random accesses and resets of both clock domains
+// Register port alone under random accesses and resets, then core resets swept over an access
 `timescale 1ns / 1fs
 
 module cfg_port_tb;
@@ -6,8 +6,18 @@ module cfg_port_tb;
   localparam int LANES = 3;
   localparam int ACCESSES = 4000;
   localparam real CORE_PERIOD = 8.333;
-  // 0.07% off 20 ns, so the cfg edges walk through every phase of the core clock
-  localparam real CFG_PERIOD = 20.014;
+  localparam real NOMINAL_CFG_PERIOD = 20.014;
+
+  // Directed core resets over the acknowledge's trip
+  localparam real SWEEP_STEP = 1.0;
+  localparam int SWEEP_PULSES = 4;
+  localparam real SWEEP_PULSE [SWEEP_PULSES] = '{1.5, 4.0, 11.0, 30.0};
+
+  // The period comes from +cfg_period_ns. Keep it a little off a round value
+  // (run.sh makes it 0.07% long), so that the cfg edges walk through every
+  // phase of the core clock. Times drawn in ns scale with it.
+  real cfg_period;
+  real scale;
 
   logic              clk_core;
   logic              clk_cfg;
@@ -89,9 +99,12 @@ module cfg_port_tb;
   end
 
   initial begin
+    cfg_period = NOMINAL_CFG_PERIOD;
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period));
+    scale = cfg_period / NOMINAL_CFG_PERIOD;
     clk_cfg = 1'b0;
     #3.3;
-    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+    forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
   end
 
   // random numbers of our own, so that every simulator draws the same sequence
@@ -155,9 +168,15 @@ module cfg_port_tb;
     int          allowed;
     int          made;
     logic [31:0] read_values [$];
+    int          number;
+    bit          port_acknowledged;
+    realtime     port_acknowledge_time;
+    logic [31:0] acknowledged_read;
+    logic [31:0] returned;
   } host_access_t;
 
   host_access_t accesses [$];
+  int issued;
   int current;
   bit holding_request;
 
@@ -184,6 +203,10 @@ module cfg_port_tb;
   int stat_core_resets_in_access;
   int stat_core_resets_before_acknowledge;
   int stat_holding_loads;
+  int stat_sweep_points;
+  int stat_sweep_kept;
+  int stat_sweep_made_after;
+  int stat_sweep_failed;
 
   // Core side
 
@@ -205,6 +228,18 @@ module cfg_port_tb;
     access_pending = 0;
   end
 
+  // first access after a core reset
+  realtime release_time;
+  bit release_open;
+  real first_access_wait;
+  real release_wait_shortest = 1.0e9;
+  real release_wait_longest = 0.0;
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+    release_open = 1;
+  end
+
   // Cycle n after the core reset ends is counted n here. A request taken in
   // cycle 9, the first allowed, shows as an access in cycle 10.
   always @(negedge clk_core) begin
@@ -216,6 +251,13 @@ module cfg_port_tb;
       if (file_access === 1'b1) begin
         if (since_release < 10)
           fail($sformatf("the core makes an access in cycle %0d after its reset ends", since_release));
+        if (release_open) begin
+          real wait_ns;
+          wait_ns = $realtime - release_time;
+          release_open = 0;
+          if (wait_ns < release_wait_shortest) release_wait_shortest = wait_ns;
+          first_access_wait = wait_ns;
+        end
         access_pending = 1;
         pending_write = file_write;
         pending_base = file_base;
@@ -255,11 +297,15 @@ module cfg_port_tb;
       fail($sformatf("the core makes a %s of base %b rate %b word %0d data %05h, which no host access asked for",
                      kind, base, rate, word, data));
     end else begin
-      if (accesses[found].acknowledged)
-        fail($sformatf("access %0d (%s %04h) is made again after its acknowledge", found,
+      if (accesses[found].port_acknowledged)
+        fail($sformatf("access %0d (%s %04h) is made again %0.1f ns after cfg_ack rose for it", accesses[found].number,
+                       accesses[found].write ? "write" : "read", accesses[found].addr,
+                       $realtime - accesses[found].port_acknowledge_time));
+      else if (accesses[found].acknowledged)
+        fail($sformatf("access %0d (%s %04h) is made again after its acknowledge", accesses[found].number,
                        accesses[found].write ? "write" : "read", accesses[found].addr));
       else if (accesses[found].allowed == 0)
-        fail($sformatf("access %0d (%s %04h) is made twice with no reset between", found,
+        fail($sformatf("access %0d (%s %04h) is made twice with no reset between", accesses[found].number,
                        accesses[found].write ? "write" : "read", accesses[found].addr));
       if (accesses[found].made > 0) stat_made_again++;
       accesses[found].made++;
@@ -281,23 +327,34 @@ module cfg_port_tb;
   end
 
   // An acknowledge that was on its way may still arrive in a core reset, at
-  // most three cfg edges after it began. A cfg reset can cut cfg_ack short
-  // before the host samples it, so the host's sample counts as the acknowledge.
+  // most three cfg edges after it began.
   realtime core_reset_start;
 
+  // Once the port raises cfg_ack the core must not make the access again,
+  // and the host must get the read data of the newest core access made for
+  // it. A cfg reset can cut cfg_ack short before the host samples it, and
+  // the request still held is then taken again.
   always @(posedge cfg_ack) begin
-    if (current < 0 || accesses[current].abandoned || !holding_request)
+    if (current < 0 || accesses[current].abandoned || !holding_request) begin
       fail("cfg_ack rises with no request held");
-    else if (accesses[current].made == 0)
-      fail($sformatf("access %0d is acknowledged but was never made", current));
-    if (rst_core_pin_n === 1'b0 && $realtime - core_reset_start > 3.5 * CFG_PERIOD)
+    end else if (accesses[current].made == 0) begin
+      fail($sformatf("access %0d is acknowledged but was never made", accesses[current].number));
+    end else begin
+      accesses[current].port_acknowledged = 1;
+      accesses[current].port_acknowledge_time = $realtime;
+      accesses[current].acknowledged_read = accesses[current].read_values[accesses[current].read_values.size() - 1];
+    end
+    if (rst_core_pin_n === 1'b0 && $realtime - core_reset_start > 3.5 * cfg_period)
       fail("cfg_ack rises while the core is in reset");
   end
 
   // a cfg reset pulse between two host samples
   bit cfg_reset_pulse;
 
-  always @(negedge rst_cfg_pin_n) cfg_reset_pulse = 1;
+  always @(negedge rst_cfg_pin_n) begin
+    cfg_reset_pulse = 1;
+    foreach (accesses[n]) accesses[n].port_acknowledged = 0;
+  end
 
   // Resets at random moments. A host access may be made once, and once more
   // for every reset that it went through before its acknowledge.
@@ -307,40 +364,58 @@ module cfg_port_tb;
 
   bit stopping;
   bit started;
+  bit cfg_resets_done;
+  bit core_resets_done;
 
+  // A quarter of the cfg resets are aimed at the few core cycles in which the
+  // core can capture a new request, which a slow clk_cfg would rarely hit
   initial begin
     rst_cfg_pin_n = 1'b1;
+    cfg_resets_done = 0;
     wait (stopping == 0);
     #500;
     while (!stopping) begin
-      #(draw_real(200.0, 2500.0));
+      #(draw_real(200.0, 2500.0) * scale);
+      if (!stopping && draw(4) == 0) begin
+        @(posedge request_level or posedge stopping);
+        #(draw_real(0.0, 3.0 * CORE_PERIOD));
+      end
       if (stopping) break;
       rst_cfg_pin_n = 1'b0;
       stat_cfg_resets++;
       if (holding_request) stat_cfg_resets_in_access++;
       if (request_level === 1'b1 && level_high <= 3) stat_cfg_resets_at_capture++;
       mark_reset();
-      #(draw_real(1.0, 120.0));
+      #(draw_real(1.0, 120.0) * scale);
       rst_cfg_pin_n = 1'b1;
     end
+    cfg_resets_done = 1;
   end
 
+  task automatic pulse_core_reset(real length);
+    rst_core_pin_n = 1'b0;
+    core_reset_start = $realtime;
+    mark_reset();
+    #(length);
+    rst_core_pin_n = 1'b1;
+  endtask
+
+  // Half of the core resets are short pulses at every clk_cfg, since those
+  // are the ones an acknowledge in flight can outlive
   initial begin
     rst_core_pin_n = 1'b1;
+    core_resets_done = 0;
     #700;
     while (!stopping) begin
-      #(draw_real(300.0, 3500.0));
+      #(draw_real(300.0, 3500.0) * scale);
       if (stopping) break;
-      rst_core_pin_n = 1'b0;
-      core_reset_start = $realtime;
       stat_core_resets++;
       if (holding_request) stat_core_resets_in_access++;
       if (current >= 0 && accesses[current].made > 0 && !accesses[current].acknowledged && holding_request)
         stat_core_resets_before_acknowledge++;
-      mark_reset();
-      #(draw_real(1.0, 200.0));
-      rst_core_pin_n = 1'b1;
+      pulse_core_reset(draw(2) == 0 ? draw_real(1.0, 40.0) : draw_real(1.0, 200.0) * scale);
     end
+    core_resets_done = 1;
   end
 
   // Host. It drives the port at the falling edge of clk_cfg, raises a
@@ -351,25 +426,36 @@ module cfg_port_tb;
                                   16'h007C, 16'h0024, 16'h003C, 16'h0080, 16'h1004, 16'hFFFC, 16'h0041,
                                   16'h0006, 16'h4048, 16'h8008};
 
-  task automatic host_access();
-    host_access_t access;
+  task automatic wait_acknowledge_low();
     int edges;
-    logic [31:0] returned;
-
-    repeat (draw(4)) @(negedge clk_cfg);
     edges = 0;
     while (cfg_ack !== 1'b0 && edges < 200) begin
       @(negedge clk_cfg);
       edges++;
     end
+  endtask
 
+  task automatic host_access();
+    host_access_t access;
+    repeat (draw(4)) @(negedge clk_cfg);
+    wait_acknowledge_low();
     access.write = draw(2) == 1;
     access.addr = addresses[draw(24)];
     access.wdata = {16'(draw(65536)), 16'(draw(65536))};
+    request(access);
+  endtask
+
+  task automatic request(host_access_t access);
+    int edges;
+    logic [31:0] returned;
+
     access.abandoned = 0;
     access.acknowledged = 0;
     access.allowed = 1;
     access.made = 0;
+    access.port_acknowledged = 0;
+    access.number = issued;
+    issued++;
     accesses.push_back(access);
     if (accesses.size() > 8) void'(accesses.pop_front());
     current = accesses.size() - 1;
@@ -397,7 +483,7 @@ module cfg_port_tb;
       end
       if (cfg_ack === 1'b1) break;
       if (edges > 400) begin
-        fail($sformatf("no acknowledge for access %0d (%s %04h)", current, access.write ? "write" : "read",
+        fail($sformatf("no acknowledge for access %0d (%s %04h)", access.number, access.write ? "write" : "read",
                        access.addr));
         cfg_req = 1'b0;
         holding_request = 0;
@@ -406,18 +492,14 @@ module cfg_port_tb;
       end
     end
 
-    // the read data must be that of a core access made for this request
     accesses[current].acknowledged = 1;
     returned = cfg_rdata;
+    accesses[current].returned = returned;
     stat_acknowledged++;
-    begin
-      bit known;
-      known = 0;
-      foreach (accesses[current].read_values[n]) if (accesses[current].read_values[n] == returned) known = 1;
-      if (!known)
-        fail($sformatf("access %0d (%s %04h) returns %08h, which no core access for it read", current,
-                       access.write ? "write" : "read", access.addr, returned));
-    end
+    if (returned !== accesses[current].acknowledged_read)
+      fail($sformatf("access %0d (%s %04h) returns %08h, the last core access for it before cfg_ack rose read %08h",
+                     access.number, access.write ? "write" : "read", access.addr, returned,
+                     accesses[current].acknowledged_read));
     cfg_reset_pulse = 0;
     repeat (draw(3)) begin
       @(negedge clk_cfg);
@@ -428,12 +510,84 @@ module cfg_port_tb;
     holding_request = 0;
   endtask
 
+  // Directed core resets
+  // A write of RATE[5] is hit by a short core reset at a moment from the rise
+  // of its request level to past the rise of cfg_ack, in steps of SWEEP_STEP
+  // over successive writes, with the pulse length turning through
+  // SWEEP_PULSE. The acknowledge must then bring the read data of an access
+  // made before the reset, with none made after it, or that of the one
+  // access made after the release. A register left at its reset value is
+  // written first, so that the two read data differ.
+  int sweep_points;
+
+  function automatic int sweep_point_count();
+    return int'((4.0 * cfg_period + 4.0 * CORE_PERIOD) / SWEEP_STEP);
+  endfunction
+
+  task automatic sweep_core_reset();
+    for (int n = 0; n < sweep_points; n++) begin
+      host_access_t access;
+      real delay;
+      real length;
+      int errors_before;
+      int made_before;
+      int made_after;
+
+      delay = real'(n) * SWEEP_STEP;
+      length = SWEEP_PULSE[n % SWEEP_PULSES];
+      errors_before = errors;
+      access.write = 1;
+      access.addr = 16'h0054;
+      if (rate_value[5] == 18'h11000 + 18'd5 * 18'h700) begin
+        access.wdata = 32'h2_5A5A;
+        wait_acknowledge_low();
+        request(access);
+      end
+      access.wdata = 32'(draw(1 << 18));
+      wait_acknowledge_low();
+      fork
+        request(access);
+        begin
+          @(posedge request_level);
+          #(delay);
+          made_before = accesses[current].made;
+          pulse_core_reset(length);
+        end
+      join
+
+      stat_sweep_points++;
+      access = accesses[current];
+      made_after = access.made - made_before;
+      if (access.acknowledged) begin
+        if (made_before == 1 && made_after == 0 && access.returned == access.read_values[0]) begin
+          stat_sweep_kept++;
+        end else if (made_after == 1 && access.returned == access.read_values[made_before]) begin
+          stat_sweep_made_after++;
+          if (first_access_wait > release_wait_longest) release_wait_longest = first_access_wait;
+        end else if (made_before == 1 && made_after > 0 && access.returned == access.read_values[0]) begin
+          fail($sformatf("access %0d (write %05h to RATE[5]) returns %05h, the read data of its access before the core reset, and is made again after it",
+                         access.number, access.wdata[17:0], access.returned[17:0]));
+        end else begin
+          fail($sformatf("access %0d (write %05h to RATE[5]) is made %0d times before the core reset and %0d after it, and returns %05h",
+                         access.number, access.wdata[17:0], made_before, made_after, access.returned[17:0]));
+        end
+      end
+      if (errors > errors_before) begin
+        stat_sweep_failed++;
+        if (stat_sweep_failed <= 6)
+          $display("%0.3f ns: sweep: the core reset %0.1f ns after the request level rose, %0.1f ns long, fails",
+                   $realtime, delay, length);
+      end
+    end
+  endtask
+
   initial begin
     longint given;
     errors = 0;
     seed = 64'd20250101;
     if ($value$plusargs("seed=%d", given)) seed = given;
     current = -1;
+    issued = 0;
     holding_request = 0;
     stopping = 0;
     started = 0;
@@ -458,6 +612,10 @@ module cfg_port_tb;
     stat_core_resets_in_access = 0;
     stat_core_resets_before_acknowledge = 0;
     stat_holding_loads = 0;
+    stat_sweep_points = 0;
+    stat_sweep_kept = 0;
+    stat_sweep_made_after = 0;
+    stat_sweep_failed = 0;
     file_reset();
 
     // Both resets once at the start, after a few edges, so that the flops
@@ -467,13 +625,19 @@ module cfg_port_tb;
     force rst_cfg_pin_n = 1'b0;
     started = 1;
     #100;
+    // a released variable keeps its forced value until it is written
     release rst_cfg_pin_n;
     release rst_core_pin_n;
+    rst_cfg_pin_n = 1'b1;
+    rst_core_pin_n = 1'b1;
     #200;
+    $display("cfg_port: clk_cfg period %0.3f ns (%0.2f MHz), core period %0.3f ns", cfg_period, 1000.0 / cfg_period,
+             CORE_PERIOD);
 
     repeat (ACCESSES) host_access();
     stopping = 1;
-    #3000;
+    wait (cfg_resets_done && core_resets_done);
+    #(3000.0 * scale);
 
     $display("cfg_port: %0d host accesses, %0d acknowledged, %0d dropped and %0d held through a cfg reset",
              ACCESSES, stat_acknowledged, stat_abandoned, stat_held_through_cfg_reset);
@@ -488,14 +652,29 @@ module cfg_port_tb;
     if (stat_core_resets_before_acknowledge < 20) fail("too few core resets between an access and its acknowledge");
     if (stat_held_through_cfg_reset < 20) fail("too few requests held through a cfg reset");
     if (stat_made_again < 10) fail("too few accesses made again after a reset");
-    if (errors == 0) $display("PASS cfg_port: every core access was one the host asked for, whole and once");
-    else $display("FAIL cfg_port: %0d errors", errors);
+
+    sweep_points = sweep_point_count();
+    sweep_core_reset();
+    #(3000.0 * scale);
+    $display("cfg_port: sweep of %0d core resets 0 to %0.0f ns after the request level rose: %0d acknowledges kept, %0d accesses made after the release, %0d failed",
+             stat_sweep_points, real'(sweep_points - 1) * SWEEP_STEP, stat_sweep_kept, stat_sweep_made_after,
+             stat_sweep_failed);
+    $display("cfg_port: first access %0.1f ns after the core reset ends at the earliest, and for a request waiting through it %0.1f ns at the latest",
+             release_wait_shortest, release_wait_longest);
+    if (stat_sweep_kept < 10) fail("too few acknowledges kept in the sweep");
+    if (stat_sweep_made_after < 10) fail("too few accesses made after the release in the sweep");
+
+    if (errors == 0)
+      $display("PASS cfg_port at %0.2f MHz: every core access was one the host asked for, whole and once",
+               1000.0 / cfg_period);
+    else $display("FAIL cfg_port at %0.2f MHz: %0d errors", 1000.0 / cfg_period, errors);
     $finish;
   end
 
   // watchdog
   initial begin
-    #(real'(ACCESSES) * 2000.0 + 100000.0);
+    #1;
+    #((real'(ACCESSES) * 2000.0 + 100000.0) * scale + real'(sweep_point_count()) * (40.0 * cfg_period + 1000.0));
     $display("FAIL cfg_port: watchdog");
     $finish;
   end
