@@ -1,7 +1,7 @@
 release-1.0: make signoff of the release commit
 ===============================================
 
-A fresh clone of the release commit e25b92e (tag ``v1.0``), with an empty
+A fresh clone of the release commit e25b92e, with an empty
 build folder and the lock folder beside it, ran
 ``make signoff HANDOFF_RUN=release-1.0`` in one go, in 60 minutes: synthesis
 to the GDS, the sign-off command with ``--record``, every own check and the
