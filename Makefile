@@ -8,10 +8,30 @@ STAMPS := $(BUILD)/stamps
 SDC := constraints/acq.sdc
 NETLIST := $(BUILD)/synth/acq.v
 STAGES := $(BUILD)/synth/stages
-FINAL := $(BUILD)/final
 ROUTE_THREADS := 8
 
+# Release whose layout the own checks, the hand-off views and sign-off take.
+# Release 1.1 is a functional ECO on the routed database of release 1.0,
+# whose stages stay in $(BUILD).
+RELEASE ?= 1.1
+ECO := build/eco
+ifeq ($(RELEASE),1.0)
+OUT := $(BUILD)
+OUT_NETLIST := $(NETLIST)
+else ifeq ($(RELEASE),1.1)
+OUT := $(ECO)
+OUT_NETLIST := $(ECO)/synth/acq.v
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+FINAL := $(OUT)/final
+OUT_REPORTS := $(OUT)/reports
+OUT_LOGS := $(OUT)/logs
+OUT_STAMPS := $(OUT)/stamps
+OUT_ENV = FLOW_BUILD_DIR=$(OUT) DESIGN_TOP=$(DESIGN_TOP) SDC_FILE=$(SDC) NETLIST=$(OUT_NETLIST)
+
 include tools/tools.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1)))
@@ -26,11 +46,11 @@ synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
-route: $(FINAL)/$(DESIGN_TOP).def
+route: $(BUILD)/final/$(DESIGN_TOP).def
 gds: $(FINAL)/$(DESIGN_TOP).gds
-final: gds $(REPORTS)/layout.png
-picture: $(REPORTS)/layout.png
-equivalence: $(BUILD)/equivalence/final.pass
+final: gds $(OUT_REPORTS)/layout.png
+picture: $(OUT_REPORTS)/layout.png
+equivalence: $(OUT)/equivalence/final.pass
 timing: $(REPORTS)/timing.rpt
 check-floorplan: $(REPORTS)/check_floorplan_detail_place.pass
 
@@ -70,18 +90,29 @@ INPUTS_check_floorplan_scan_stitch = $(BUILD)/scan_stitch.def $(NETLIST) scripts
 INPUTS_check_place_func = $(BUILD)/scan_stitch.odb scripts/check_place.tcl $(FLOW_COMMON)
 INPUTS_check_place_shift = $(INPUTS_check_place_func)
 INPUTS_equivalence_scan_stitch = $(BUILD)/scan_stitch.v $(NETLIST) $(DESIGN_JSON) $(DESIGN_FILES) tools/equivalence.sh tools/tools.mk flow/settings.tcl
-INPUTS_equivalence_final = $(FINAL)/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v tools/equivalence_netlists.sh tools/tools.mk flow/settings.tcl
+INPUTS_equivalence_final = $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v tools/equivalence_netlists.sh tools/tools.mk \
+	flow/settings.tcl
 
-$(STAMPS)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The stamps of the 1.0 stages live in $(STAMPS), those of the ECO stages and
+# of what is made from the chosen release's layout in $(OUT_STAMPS).
+define hash_rule
+$(1)/%.hash: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(INPUTS_$$*) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call hash_rule,$(STAMPS)))
+ifneq ($(OUT),$(BUILD))
+$(eval $(call hash_rule,$(OUT_STAMPS)))
+endif
 
 # Inputs that the build makes are also prerequisites of their hash
-STAMPED := synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish gds \
-	picture timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
+STAMPED := synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish \
+	timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
 	equivalence_scan_stitch equivalence_final
-$(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
+$(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
+OUT_STAMPED := gds picture
+$(foreach stamp,$(OUT_STAMPED),$(eval $(OUT_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
 
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.hash
@@ -107,28 +138,30 @@ $(BUILD)/detail_place.v $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb ;
 $(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
 
 # Hand-off database, DEF and netlist, with the extracted timing and clock reports
-$(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/finish.hash
+$(BUILD)/final/$(DESIGN_TOP).odb: $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS) $(@D)
 	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@head -4 $(REPORTS)/final_timing.rpt
 
-$(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v: $(FINAL)/$(DESIGN_TOP).odb ;
+$(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).v: $(BUILD)/final/$(DESIGN_TOP).odb ;
 
 # GDS from the final DEF and the kit's layouts
 kit_views = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
 
-$(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds.hash
+$(FINAL)/$(DESIGN_TOP).gds: $(OUT_STAMPS)/gds.hash
+	@mkdir -p $(OUT_LOGS)
 	klayout -zz -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd out_file=$@ \
 	    -rd tech_file=$(call kit_views,$$layout_tech) \
 	    -rd lef_files="$(call kit_views,$$tech_lef $$cell_lef $$sram_lefs)" \
 	    -rd gds_files="$(call kit_views,$$cell_gds $$sram_gds)" \
-	    -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@tail -1 $(LOGS)/gds.log
+	    -r flow/gds_merge.py > $(OUT_LOGS)/gds.log 2>&1 || { tail -20 $(OUT_LOGS)/gds.log; exit 1; }
+	@tail -1 $(OUT_LOGS)/gds.log
 
 # Reports and checks
-$(REPORTS)/layout.png: $(STAMPS)/picture.hash
-	FLOW_BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
-	    -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+$(OUT_REPORTS)/layout.png: $(OUT_STAMPS)/picture.hash
+	@mkdir -p $(OUT_LOGS) $(OUT_REPORTS)
+	FLOW_BUILD_DIR=$(OUT) DESIGN_TOP=$(DESIGN_TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    -log $(OUT_LOGS)/picture.log flow/picture.tcl > /dev/null
 
 # The floorplan document's picture of the units and the data flow
 .PHONY: unit-picture
@@ -178,7 +211,7 @@ $(BUILD)/equivalence/scan_stitch.pass: $(STAMPS)/equivalence_scan_stitch.hash
 # undecided there. The stitched netlist still has that structure, so it is
 # proved against the RTL, and the final netlist against it gate to gate.
 $(BUILD)/equivalence/final.pass: $(BUILD)/equivalence/scan_stitch.pass $(STAMPS)/equivalence_final.hash
-	DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(BUILD)/equivalence/final $(BUILD)/scan_stitch.v $(FINAL)/$(DESIGN_TOP).v \
+	DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(BUILD)/equivalence/final $(BUILD)/scan_stitch.v $(BUILD)/final/$(DESIGN_TOP).v \
 	    > $(LOGS)/equivalence_final.log 2>&1 || { tail -20 $(LOGS)/equivalence_final.log; exit 1; }
 	@tail -3 $(LOGS)/equivalence_final.log
 	@touch $@
@@ -186,15 +219,138 @@ $(BUILD)/equivalence/final.pass: $(BUILD)/equivalence/scan_stitch.pass $(STAMPS)
 # The gate-to-gate proof must find a difference in a copy of the final
 # netlist with one gate of a lane multiplier inverted
 .PHONY: equivalence-bad
-equivalence-bad: $(FINAL)/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v
-	@mkdir -p $(BUILD)/equivalence/broken_netlist
-	python3 scripts/invert_gate.py $(FINAL)/$(DESIGN_TOP).v $(BUILD)/equivalence/broken_netlist/acq.v
-	@DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(BUILD)/equivalence/broken $(BUILD)/scan_stitch.v \
-	    $(BUILD)/equivalence/broken_netlist/acq.v > $(LOGS)/equivalence_broken.log 2>&1; \
+EQUIVALENCE_GOLDEN_1.0 := $(BUILD)/scan_stitch.v
+EQUIVALENCE_GOLDEN_1.1 := $(ECO)/synth/acq.v
+EQUIVALENCE_KIND_1.0 := layout
+EQUIVALENCE_KIND_1.1 := synthesis
+# Against the synthesized netlist registers are matched freely, and a broken
+# gate then leaves them without a relation, which the proof reports as no
+# answer rather than as a difference. Either way it must not pass.
+EQUIVALENCE_BAD_STATUS_1.0 := $(NOT_EQUIVALENT_STATUS)
+EQUIVALENCE_BAD_STATUS_1.1 := $(NOT_EQUIVALENT_STATUS) $(NO_ANSWER_STATUS)
+equivalence-bad: $(FINAL)/$(DESIGN_TOP).v $(EQUIVALENCE_GOLDEN_$(RELEASE))
+	@mkdir -p $(OUT)/equivalence/broken_netlist $(OUT_LOGS)
+	python3 scripts/invert_gate.py $(FINAL)/$(DESIGN_TOP).v $(OUT)/equivalence/broken_netlist/acq.v
+	@DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(OUT)/equivalence/broken $(EQUIVALENCE_GOLDEN_$(RELEASE)) \
+	    $(OUT)/equivalence/broken_netlist/acq.v $(EQUIVALENCE_KIND_$(RELEASE)) > $(OUT_LOGS)/equivalence_broken.log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne $(NOT_EQUIVALENT_STATUS) ]; then \
-	    tail -5 $(LOGS)/equivalence_broken.log; echo "FAIL equivalence-bad: exit $$status, not a difference found"; exit 1; fi
-	@echo "PASS equivalence-bad: the proof finds the inverted gate"
+	case " $(EQUIVALENCE_BAD_STATUS_$(RELEASE)) " in *" $$status "*) ;; *) \
+	    tail -5 $(OUT_LOGS)/equivalence_broken.log; echo "FAIL equivalence-bad: exit $$status, not a difference found"; exit 1;; esac
+	@echo "PASS equivalence-bad: the proof does not pass the netlist with an inverted gate"
+
+# Release 1.1: functional ECO on the routed 1.0 database
+# The RTL and testbench of 1.0 stay as released. Their patches in eco/ are
+# applied to copies in $(ECO), which is synthesized again, and each ECO
+# stage is a flow script on the database that the stage before it wrote.
+ECO_STAMPS := $(ECO)/stamps
+ECO_LOGS := $(ECO)/logs
+ECO_DESIGN := $(ECO)/design.json
+ECO_NETLIST := $(ECO)/synth/acq.v
+ECO_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(DESIGN_FILES))
+ECO_ENV = FLOW_BUILD_DIR=$(ECO) ECO_BUILD_DIR=$(ECO) DESIGN_TOP=$(DESIGN_TOP) SDC_FILE=$(SDC) NETLIST=$(ECO_NETLIST)
+ECO_START := $(BUILD)/final/$(DESIGN_TOP).odb
+ECO_KIT_VIEWS = $(call kit_views,$$tech_lef $$cell_lef $$sram_lefs)
+
+.PHONY: eco eco-sources
+eco: $(ECO)/final/$(DESIGN_TOP).gds
+eco-sources: $(ECO_DESIGN)
+
+INPUTS_eco_sources = $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/run.sh tb/models/*.v) \
+	eco/rtl.patch eco/tb.patch eco/bench_runs.txt scripts/eco/design.py
+INPUTS_eco_synth = $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+INPUTS_eco_cones = $(NETLIST) $(ECO_NETLIST) scripts/eco/cones.py flow/settings.tcl
+INPUTS_eco_netlist = $(ECO_START) $(ECO)/cones.tcl flow/eco_netlist.tcl $(FLOW_COMMON)
+INPUTS_eco_place = $(ECO)/eco_netlist.odb flow/eco_place.tcl $(FLOW_COMMON)
+INPUTS_eco_scan = $(ECO)/eco_place.odb $(REPORTS)/scan_chains.rpt flow/eco_scan.tcl $(FLOW_COMMON)
+INPUTS_eco_route = $(ECO)/eco_scan.odb flow/eco_route.tcl $(FLOW_COMMON)
+INPUTS_eco_finish = $(ECO)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON)
+ECO_STAMPED := eco_sources eco_synth eco_cones eco_netlist eco_place eco_scan eco_route eco_finish
+$(eval $(call hash_rule,$(ECO_STAMPS)))
+$(foreach stamp,$(ECO_STAMPED),$(eval $(ECO_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
+
+# Patched copies, and the design description that points at them
+$(ECO_DESIGN): $(ECO_STAMPS)/eco_sources.hash
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	ln -sfn $(abspath tests) $(ECO)/tests
+	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
+	python3 scripts/eco/design.py $(DESIGN_JSON) $(ECO) --runs eco/bench_runs.txt > $@.new
+	mv $@.new $@
+
+$(ECO)/rtl/acq_cfg_port.sv: $(ECO_DESIGN) ;
+
+# Synthesis of the patched RTL
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.hash
+	@mkdir -p $(ECO_LOGS) $(ECO)/reports $(@D)
+	rm -rf $(ECO)/synth/stages
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(ECO_FILES)" SDC_FILE=$(SDC) NETLIST=$@ \
+	REPORT_DIR=$(ECO)/reports STAGE_DIR=$(ECO)/synth/stages \
+	$(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+
+# The netlist patch: registers whose fan-in changed, new registers, and the
+# gates of their cones
+$(ECO)/cones.tcl: $(ECO_STAMPS)/eco_cones.hash
+	python3 scripts/eco/cones.py --released $(NETLIST) --patched $(ECO_NETLIST) --lef $(ECO_KIT_VIEWS) \
+	    --liberty $(word 1,$(call kit_views,[dict get $$corners slow])) --prefix eco1_ --out $@ \
+	    --summary $(ECO)/reports/cones.txt > $(ECO_LOGS)/cones.log || { cat $(ECO_LOGS)/cones.log; exit 1; }
+
+# Layout stages on the 1.0 database
+$(ECO)/eco_netlist.odb: $(ECO_STAMPS)/eco_netlist.hash
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_CONES=$(ECO)/cones.tcl \
+	    $(RUN_LAYOUT) -log $(ECO_LOGS)/eco_netlist.log flow/eco_netlist.tcl > /dev/null || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }
+	@grep "^eco_netlist:" $(ECO_LOGS)/eco_netlist.log
+
+$(ECO)/eco_place.odb: $(ECO_STAMPS)/eco_place.hash
+	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/eco_place.log flow/eco_place.tcl > /dev/null || { tail -20 $(ECO_LOGS)/eco_place.log; exit 1; }
+	@grep "^eco_place: [0-9]" $(ECO_LOGS)/eco_place.log
+
+$(ECO)/eco_scan.odb: $(ECO_STAMPS)/eco_scan.hash
+	$(ECO_ENV) ECO_START_CHAINS=$(REPORTS)/scan_chains.rpt \
+	    $(RUN_LAYOUT) -log $(ECO_LOGS)/eco_scan.log flow/eco_scan.tcl > /dev/null || { tail -20 $(ECO_LOGS)/eco_scan.log; exit 1; }
+	@grep "^eco_scan:" $(ECO_LOGS)/eco_scan.log
+
+$(ECO)/reports/scan_chains.rpt: $(ECO)/eco_scan.odb ;
+
+$(ECO)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO)/detail_route.odb: $(ECO_STAMPS)/eco_route.hash
+	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/eco_route.log flow/eco_route.tcl > /dev/null || { tail -20 $(ECO_LOGS)/eco_route.log; exit 1; }
+	@grep "^eco_route:" $(ECO_LOGS)/eco_route.log
+
+# The final stage of 1.0 writes the hand-off database, DEF and netlist
+$(ECO)/final/$(DESIGN_TOP).odb: $(ECO_STAMPS)/eco_finish.hash
+	@mkdir -p $(@D)
+	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+	@head -4 $(ECO)/reports/final_timing.rpt
+
+$(ECO)/final/$(DESIGN_TOP).def $(ECO)/final/$(DESIGN_TOP).v: $(ECO)/final/$(DESIGN_TOP).odb ;
+
+# Equivalence of the ECO
+# The patched RTL is proved equal to its synthesized netlist, guided by the
+# synthesis steps, and the final netlist equal to that netlist. The final
+# netlist keeps the 1.0 layout's remapped multipliers, which a proof against
+# the RTL leaves undecided, while against the synthesized netlist every
+# point is decided.
+INPUTS_eco_equivalence_synth = $(ECO_NETLIST) $(ECO_DESIGN) tools/equivalence.sh tools/tools.mk flow/settings.tcl
+INPUTS_eco_equivalence_final = $(ECO)/final/$(DESIGN_TOP).v $(ECO_NETLIST) tools/equivalence_netlists.sh tools/tools.mk \
+	flow/settings.tcl
+$(foreach stamp,eco_equivalence_synth eco_equivalence_final,$(eval $(ECO_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
+
+$(ECO)/equivalence/synth.pass: $(ECO_STAMPS)/eco_equivalence_synth.hash
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(ECO_FILES)" STAGE_DIR=$(ECO)/synth/stages \
+	$(PROVE_EQUIVALENT) $(ECO)/equivalence/synth $(ECO_NETLIST) > $(ECO_LOGS)/equivalence_synth.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/equivalence_synth.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/equivalence_synth.log
+	@touch $@
+
+$(ECO)/equivalence/final.pass: $(ECO)/equivalence/synth.pass $(ECO_STAMPS)/eco_equivalence_final.hash
+	DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(ECO)/equivalence/final $(ECO_NETLIST) \
+	    $(ECO)/final/$(DESIGN_TOP).v synthesis > $(ECO_LOGS)/equivalence_final.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/equivalence_final.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/equivalence_final.log
+	@touch $@
 
 # Landing checks, as .ci/run calls them
 .PHONY: ci
@@ -205,7 +361,7 @@ ci:
 # Every view is built from the final layout into one folder, with a manifest
 # of the run, the commit and each file's checksum. Parasitics are extracted
 # once, and each corner's timing model is written in a session of its own.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(OUT)/handoff
 HANDOFF_RUN ?= local build
 VIEW_CORNERS := slow typical fast
 SPEF := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN_TOP).$(corner).spef)
@@ -224,24 +380,24 @@ INPUTS_views_slow = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).slow.spef
 INPUTS_views_typical = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).typical.spef
 INPUTS_views_fast = $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP).fast.spef
 HANDOFF_STAMPED := extract abstract $(addprefix views_,$(VIEW_CORNERS))
-$(foreach stamp,$(HANDOFF_STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
+$(foreach stamp,$(HANDOFF_STAMPED),$(eval $(OUT_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
 
-$(FINAL)/$(DESIGN_TOP).typical.spef: $(STAMPS)/extract.hash
-	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/extract.log flow/extract.tcl > /dev/null || { tail -20 $(LOGS)/extract.log; exit 1; }
+$(FINAL)/$(DESIGN_TOP).typical.spef: $(OUT_STAMPS)/extract.hash
+	@mkdir -p $(OUT_LOGS)
+	$(OUT_ENV) $(RUN_LAYOUT) -log $(OUT_LOGS)/extract.log flow/extract.tcl > /dev/null || { tail -20 $(OUT_LOGS)/extract.log; exit 1; }
 
 $(FINAL)/$(DESIGN_TOP).slow.spef $(FINAL)/$(DESIGN_TOP).fast.spef: $(FINAL)/$(DESIGN_TOP).typical.spef ;
 
-$(HANDOFF)/$(DESIGN_TOP).lef: $(STAMPS)/abstract.hash
-	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/abstract.log flow/abstract.tcl > /dev/null || { tail -20 $(LOGS)/abstract.log; exit 1; }
+$(HANDOFF)/$(DESIGN_TOP).lef: $(OUT_STAMPS)/abstract.hash
+	@mkdir -p $(OUT_LOGS)
+	$(OUT_ENV) $(RUN_LAYOUT) -log $(OUT_LOGS)/abstract.log flow/abstract.tcl > /dev/null || { tail -20 $(OUT_LOGS)/abstract.log; exit 1; }
 
 $(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc: $(HANDOFF)/$(DESIGN_TOP).lef ;
 
-$(HANDOFF)/$(DESIGN_TOP).%.lib: $(STAMPS)/views_%.hash
-	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
-	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(HANDOFF)/$(DESIGN_TOP).%.lib: $(OUT_STAMPS)/views_%.hash
+	@mkdir -p $(OUT_LOGS)
+	$(OUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(OUT_LOGS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(OUT_LOGS)/views_$*.log; exit 1; }
 
 # Copies are compared with their sources at every call, since file dates in
 # build/ can't be trusted
@@ -264,37 +420,37 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.py FORCE
 # Read-back of the views
 # A top with two copies of the block reads the abstract and every corner's
 # Liberty, and its pins and port times are set against the final layout's.
-READBACK := $(BUILD)/readback
+READBACK := $(OUT)/readback
 READBACK_BLOCK := $(foreach corner,$(VIEW_CORNERS),$(READBACK)/block_$(corner).txt)
 READBACK_INPUTS = $(FINAL)/$(DESIGN_TOP).def flow/readback_block.tcl flow/port_timing.tcl flow/settings.tcl $(SDC) tools/tools.mk
 INPUTS_readback_slow = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).slow.spef
 INPUTS_readback_typical = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).typical.spef
 INPUTS_readback_fast = $(READBACK_INPUTS) $(FINAL)/$(DESIGN_TOP).fast.spef
-$(foreach stamp,$(addprefix readback_,$(VIEW_CORNERS)),$(eval $(STAMPS)/$(stamp).hash: $(filter $(BUILD)/%,$(INPUTS_$(stamp)))))
+$(foreach stamp,$(addprefix readback_,$(VIEW_CORNERS)),$(eval $(OUT_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
 
 .PHONY: readback readback-bad
 
 # The read-back reads the abstract and the timing models
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)))
 
-$(READBACK)/block_%.txt: $(STAMPS)/readback_%.hash
-	@mkdir -p $(LOGS)
-	$(LAYOUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(LOGS)/readback_block_$*.log flow/readback_block.tcl > /dev/null \
-	    || { tail -20 $(LOGS)/readback_block_$*.log; exit 1; }
+$(READBACK)/block_%.txt: $(OUT_STAMPS)/readback_%.hash
+	@mkdir -p $(OUT_LOGS)
+	$(OUT_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) -log $(OUT_LOGS)/readback_block_$*.log flow/readback_block.tcl > /dev/null \
+	    || { tail -20 $(OUT_LOGS)/readback_block_$*.log; exit 1; }
 
 readback: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
-	@$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/readback.log flow/readback.tcl > /dev/null; \
+	@$(OUT_ENV) $(RUN_LAYOUT) -log $(OUT_LOGS)/readback.log flow/readback.tcl > /dev/null; \
 	status=$$?; \
-	grep -E "^(FAIL|PASS) readback" $(LOGS)/readback.log || echo "FAIL readback: no verdict (see $(LOGS)/readback.log)"; \
+	grep -E "^(FAIL|PASS) readback" $(OUT_LOGS)/readback.log || echo "FAIL readback: no verdict (see $(OUT_LOGS)/readback.log)"; \
 	exit $$status
 
 # The read-back must fail on views with a pin moved and a setup time changed
 readback-bad: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
-	tclsh tests/cases/readback_damage.tcl $(HANDOFF) $(BUILD)/tests/readback_views
-	@if $(LAYOUT_ENV) READBACK_VIEWS=$(BUILD)/tests/readback_views READBACK_OUT=$(BUILD)/tests/readback \
-	    $(RUN_LAYOUT) -log $(LOGS)/readback_bad.log flow/readback.tcl > /dev/null; then \
+	tclsh tests/cases/readback_damage.tcl $(HANDOFF) $(OUT)/tests/readback_views
+	@if $(OUT_ENV) READBACK_VIEWS=$(OUT)/tests/readback_views READBACK_OUT=$(OUT)/tests/readback \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/readback_bad.log flow/readback.tcl > /dev/null; then \
 	    echo "the read-back passed damaged views"; exit 1; fi
-	@grep -E "^FAIL" $(LOGS)/readback_bad.log
+	@grep -E "^FAIL" $(OUT_LOGS)/readback_bad.log
 
 # Routing to the block's pins through the abstract
 # A top with one copy of the block routes nets from its die edge to a few
@@ -305,22 +461,22 @@ PIN_ACCESS_TOPS := acq_pin_access acq_pin_access_full
 .PHONY: pin-access pin-access-bad
 
 pin-access: $(HANDOFF)/$(DESIGN_TOP).lef
-	@mkdir -p $(LOGS)
+	@mkdir -p $(OUT_LOGS)
 	@status=0; \
 	for top in $(PIN_ACCESS_TOPS); do \
-	    FLOW_BUILD_DIR=$(BUILD) PIN_ACCESS_TOP=$$top $(RUN_LAYOUT) -log $(LOGS)/pin_access_$$top.log \
+	    FLOW_BUILD_DIR=$(OUT) PIN_ACCESS_TOP=$$top $(RUN_LAYOUT) -log $(OUT_LOGS)/pin_access_$$top.log \
 	        flow/pin_access.tcl > /dev/null || status=1; \
-	    grep -E "^(FAIL|PASS) pin-access" $(LOGS)/pin_access_$$top.log \
-	        || echo "FAIL pin-access: $$top has no verdict (see $(LOGS)/pin_access_$$top.log)"; \
+	    grep -E "^(FAIL|PASS) pin-access" $(OUT_LOGS)/pin_access_$$top.log \
+	        || echo "FAIL pin-access: $$top has no verdict (see $(OUT_LOGS)/pin_access_$$top.log)"; \
 	done; \
 	exit $$status
 
 # The check must fail on an abstract with one pin moved inside the blockage
 pin-access-bad: $(HANDOFF)/$(DESIGN_TOP).lef
-	@mkdir -p $(LOGS)
-	tclsh tests/cases/pin_access_damage.tcl $< $(BUILD)/tests/pin_access_damaged.lef
-	@if FLOW_BUILD_DIR=$(BUILD) PIN_ACCESS_LEF=$(BUILD)/tests/pin_access_damaged.lef PIN_ACCESS_OUT=$(BUILD)/tests/pin_access \
-	    $(RUN_LAYOUT) -log $(LOGS)/pin_access_bad.log flow/pin_access.tcl > /dev/null; then \
+	@mkdir -p $(OUT_LOGS)
+	tclsh tests/cases/pin_access_damage.tcl $< $(OUT)/tests/pin_access_damaged.lef
+	@if FLOW_BUILD_DIR=$(OUT) PIN_ACCESS_LEF=$(OUT)/tests/pin_access_damaged.lef PIN_ACCESS_OUT=$(OUT)/tests/pin_access \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/pin_access_bad.log flow/pin_access.tcl > /dev/null; then \
 	    echo "the pin-access check passed a pin closed off by the blockage"; exit 1; fi
-	@grep -E "^(FAIL|\[ERROR)" $(LOGS)/pin_access_bad.log
+	@grep -E "^(FAIL|\[ERROR)" $(OUT_LOGS)/pin_access_bad.log
 	@echo "PASS pin-access-bad: the route fails to reach clk_cfg inside the blockage"

@@ -224,3 +224,73 @@ target is measured. The rows R6 and R7 above were superseded by S1 and S2.
        corner, with extracted parasitics after routing and estimated ones on
        the placed netlist, and gives typical figures only beside them.
      - ``scripts/power`` in ``make power`` and ``make signoff``
+
+Review of ECO 1
+---------------
+
+The register port change of release 1.1 was reviewed by a reviewer who had no
+part in it and was given only the Resets section of the interface and the
+proposed change. The reviewer worked core and cfg resets through the port
+cycle by cycle at ``clk_cfg`` of 5 and 50 MHz, and ran a simulation of the
+port whose synchronizer first stages take a random value when their input
+moves within 40 ps of the edge: 140 runs of each kind (seven ``clk_cfg``
+periods from 200 to 20 ns, 20 seeds), with core resets aimed at an
+acknowledge in flight, random resets of both clocks, ``clk_cfg`` stopped at
+random, and the host holding ``cfg_req`` through cfg resets. No access was
+lost, repeated or torn in any of them, and the same simulation fails every
+seed of release 1.0 from 5 to 20 MHz. The notes below changed the interface.
+Gate-level simulation with delays and reset-domain analysis were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The core counts four edges of the ``clk_cfg`` level, and the first may
+       be seen at once after the 8 core cycles, so the wait after them lasts
+       3 to 4 ``clk_cfg`` periods (675 ns after the release at 5 MHz, where
+       "four cycles" reads 867 ns). Safety holds, since the edge that drops
+       the request level comes at least two periods before the wait ends.
+     - note
+     - The interface gives the wait as four edges, 3 to 4 periods, and the
+       latency rule leaves out 16 core cycles and 5 ``clk_cfg`` cycles after
+       a core reset.
+     - ``reset_port`` run (write in the first ``clk_cfg`` cycle after a core
+       reset, acknowledged within the stated bound)
+   * - E2
+     - While ``rst_cfg_n`` is held the level stops, so a core reset during a
+       cfg reset waits until the cfg reset ends. No request can stand then,
+       so nothing is lost, and the wait adds about one ``clk_cfg`` cycle.
+     - note
+     - The interface names ``rst_cfg_n`` released beside ``clk_cfg`` running.
+     - ``cfg-port-eco`` bench (random resets of both clocks)
+   * - E3
+     - A cfg reset asserted while the level is 1 forces it to 0, which the
+       core counts as an edge.
+     - note
+     - None: the same reset clears the request level and the acknowledge
+       synchronizer, so no acknowledge in flight can be taken, and a new
+       request waits for the release and four cycles.
+     - ``cfg-port-eco`` bench; the reviewer's random sweeps
+   * - E4
+     - A reset asserted inside a clock gate's aperture (``rst_cfg_n`` just
+       after the edge that takes a request, or ``rst_core_n`` at the access
+       edge) can leave a runt pulse on a request or acknowledge level or a
+       gated clock. Present in release 1.0 as well, and not added by the ECO.
+     - risk
+     - None in this ECO. It limits the interface's statement that a cfg reset
+       lets the core write the whole access or nothing, and is listed as
+       open.
+     - not covered: needs gate-level simulation with delays or a
+       reset-domain check
+   * - E5
+     - The list of what ``rst_cfg_n`` resets left out the request level's
+       release count.
+     - note
+     - Added to the Resets section.
+     - none needed

@@ -98,15 +98,18 @@ Clocks
      - 120 MHz, the decimator's sample clock
      - every register but the ``clk_cfg`` side of the register port
    * - ``clk_cfg``
-     - 50 MHz, timed at 20 ns; never below 30 MHz
+     - 50 MHz, timed at 20 ns; any lower frequency
      - the register port's input registers, request level, acknowledge
-       synchronizer, ``cfg_ack`` and read-data register
+       synchronizer, ``cfg_ack``, read-data register and the level that
+       counts its edges for the core
 
-The clocks are asynchronous to each other and enter on the west edge. The
-lower limit of ``clk_cfg`` comes from the core reset: after its release the
-core takes no request for 8 cycles, so that an acknowledge that was in flight
-lands on the ``clk_cfg`` side first, and that covers the trip only while
-``clk_cfg`` runs at 30 MHz or faster. Sign-off of run release-1.0 measured an
+The clocks are asynchronous to each other and enter on the west edge.
+``clk_cfg`` may run at any frequency up to 50 MHz, and may stop between
+accesses. After a core reset the core counts four ``clk_cfg`` edges before it
+takes a request, so that an acknowledge that was in flight lands on the
+``clk_cfg`` side first, and a request waits for ``clk_cfg`` to run. Release
+1.0 waited a fixed 8 core cycles instead and needs ``clk_cfg`` at 30 MHz or
+faster. Sign-off of run release-1.0 measured an
 insertion delay of 1.812 ns at the slow corner, a skew of 0.225 ns and a
 spread of 0.090 ns across the port registers. The Liberty views carry each
 clock's insertion delay as clock tree arcs.
@@ -136,7 +139,7 @@ are bypassed. Either reset may be asserted alone.
      - ``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and no
        access is acknowledged; after the release the table is swept clear
        (256 cycles), sample numbering restarts at 0 and no request is taken
-       for 8 cycles
+       for 8 cycles and four ``clk_cfg`` edges
    * - ``rst_cfg_n``
      - the ``cfg_req`` input register, the request level, the acknowledge
        synchronizer and ``cfg_ack``

@@ -197,8 +197,9 @@ synchronizer, and ``cfg_rdata`` is captured from the core's held read data in
 the ``clk_cfg`` cycle in which the synchronized acknowledge is first seen.
 With both clocks at their nominal rates ``cfg_ack`` rises about 120 ns after
 ``cfg_req`` (about 5 ``clk_cfg`` and 4 ``clk_core`` cycles), and back-to-back
-accesses take about 160 ns each. Outside the first 16 ``clk_core`` cycles after
-a core reset and the first 8 ``clk_cfg`` cycles after a cfg reset, ``cfg_ack``
+accesses take about 160 ns each. Outside the first 16 ``clk_core`` cycles and
+5 ``clk_cfg`` cycles after a core reset and the first 8 ``clk_cfg`` cycles
+after a cfg reset, ``cfg_ack``
 rises within 5 ``clk_cfg`` periods plus 4 ``clk_core`` periods of the rise of
 ``cfg_req``, or of the fall of the previous ``cfg_ack`` for a request raised
 before it, which is 7 ``clk_cfg`` cycles at the nominal rates.
@@ -310,15 +311,25 @@ made before it. If the host still holds ``cfg_req`` after ``cfg_ack`` rose,
 ``cfg_ack`` stays at 1 until ``cfg_req`` falls, and the access is not made
 again, so the register keeps its reset value. If the core is reset after it
 made an access but before the acknowledge reached the ``clk_cfg`` side, either
-the acknowledge still arrives, with the read data of that access, or it is
-lost with the reset and the access is made again on the reset values. After
-its reset ends the core takes no request for 8 cycles, which lets an
-acknowledge that was in flight land on the ``clk_cfg`` side first. That
-covers the trip while ``clk_cfg`` runs at 30 MHz or faster.
+the acknowledge still arrives, with the read data of that access, and the
+access is not made again, or it is lost with the reset and the access is made
+again on the reset values.
+
+After its reset ends the core takes no request for 8 ``clk_core`` cycles and
+then until it has seen four edges of ``clk_cfg``, which it counts from a level
+that the ``clk_cfg`` side inverts at every edge. The first edge may be seen at
+once, so the wait after the 8 cycles lasts between 3 and 4 ``clk_cfg``
+periods. An acknowledge that was in flight has by then been taken on the
+``clk_cfg`` side, which has dropped the request level, or has been lost, so
+the rules above hold at any ``clk_cfg`` up to 50 MHz. The count needs
+``clk_cfg`` running and ``rst_cfg_n`` released, and ``clk_cfg`` at most half
+the frequency of ``clk_core`` so that the core sees every level. A request raised during the wait is taken when it
+ends. Release 1.0 waited the 8 cycles alone, which covers the trip only while
+``clk_cfg`` runs at 30 MHz or faster.
 
 ``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: the ``cfg_req``
-input register, the request level, the acknowledge synchronizer and
-``cfg_ack``. The holding registers of direction, address and data are not
+input register, the request level and its release count, the acknowledge
+synchronizer, ``cfg_ack`` and the level that the core counts. The holding registers of direction, address and data are not
 reset, so a cfg reset in mid-access cannot change what the core is capturing,
 and the core writes either the whole access or nothing. A cfg reset never
 changes a register. It withdraws the request, so the core drops its

@@ -1,14 +1,16 @@
 #!/bin/sh
 # Bench runs on the RTL built at other lane counts
-# Usage: scripts/bench_lanes.sh BUILD_ROOT LANES... (runs from $BENCH_LANES_RUNS)
+# Usage: scripts/bench_lanes.sh BUILD_ROOT LANES... (runs from $BENCH_LANES_RUNS, bench and
+# RTL of the tree $BENCH_TREE, whose tb/run.sh takes ACQ_RTL_FILES)
 cd "$(dirname "$0")/.."
 
 if [ $# -lt 2 ]; then
   echo "usage: scripts/bench_lanes.sh BUILD_ROOT LANES..." >&2
   exit 2
 fi
-root=$1
+root=$(realpath -m "$1")
 shift
+tree=${BENCH_TREE:-.}
 
 # Every run of the bench; each takes under a second once built
 runs=${BENCH_LANES_RUNS:-"workload partial idle reset_core reset_cfg registers contention backpressure limits enables"}
@@ -21,7 +23,7 @@ for lanes in "$@"; do
   for name in $runs; do
     log=$build/$name.log
     # The first run of each lane count also builds the bench
-    ACQ_LANES=$lanes ACQ_BENCH_BUILD=$build tb/run.sh $name > $log 2>&1
+    ACQ_LANES=$lanes ACQ_BENCH_BUILD=$build $tree/tb/run.sh $name > $log 2>&1
     if grep -q "^BENCH PASS" $log; then
       echo "LANES=$lanes $name: pass"
       passed=$((passed + 1))

@@ -1,17 +1,21 @@
 # Sign-off and the project's own checks
 
-FINAL := $(BUILD)/final
-SCAN_CHAINS := $(REPORTS)/scan_chains.rpt
+SCAN_CHAINS = $(OUT_REPORTS)/scan_chains.rpt
 FOUR_STATE := tools/four_state.sh
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RUN := signoff run signoff/acq.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/acq
+SIGNOFF_CONFIG_1.0 := acq
+SIGNOFF_CONFIG_1.1 := acq-eco1
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 .PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush four-state \
-	gated-flops power-final check-floorplan-final
+OWN_CHECKS_1.0 := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush \
+	four-state gated-flops power-final check-floorplan-final
+OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) cfg-port-eco cfg-port-1.0-fails bench-1.0-fails readback pin-access
+OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
 
 signoff: final
 	@failed=""; \
@@ -23,42 +27,49 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
 	echo "PASS signoff: the sign-off command, every own check and the hand-off views"
 
+# The same for release 1.0 alone, from its own configuration
+.PHONY: signoff-1.0
+signoff-1.0:
+	@$(MAKE) --no-print-directory signoff RELEASE=1.0
+
 # Supply feed points of the final DEF against the configuration
 feed-points:
-	@mkdir -p $(REPORTS) $(LOGS)
-	@FEED_DEF=$(FINAL)/acq.def FEED_OUT=$(REPORTS)/feed_points.toml FEED_CONFIG=signoff/acq.toml \
-	    $(RUN_LAYOUT) -log $(LOGS)/feed_points.log scripts/feed_points.tcl > /dev/null; \
+	@mkdir -p $(OUT_REPORTS) $(OUT_LOGS)
+	@FEED_DEF=$(FINAL)/acq.def FEED_OUT=$(OUT_REPORTS)/feed_points.toml FEED_CONFIG=signoff/acq-common.toml \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/feed_points.log scripts/feed_points.tcl > /dev/null; \
 	status=$$?; \
-	grep -E "^(FAIL|PASS) feed_points" $(LOGS)/feed_points.log || echo "FAIL feed_points: no verdict (see $(LOGS)/feed_points.log)"; \
+	grep -E "^(FAIL|PASS) feed_points" $(OUT_LOGS)/feed_points.log || echo "FAIL feed_points: no verdict (see $(OUT_LOGS)/feed_points.log)"; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
 scan-flush:
-	@python3 scripts/scan/flush.py $(FINAL)/acq.v $(SCAN_CHAINS) $(BUILD)/scan_flush/final
+	@python3 scripts/scan/flush.py $(FINAL)/acq.v $(SCAN_CHAINS) $(OUT)/scan_flush/final
 
 # The flush must fail on a copy with one chain a flop short
 scan-flush-bad:
-	@mkdir -p $(BUILD)/scan_flush/broken
-	python3 scripts/scan/break_chain.py $(FINAL)/acq.v $(BUILD)/scan_flush/broken/acq.v
-	@if python3 scripts/scan/flush.py $(BUILD)/scan_flush/broken/acq.v $(SCAN_CHAINS) $(BUILD)/scan_flush/broken; then \
+	@mkdir -p $(OUT)/scan_flush/broken
+	python3 scripts/scan/break_chain.py $(FINAL)/acq.v $(OUT)/scan_flush/broken/acq.v
+	@if python3 scripts/scan/flush.py $(OUT)/scan_flush/broken/acq.v $(SCAN_CHAINS) $(OUT)/scan_flush/broken; then \
 	    echo "the scan flush passed a broken chain"; exit 1; fi
 	@echo "the scan flush fails on a broken chain, as it must"
 
 # No control output unknown after reset, on the RTL and the final netlist
-four-state:
+OUT_DESIGN_JSON_1.0 := $(DESIGN_JSON)
+OUT_DESIGN_JSON_1.1 := $(ECO)/design.json
+four-state: $(OUT_DESIGN_JSON_$(RELEASE))
 	@status=0; \
-	$(FOUR_STATE) $(BUILD)/four_state/rtl || status=1; \
-	$(FOUR_STATE) $(BUILD)/four_state/final $(FINAL)/acq.v || status=1; \
+	DESIGN_JSON=$(OUT_DESIGN_JSON_$(RELEASE)) $(FOUR_STATE) $(OUT)/four_state/rtl || status=1; \
+	$(FOUR_STATE) $(OUT)/four_state/final $(FINAL)/acq.v || status=1; \
 	exit $$status
 
 # The four-state run must fail on a copy whose report-valid flop has its
 # reset pin cut
 four-state-bad:
-	@mkdir -p $(BUILD)/four_state/cut
+	@mkdir -p $(OUT)/four_state/cut
 	perl -0pe 's/(\\u_report_queue\.rpt_valid\S*\s*\([^;]*?)\.RESET_B\([^)]*\)/$$1.RESET_B()/s' \
-	    $(FINAL)/acq.v > $(BUILD)/four_state/cut/acq.v
-	@if cmp -s $(FINAL)/acq.v $(BUILD)/four_state/cut/acq.v; then echo "no reset pin was cut"; exit 1; fi
-	@if $(FOUR_STATE) $(BUILD)/four_state/cut $(BUILD)/four_state/cut/acq.v; then \
+	    $(FINAL)/acq.v > $(OUT)/four_state/cut/acq.v
+	@if cmp -s $(FINAL)/acq.v $(OUT)/four_state/cut/acq.v; then echo "no reset pin was cut"; exit 1; fi
+	@if $(FOUR_STATE) $(OUT)/four_state/cut $(OUT)/four_state/cut/acq.v; then \
 	    echo "the four-state run passed a flop without reset"; exit 1; fi
 	@echo "the four-state run fails on a flop without reset, as it must"
 
@@ -68,11 +79,11 @@ gated-flops:
 
 # Floorplan and scan targets on the final DEF
 check-floorplan-final:
-	@mkdir -p $(LOGS)
-	@$(LAYOUT_ENV) CHECK_DEF=$(FINAL)/acq.def CHECK_PLACED=1 \
-	    $(RUN_LAYOUT) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null; \
+	@mkdir -p $(OUT_LOGS)
+	@$(OUT_ENV) CHECK_DEF=$(FINAL)/acq.def CHECK_PLACED=1 \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null; \
 	status=$$?; \
-	grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
+	grep -E "^(FAIL|PASS)" $(OUT_LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
 	exit $$status
 
 # Power at idle and partial load against full load, from the testbench runs,
@@ -85,16 +96,16 @@ power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 # The same on the final netlist and layout, with extracted parasitics. It
 # also writes the readable report of the three loads for the hand-off, and
 # runs again only when one of its inputs has changed.
-POWER_FINAL := build/power-final
+POWER_FINAL := $(OUT)/power-final
 INPUTS_power_final = $(FINAL)/acq.v $(FINAL)/acq.def $(FINAL)/acq.slow.spef $(FINAL)/acq.typical.spef \
 	$(wildcard scripts/power/*.py scripts/power/*.tcl scripts/power/*.sv scripts/power/*.vlt) \
 	$(wildcard tb/*.sv tb/*.svh tb/models/*.v tests/cases/vectors/*) design.json flow/settings.tcl constraints/acq.sdc
-$(STAMPS)/power_final.hash: $(filter $(BUILD)/%,$(INPUTS_power_final))
+$(OUT_STAMPS)/power_final.hash: $(filter build/%,$(INPUTS_power_final))
 
 power-final: $(POWER_FINAL)/power.pass
 	@grep -E "^(PASS|FAIL)" $(POWER_FINAL)/power.rpt
 
-$(POWER_FINAL)/power.pass: $(STAMPS)/power_final.hash
+$(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 	@rm -f $@
 	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
 	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
@@ -104,20 +115,55 @@ $(POWER_FINAL)/power.pass: $(STAMPS)/power_final.hash
 # The README's layout picture, a reduced copy of the final layout picture
 .PHONY: doc-picture
 doc-picture:
-	convert $(REPORTS)/layout.png -resize 520x -colors 48 PNG8:doc/layout.png
+	convert $(OUT_REPORTS)/layout.png -resize 520x -colors 48 PNG8:doc/layout.png
 
 # Register port alone: random accesses and resets of both clocks, every
-# register file access checked against the host's own
-.PHONY: cfg-port cfg-port-bad
+# register file access checked against the host's own, then core resets swept
+# over the acknowledge's trip. The ECO's port is taken from ECO_RTL.
+ECO_RTL := $(ECO)/rtl
+CFG_PORT_MHZ := 30 50
+CFG_PORT_ECO_MHZ := 5 20 50
+CFG_PORT_FAULT_MHZ := 5 20
+
+.PHONY: cfg-port cfg-port-eco cfg-port-1.0-fails cfg-port-bad
 cfg-port:
-	@scripts/cfg_port/run.sh rtl/acq_cfg_port.sv $(BUILD)/cfg_port/good
+	@status=0; \
+	for mhz in $(CFG_PORT_MHZ); do \
+	    scripts/cfg_port/run.sh rtl/acq_cfg_port.sv $(BUILD)/cfg_port/good $$mhz || status=1; \
+	done; \
+	exit $$status
+
+cfg-port-eco: $(ECO_RTL)/acq_cfg_port.sv
+	@status=0; \
+	for mhz in $(CFG_PORT_ECO_MHZ); do \
+	    scripts/cfg_port/run.sh $< $(BUILD)/cfg_port/eco $$mhz || status=1; \
+	done; \
+	exit $$status
+
+# The released port below 30 MHz must fail, in the random part and in the
+# sweep, because a core access is made again after its cfg_ack
+cfg-port-1.0-fails:
+	@mkdir -p $(BUILD)/cfg_port/slow
+	@status=0; \
+	for mhz in $(CFG_PORT_FAULT_MHZ); do \
+	    result=$(BUILD)/cfg_port/slow/result_$${mhz}MHz.txt; \
+	    if scripts/cfg_port/run.sh rtl/acq_cfg_port.sv $(BUILD)/cfg_port/slow $$mhz > $$result; then \
+	        echo "FAIL cfg-port-1.0-fails: the released port passes at $$mhz MHz"; status=1; \
+	    elif ! grep -q "after cfg_ack rose for it" $$result || ! grep -Eq "^cfg_port: sweep .* [1-9][0-9]* failed$$" $$result; then \
+	        tail -5 $$result; echo "FAIL cfg-port-1.0-fails: the released port fails at $$mhz MHz for another reason"; status=1; \
+	    else \
+	        grep -m 2 "after cfg_ack rose for it" $$result | sed "s/^/$$mhz MHz: /"; grep "^cfg_port: sweep" $$result | sed "s/^/$$mhz MHz: /"; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS cfg-port-1.0-fails: the released port makes accesses again after cfg_ack at each of $(CFG_PORT_FAULT_MHZ) MHz"; \
+	exit $$status
 
 # The same bench must fail on a copy of the port whose holding registers
 # take the cfg reset
 cfg-port-bad:
 	@mkdir -p $(BUILD)/cfg_port/bad
 	@python3 scripts/cfg_port/reset_holding.py rtl/acq_cfg_port.sv $(BUILD)/cfg_port/bad/acq_cfg_port.sv
-	@if scripts/cfg_port/run.sh $(BUILD)/cfg_port/bad/acq_cfg_port.sv $(BUILD)/cfg_port/bad > $(BUILD)/cfg_port/bad/result.txt; then \
+	@if scripts/cfg_port/run.sh $(BUILD)/cfg_port/bad/acq_cfg_port.sv $(BUILD)/cfg_port/bad 50 > $(BUILD)/cfg_port/bad/result.txt; then \
 	    echo "FAIL cfg-port-bad: the port bench passed holding registers that take the cfg reset"; exit 1; fi
 	@if ! grep -q "holding registers change" $(BUILD)/cfg_port/bad/result.txt; then \
 	    tail -5 $(BUILD)/cfg_port/bad/result.txt; echo "FAIL cfg-port-bad: the port bench failed for another reason"; exit 1; fi
@@ -144,10 +190,42 @@ lane-range-bad:
 	@echo "PASS lane-range-bad: the check fails on the old rate rules"
 
 # Bench runs at four and five lanes, each lane count in a build folder of its
-# own
+# own. Release 1.1 runs the patched bench on the patched RTL, with its added
+# run.
+BENCH_RUNS := workload partial idle reset_core reset_cfg registers contention backpressure limits enables
+BENCH_LANES_1.0 := BENCH_LANES_RUNS="$(BENCH_RUNS)"
+BENCH_LANES_1.1 = BENCH_TREE=$(ECO) ACQ_RTL_FILES="$(DESIGN_FILES)" BENCH_LANES_RUNS="$(BENCH_RUNS) reset_port"
 .PHONY: bench-lanes
-bench-lanes:
-	@scripts/bench_lanes.sh build 4 5
+bench-lanes: $(if $(filter 1.1,$(RELEASE)),$(ECO_DESIGN))
+	@$(BENCH_LANES_$(RELEASE)) scripts/bench_lanes.sh $(OUT) 4 5
+
+# The ECO's sweep of core resets over the acknowledge's trip, in the patched
+# bench on the released RTL, must fail at 5 and 20 MHz with an access made
+# again after its acknowledge, and pass at 50 MHz
+.PHONY: bench-1.0-fails
+BENCH_FAULT_MHZ := 5 20
+bench-1.0-fails: $(ECO_DESIGN)
+	@mkdir -p $(ECO)/bench-1.0
+	@status=0; \
+	for mhz in $(BENCH_FAULT_MHZ) 50; do \
+	    period=$$(awk -v mhz=$$mhz 'BEGIN { printf "%.3f", 1000.0 / mhz }'); \
+	    log=$(ECO)/bench-1.0/reset_port_$${mhz}MHz.log; \
+	    ACQ_RTL_FILES="$(abspath $(DESIGN_FILES))" ACQ_BENCH_BUILD=$(abspath $(ECO)/bench-1.0) \
+	        $(ECO)/tb/run.sh reset_port +cfg_period_ns=$$period +verilator+error+limit+1000 > $$log 2>&1; \
+	    if [ $$mhz = 50 ]; then \
+	        grep -q "^BENCH PASS" $$log && echo "50 MHz: pass, as documented for release 1.0" \
+	            || { tail -3 $$log; echo "FAIL bench-1.0-fails: the released RTL fails at 50 MHz"; status=1; }; \
+	    elif grep -q "^BENCH PASS" $$log; then \
+	        echo "FAIL bench-1.0-fails: the released RTL passes at $$mhz MHz"; status=1; \
+	    elif ! grep -q "was made again after its acknowledge" $$log; then \
+	        tail -3 $$log; echo "FAIL bench-1.0-fails: the released RTL fails at $$mhz MHz for another reason"; status=1; \
+	    else \
+	        echo "$$mhz MHz: $$(grep -c "was made again after its acknowledge" $$log) swept moments repeat an acknowledged write"; \
+	        grep -m 1 "was made again after its acknowledge" $$log; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS bench-1.0-fails: the released RTL repeats acknowledged writes at $(BENCH_FAULT_MHZ) MHz"; \
+	exit $$status
 
 # Mutants that survive the bench, each proved to change no output of its unit
 # from reset (scripts/mutants). The invariants that two of them assume are
