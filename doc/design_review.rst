@@ -211,7 +211,9 @@ target is measured. The rows R6 and R7 above were superseded by S1 and S2.
      - The cfg side drops its request level on the first synchronized
        acknowledge and holds ``cfg_ack`` until ``cfg_req`` falls. After its
        reset the core waits 8 cycles before it takes a request, so an
-       acknowledge in flight lands first.
+       acknowledge in flight lands first while ``clk_cfg`` runs at 30 MHz
+       or faster. Release 1.1 also counts four ``clk_cfg`` edges (Review of
+       ECO 1).
      - ``reset_core`` run (core resets with ``cfg_req`` held after
        ``cfg_ack``, and while the acknowledge is in flight); ``cfg-port``
        bench

@@ -13,14 +13,17 @@ Views
 The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
 each corner, a Liberty timing view for each corner (slow, typical, fast), the
 SDC of both modes and the power report of the three loads. ``make handoff``
-builds all of them from the final layout into ``build/acq/handoff/``, with a
+builds all of them from the final layout of release 1.1 into
+``build/eco/handoff/`` (``RELEASE=1.0`` gives release 1.0's in
+``build/acq/handoff/``), with a
 manifest that gives the run, the commit and the SHA-256 of every file. The
 run is named by ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=route-4``, for
 example) and is called "local build" otherwise, and a commit with edits not
 yet committed is marked as such. ``make signoff`` builds the same folder
 after its checks. ``make readback`` reads the abstract and the Liberty views
 back into a top with two copies, and ``make pin-access`` routes a test top to
-the pins through the abstract (run readback-1).
+the pins through the abstract (run readback-1 for release 1.0, and again in
+run eco-1 for release 1.1, with the same results).
 
 The timing views are of ``func`` mode and were written one corner to a
 session. The SPEF is extracted once, and the slow and fast files scale its
@@ -109,9 +112,9 @@ accesses. After a core reset the core counts four ``clk_cfg`` edges before it
 takes a request, so that an acknowledge that was in flight lands on the
 ``clk_cfg`` side first, and a request waits for ``clk_cfg`` to run. Release
 1.0 waited a fixed 8 core cycles instead and needs ``clk_cfg`` at 30 MHz or
-faster. Sign-off of run release-1.0 measured an
-insertion delay of 1.812 ns at the slow corner, a skew of 0.225 ns and a
-spread of 0.090 ns across the port registers. The Liberty views carry each
+faster. Sign-off of run eco-1 (release 1.1) measured an
+insertion delay of 1.813 ns at the slow corner, a skew of 0.340 ns and a
+spread of 0.091 ns across the port registers. The Liberty views carry each
 clock's insertion delay as clock tree arcs.
 
 Resets
@@ -214,8 +217,8 @@ them as ideal sources.
 
 The 3% static drop limit is the block's own, from those points to its cells.
 The drop in the chip's grid down to them adds to it and is the chip's
-budget, and no total for the two is set. Run release-1.0 measured 0.10%
-(1.16 mV) in the block at 27.9 mW of workload power.
+budget, and no total for the two is set. Run eco-1 measured 0.10%
+(1.16 mV) in the block at 28.0 mW of workload power.
 
 Test
 ----
@@ -286,28 +289,28 @@ the slow corner, and the typical figures are given beside them.
      - cells, typical (mW)
      - SRAMs, typical (mW)
    * - ``workload``
-     - 22.754
-     - 0.785
+     - 22.768
+     - 0.784
      - 1.000
      -
-     - 27.122
-     - 1.000
+     - 27.138
+     - 0.999
    * - ``partial``
-     - 14.679
-     - 1.460
+     - 14.691
+     - 1.459
      - 0.645
      - 0.65
-     - 17.562
-     - 1.799
+     - 17.575
+     - 1.798
    * - ``idle``
-     - 0.653
+     - 0.663
      - 0.011
      - 0.029
      - 0.15
-     - 0.757
+     - 0.768
      - 0.004
 
-These are the figures of run release-1.0. SRAM power is an estimate, because
+These are the figures of run eco-1, the sign-off of release 1.1. SRAM power is an estimate, because
 the macros' Liberty views hold one energy per clock edge for each kind of
 access, and the split of each load by kind and by unit is in the hand-off's
 power report.

@@ -100,6 +100,16 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 672,453
+   * - eco-1
+     - 29ef56e
+     - GDS, whole sign-off, own checks and hand-off from a clean clone (ECO
+       of release 1.1)
+     - +0.372
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 672,752
 
 Records
 -------
@@ -124,3 +134,6 @@ run's name.
   stitched netlist, with every point decided.
 - release-1.0: ``make signoff`` of the release commit in one go from a clean
   clone, and the sign-off command's release run; the run of record.
+- eco-1: release 1.1, the register port ECO on the routed 1.0 database,
+  with the fault it removes, its stages and figures, ``make signoff`` of the
+  release commit from a clean clone and the release run; the run of record.
