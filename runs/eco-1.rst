@@ -113,10 +113,12 @@ beside any cell with less than 1.3 ns of flow slack moved few of them,
 because the cones' own registers sit in those rows, and the cost stayed the
 same (41 ps). Keeping the wires of the nets that only lost or gained a pin,
 and letting the router add the new branches, routed clean but cost 59 ps on
-the same endpoint, as the router then moved other neighbours. What would
-avoid it is routing the changed nets in a session where every other net's
-wiring is held as fixed special wiring, and splicing their routes back into
-the database. That was not done.
+the same endpoint, as the router then moved other neighbours. A third
+trial, after the run, routed the changed nets in a scratch session from the
+DEF in which every other net's wiring was held as fixed special wiring, to
+splice their routes back. The router left 4 violations there after 30 rounds
+(8 minutes), so that stays open: the held wires leave too little room at some
+of the changed nets' pins.
 
 Sign-off
 --------

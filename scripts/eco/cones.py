@@ -6,6 +6,11 @@ patched RTL, endpoint by endpoint, and writes what the layout must take from
 the new netlist: the endpoints whose fan-in changed, the new registers, and
 every gate of their fan-in cones, with each input that leaves a cone tied to
 the net of a register or clock gate that the routed database already holds.
+
+Endpoints are compared by function, both netlists simulated on the same
+random words for every register, macro output and port, because synthesis
+restructures logic far from a change. That is no proof: an endpoint wrongly
+taken as unchanged shows up in the equivalence proof of the final netlist.
 """
 
 import argparse
