@@ -323,15 +323,16 @@ periods. An acknowledge that was in flight has by then been taken on the
 ``clk_cfg`` side, which has dropped the request level, or has been lost, so
 the rules above hold at any ``clk_cfg`` up to 50 MHz. The count needs
 ``clk_cfg`` running and ``rst_cfg_n`` released, and ``clk_cfg`` at most half
-the frequency of ``clk_core`` so that the core sees every level. A request raised during the wait is taken when it
-ends. Release 1.0 waited the 8 cycles alone, which covers the trip only while
-``clk_cfg`` runs at 30 MHz or faster.
+the frequency of ``clk_core`` so that the core sees every level. A request
+raised during the wait is taken when it ends. Release 1.0 waited the 8 cycles
+alone, which covers the trip only while ``clk_cfg`` runs at 30 MHz or faster.
 
 ``rst_cfg_n`` resets only the ``clk_cfg`` side of the port: the ``cfg_req``
 input register, the request level and its release count, the acknowledge
-synchronizer, ``cfg_ack`` and the level that the core counts. The holding registers of direction, address and data are not
-reset, so a cfg reset in mid-access cannot change what the core is capturing,
-and the core writes either the whole access or nothing. A cfg reset never
+synchronizer, ``cfg_ack`` and the level that the core counts. The holding
+registers of direction, address and data are not reset, so a cfg reset in
+mid-access cannot change what the core is capturing, and the core writes
+either the whole access or nothing. A cfg reset never
 changes a register. It withdraws the request, so the core drops its
 acknowledge, and if the host still holds ``cfg_req`` after the release the
 access is taken again as a new request. The host must repeat an access that a
