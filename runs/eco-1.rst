@@ -215,6 +215,17 @@ The hand-off folder's manifest names run eco-1, and the
 views read back with the same results as in run readback-1 (223 pins match,
 port times within 13 ps, both test tops routed with no violations).
 
+Release 1.0 by its own target
+-----------------------------
+
+``make signoff-1.0`` ran afterwards in the working checkout of main, whose
+build files and flow were those of 29ef56e (later commits changed documents
+and a docstring), with release 1.0's database already built there (52
+minutes): SIGNOFF PASS on ``signoff/acq.toml`` with 29
+checks, every own check on the 1.0 layout and its hand-off views, and
+``runs/signoff.csv`` came out unchanged, so the figures equal run
+release-1.0's. It was not run from a clean clone.
+
 What went unchecked
 -------------------
 
