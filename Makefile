@@ -10,19 +10,18 @@ NETLIST := $(BUILD)/synth/acq.v
 STAGES := $(BUILD)/synth/stages
 ROUTE_THREADS := 8
 
-# Release whose layout the own checks, the hand-off views and sign-off take.
-# Release 1.1 is a functional ECO on the routed database of release 1.0,
-# whose stages stay in $(BUILD).
-RELEASE ?= 1.1
+# The release is built from rtl/ and tb/ directly. A functional ECO, once
+# eco/ holds a patch, is laid out on the routed database in $(BUILD) by the
+# ECO stages, and the own checks, the hand-off views and sign-off then take
+# its layout in $(ECO).
 ECO := build/eco
-ifeq ($(RELEASE),1.0)
+ECO_PATCH := $(wildcard eco/rtl.patch)
+ifeq ($(ECO_PATCH),)
 OUT := $(BUILD)
 OUT_NETLIST := $(NETLIST)
-else ifeq ($(RELEASE),1.1)
+else
 OUT := $(ECO)
 OUT_NETLIST := $(ECO)/synth/acq.v
-else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
 endif
 FINAL := $(OUT)/final
 OUT_REPORTS := $(OUT)/reports
@@ -93,8 +92,8 @@ INPUTS_equivalence_scan_stitch = $(BUILD)/scan_stitch.v $(NETLIST) $(DESIGN_JSON
 INPUTS_equivalence_final = $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/scan_stitch.v tools/equivalence_netlists.sh tools/tools.mk \
 	flow/settings.tcl
 
-# The stamps of the 1.0 stages live in $(STAMPS), those of the ECO stages and
-# of what is made from the chosen release's layout in $(OUT_STAMPS).
+# The stamps of the release stages live in $(STAMPS), those of the ECO stages and
+# of what is made from the layout that is handed off in $(OUT_STAMPS).
 define hash_rule
 $(1)/%.hash: FORCE
 	@mkdir -p $$(@D)
@@ -219,29 +218,34 @@ $(BUILD)/equivalence/final.pass: $(BUILD)/equivalence/scan_stitch.pass $(STAMPS)
 # The gate-to-gate proof must find a difference in a copy of the final
 # netlist with one gate of a lane multiplier inverted
 .PHONY: equivalence-bad
-EQUIVALENCE_GOLDEN_1.0 := $(BUILD)/scan_stitch.v
-EQUIVALENCE_GOLDEN_1.1 := $(ECO)/synth/acq.v
-EQUIVALENCE_KIND_1.0 := layout
-EQUIVALENCE_KIND_1.1 := synthesis
-# Against the synthesized netlist registers are matched freely, and a broken
-# gate then leaves them without a relation, which the proof reports as no
-# answer rather than as a difference. Either way it must not pass.
-EQUIVALENCE_BAD_STATUS_1.0 := $(NOT_EQUIVALENT_STATUS)
-EQUIVALENCE_BAD_STATUS_1.1 := $(NOT_EQUIVALENT_STATUS) $(NO_ANSWER_STATUS)
-equivalence-bad: $(FINAL)/$(DESIGN_TOP).v $(EQUIVALENCE_GOLDEN_$(RELEASE))
+# Against the synthesized netlist of an ECO registers are matched freely, and
+# a broken gate then leaves them without a relation, which the proof reports
+# as no answer rather than as a difference. Either way it must not pass.
+ifeq ($(ECO_PATCH),)
+EQUIVALENCE_GOLDEN := $(BUILD)/scan_stitch.v
+EQUIVALENCE_KIND := layout
+EQUIVALENCE_BAD_STATUS := $(NOT_EQUIVALENT_STATUS)
+else
+EQUIVALENCE_GOLDEN := $(ECO)/synth/acq.v
+EQUIVALENCE_KIND := synthesis
+EQUIVALENCE_BAD_STATUS := $(NOT_EQUIVALENT_STATUS) $(NO_ANSWER_STATUS)
+endif
+equivalence-bad: $(FINAL)/$(DESIGN_TOP).v $(EQUIVALENCE_GOLDEN)
 	@mkdir -p $(OUT)/equivalence/broken_netlist $(OUT_LOGS)
 	python3 scripts/invert_gate.py $(FINAL)/$(DESIGN_TOP).v $(OUT)/equivalence/broken_netlist/acq.v
-	@DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(OUT)/equivalence/broken $(EQUIVALENCE_GOLDEN_$(RELEASE)) \
-	    $(OUT)/equivalence/broken_netlist/acq.v $(EQUIVALENCE_KIND_$(RELEASE)) > $(OUT_LOGS)/equivalence_broken.log 2>&1; \
+	@DESIGN_TOP=$(DESIGN_TOP) $(PROVE_NETLISTS_EQUIVALENT) $(OUT)/equivalence/broken $(EQUIVALENCE_GOLDEN) \
+	    $(OUT)/equivalence/broken_netlist/acq.v $(EQUIVALENCE_KIND) > $(OUT_LOGS)/equivalence_broken.log 2>&1; \
 	status=$$?; \
-	case " $(EQUIVALENCE_BAD_STATUS_$(RELEASE)) " in *" $$status "*) ;; *) \
+	case " $(EQUIVALENCE_BAD_STATUS) " in *" $$status "*) ;; *) \
 	    tail -5 $(OUT_LOGS)/equivalence_broken.log; echo "FAIL equivalence-bad: exit $$status, not a difference found"; exit 1;; esac
 	@echo "PASS equivalence-bad: the proof does not pass the netlist with an inverted gate"
 
-# Release 1.1: functional ECO on the routed 1.0 database
-# The RTL and testbench of 1.0 stay as released. Their patches in eco/ are
-# applied to copies in $(ECO), which is synthesized again, and each ECO
-# stage is a flow script on the database that the stage before it wrote.
+# Functional ECO on the routed database
+# The released RTL and testbench stay as they are. The patches in eco/ are
+# applied to copies in $(ECO), which is synthesized again, and each ECO stage
+# is a flow script on the database that the stage before it wrote. The ECO's
+# new cells take names from ECO_NAME.
+ECO_NAME ?= eco2
 ECO_STAMPS := $(ECO)/stamps
 ECO_LOGS := $(ECO)/logs
 ECO_DESIGN := $(ECO)/design.json
@@ -252,11 +256,16 @@ ECO_START := $(BUILD)/final/$(DESIGN_TOP).odb
 ECO_KIT_VIEWS = $(call kit_views,$$tech_lef $$cell_lef $$sram_lefs)
 
 .PHONY: eco eco-sources
+ifeq ($(ECO_PATCH),)
+eco eco-sources:
+	@echo "eco/ holds no patch, so there is no ECO to build"; exit 1
+else
 eco: $(ECO)/final/$(DESIGN_TOP).gds
 eco-sources: $(ECO_DESIGN)
+endif
 
 INPUTS_eco_sources = $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/run.sh tb/models/*.v) \
-	eco/rtl.patch eco/tb.patch eco/bench_runs.txt scripts/eco/design.py
+	$(wildcard eco/rtl.patch eco/tb.patch eco/bench_runs.txt) scripts/eco/design.py
 INPUTS_eco_synth = $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
 INPUTS_eco_cones = $(NETLIST) $(ECO_NETLIST) scripts/eco/cones.py flow/settings.tcl
 INPUTS_eco_netlist = $(ECO_START) $(ECO)/cones.tcl flow/eco_netlist.tcl $(FLOW_COMMON)
@@ -274,12 +283,11 @@ $(ECO_DESIGN): $(ECO_STAMPS)/eco_sources.hash
 	mkdir -p $(ECO)
 	cp -r rtl tb $(ECO)/
 	ln -sfn $(abspath tests) $(ECO)/tests
-	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
-	python3 scripts/eco/design.py $(DESIGN_JSON) $(ECO) --runs eco/bench_runs.txt > $@.new
+	for patch in $(wildcard eco/rtl.patch eco/tb.patch); do \
+	    patch -d $(ECO) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco/design.py $(DESIGN_JSON) $(ECO) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) > $@.new
 	mv $@.new $@
-
-$(ECO)/rtl/acq_cfg_port.sv: $(ECO_DESIGN) ;
 
 # Synthesis of the patched RTL
 $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.hash
@@ -293,10 +301,10 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.hash
 # gates of their cones
 $(ECO)/cones.tcl: $(ECO_STAMPS)/eco_cones.hash
 	python3 scripts/eco/cones.py --released $(NETLIST) --patched $(ECO_NETLIST) --lef $(ECO_KIT_VIEWS) \
-	    --liberty $(word 1,$(call kit_views,[dict get $$corners slow])) --prefix eco1_ --out $@ \
+	    --liberty $(word 1,$(call kit_views,[dict get $$corners slow])) --prefix $(ECO_NAME)_ --out $@ \
 	    --summary $(ECO)/reports/cones.txt > $(ECO_LOGS)/cones.log || { cat $(ECO_LOGS)/cones.log; exit 1; }
 
-# Layout stages on the 1.0 database
+# Layout stages on the released database
 $(ECO)/eco_netlist.odb: $(ECO_STAMPS)/eco_netlist.hash
 	@mkdir -p $(ECO_LOGS)
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_CONES=$(ECO)/cones.tcl \
@@ -319,7 +327,7 @@ $(ECO)/detail_route.odb: $(ECO_STAMPS)/eco_route.hash
 	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/eco_route.log flow/eco_route.tcl > /dev/null || { tail -20 $(ECO_LOGS)/eco_route.log; exit 1; }
 	@grep "^eco_route:" $(ECO_LOGS)/eco_route.log
 
-# The final stage of 1.0 writes the hand-off database, DEF and netlist
+# The release's final stage writes the hand-off database, DEF and netlist
 $(ECO)/final/$(DESIGN_TOP).odb: $(ECO_STAMPS)/eco_finish.hash
 	@mkdir -p $(@D)
 	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
@@ -330,8 +338,8 @@ $(ECO)/final/$(DESIGN_TOP).def $(ECO)/final/$(DESIGN_TOP).v: $(ECO)/final/$(DESI
 # Equivalence of the ECO
 # The patched RTL is proved equal to its synthesized netlist, guided by the
 # synthesis steps, and the final netlist equal to that netlist. The final
-# netlist keeps the 1.0 layout's remapped multipliers, which a proof against
-# the RTL leaves undecided, while against the synthesized netlist every
+# netlist keeps the released layout's remapped multipliers, which a proof against
+# the RTL can leave undecided, while against the synthesized netlist every
 # point is decided.
 INPUTS_eco_equivalence_synth = $(ECO_NETLIST) $(ECO_DESIGN) tools/equivalence.sh tools/tools.mk flow/settings.tcl
 INPUTS_eco_equivalence_final = $(ECO)/final/$(DESIGN_TOP).v $(ECO_NETLIST) tools/equivalence_netlists.sh tools/tools.mk \

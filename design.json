@@ -72,7 +72,8 @@
       "+test=contention",
       "+test=backpressure",
       "+test=limits",
-      "+test=enables"
+      "+test=enables",
+      "+test=reset_port"
     ]
   },
   "spec": "doc/specification.rst",

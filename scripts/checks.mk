@@ -3,19 +3,17 @@
 SCAN_CHAINS = $(OUT_REPORTS)/scan_chains.rpt
 FOUR_STATE := tools/four_state.sh
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIG_1.0 := acq
-SIGNOFF_CONFIG_1.1 := acq-eco1
-SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(RELEASE))
+# An ECO has a configuration of its own, with a [frozen] table and its goals
+ECO_CONFIG ?= acq-$(ECO_NAME)
+SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),acq)
 SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 .PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS_1.0 := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush \
-	four-state gated-flops power-final check-floorplan-final
-OWN_CHECKS_1.1 := $(OWN_CHECKS_1.0) cfg-port-eco cfg-port-1.0-fails bench-1.0-fails readback pin-access
-OWN_CHECKS = $(OWN_CHECKS_$(RELEASE))
+OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush \
+	four-state gated-flops power-final check-floorplan-final readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -26,11 +24,6 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
 	echo "PASS signoff: the sign-off command, every own check and the hand-off views"
-
-# The same for release 1.0 alone, from its own configuration
-.PHONY: signoff-1.0
-signoff-1.0:
-	@$(MAKE) --no-print-directory signoff RELEASE=1.0
 
 # Supply feed points of the final DEF against the configuration
 feed-points:
@@ -54,11 +47,10 @@ scan-flush-bad:
 	@echo "the scan flush fails on a broken chain, as it must"
 
 # No control output unknown after reset, on the RTL and the final netlist
-OUT_DESIGN_JSON_1.0 := $(DESIGN_JSON)
-OUT_DESIGN_JSON_1.1 := $(ECO)/design.json
-four-state: $(OUT_DESIGN_JSON_$(RELEASE))
+OUT_DESIGN_JSON := $(if $(ECO_PATCH),$(ECO)/design.json,$(DESIGN_JSON))
+four-state: $(OUT_DESIGN_JSON)
 	@status=0; \
-	DESIGN_JSON=$(OUT_DESIGN_JSON_$(RELEASE)) $(FOUR_STATE) $(OUT)/four_state/rtl || status=1; \
+	DESIGN_JSON=$(OUT_DESIGN_JSON) $(FOUR_STATE) $(OUT)/four_state/rtl || status=1; \
 	$(FOUR_STATE) $(OUT)/four_state/final $(FINAL)/acq.v || status=1; \
 	exit $$status
 
@@ -119,13 +111,12 @@ doc-picture:
 
 # Register port alone: random accesses and resets of both clocks, every
 # register file access checked against the host's own, then core resets swept
-# over the acknowledge's trip. The ECO's port is taken from ECO_RTL.
-ECO_RTL := $(ECO)/rtl
-CFG_PORT_MHZ := 30 50
-CFG_PORT_ECO_MHZ := 5 20 50
+# over the acknowledge's trip, from 5 to 50 MHz
+CFG_PORT_MHZ := 5 20 50
 CFG_PORT_FAULT_MHZ := 5 20
+RELEASE_1.0_PORT := tests/cases/cfg_port_release_1.0.patch
 
-.PHONY: cfg-port cfg-port-eco cfg-port-1.0-fails cfg-port-bad
+.PHONY: cfg-port cfg-port-1.0-fails cfg-port-bad
 cfg-port:
 	@status=0; \
 	for mhz in $(CFG_PORT_MHZ); do \
@@ -133,29 +124,29 @@ cfg-port:
 	done; \
 	exit $$status
 
-cfg-port-eco: $(ECO_RTL)/acq_cfg_port.sv
-	@status=0; \
-	for mhz in $(CFG_PORT_ECO_MHZ); do \
-	    scripts/cfg_port/run.sh $< $(BUILD)/cfg_port/eco $$mhz || status=1; \
-	done; \
-	exit $$status
+# A copy of the port of release 1.0, which needs clk_cfg at 30 MHz or faster
+$(BUILD)/release-1.0/rtl/acq_cfg_port.sv: rtl/acq_cfg_port.sv $(RELEASE_1.0_PORT)
+	@rm -rf $(BUILD)/release-1.0/rtl
+	@mkdir -p $(BUILD)/release-1.0
+	@cp -r rtl $(BUILD)/release-1.0/
+	patch -d $(BUILD)/release-1.0 -p1 --quiet --no-backup-if-mismatch < $(RELEASE_1.0_PORT)
 
-# The released port below 30 MHz must fail, in the random part and in the
+# Release 1.0's port below 30 MHz must fail, in the random part and in the
 # sweep, because a core access is made again after its cfg_ack
-cfg-port-1.0-fails:
+cfg-port-1.0-fails: $(BUILD)/release-1.0/rtl/acq_cfg_port.sv
 	@mkdir -p $(BUILD)/cfg_port/slow
 	@status=0; \
 	for mhz in $(CFG_PORT_FAULT_MHZ); do \
 	    result=$(BUILD)/cfg_port/slow/result_$${mhz}MHz.txt; \
-	    if scripts/cfg_port/run.sh rtl/acq_cfg_port.sv $(BUILD)/cfg_port/slow $$mhz > $$result; then \
-	        echo "FAIL cfg-port-1.0-fails: the released port passes at $$mhz MHz"; status=1; \
+	    if scripts/cfg_port/run.sh $< $(BUILD)/cfg_port/slow $$mhz > $$result; then \
+	        echo "FAIL cfg-port-1.0-fails: release 1.0's port passes at $$mhz MHz"; status=1; \
 	    elif ! grep -q "after cfg_ack rose for it" $$result || ! grep -Eq "^cfg_port: sweep .* [1-9][0-9]* failed$$" $$result; then \
-	        tail -5 $$result; echo "FAIL cfg-port-1.0-fails: the released port fails at $$mhz MHz for another reason"; status=1; \
+	        tail -5 $$result; echo "FAIL cfg-port-1.0-fails: release 1.0's port fails at $$mhz MHz for another reason"; status=1; \
 	    else \
 	        grep -m 2 "after cfg_ack rose for it" $$result | sed "s/^/$$mhz MHz: /"; grep "^cfg_port: sweep" $$result | sed "s/^/$$mhz MHz: /"; \
 	    fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "PASS cfg-port-1.0-fails: the released port makes accesses again after cfg_ack at each of $(CFG_PORT_FAULT_MHZ) MHz"; \
+	[ $$status -eq 0 ] && echo "PASS cfg-port-1.0-fails: release 1.0's port makes accesses again after cfg_ack at each of $(CFG_PORT_FAULT_MHZ) MHz"; \
 	exit $$status
 
 # The same bench must fail on a copy of the port whose holding registers
@@ -190,41 +181,40 @@ lane-range-bad:
 	@echo "PASS lane-range-bad: the check fails on the old rate rules"
 
 # Bench runs at four and five lanes, each lane count in a build folder of its
-# own. Release 1.1 runs the patched bench on the patched RTL, with its added
-# run.
-BENCH_RUNS := workload partial idle reset_core reset_cfg registers contention backpressure limits enables
-BENCH_LANES_1.0 := BENCH_LANES_RUNS="$(BENCH_RUNS)"
-BENCH_LANES_1.1 = BENCH_TREE=$(ECO) ACQ_RTL_FILES="$(DESIGN_FILES)" BENCH_LANES_RUNS="$(BENCH_RUNS) reset_port"
+# own. An ECO runs its patched bench on its patched RTL.
+BENCH_RUNS := workload partial idle reset_core reset_cfg registers contention backpressure limits enables reset_port
+BENCH_LANES_TREE := $(if $(ECO_PATCH),BENCH_TREE=$(ECO) ACQ_RTL_FILES="$(DESIGN_FILES)")
 .PHONY: bench-lanes
-bench-lanes: $(if $(filter 1.1,$(RELEASE)),$(ECO_DESIGN))
-	@$(BENCH_LANES_$(RELEASE)) scripts/bench_lanes.sh $(OUT) 4 5
+bench-lanes: $(if $(ECO_PATCH),$(ECO_DESIGN))
+	@$(BENCH_LANES_TREE) BENCH_LANES_RUNS="$(BENCH_RUNS)" scripts/bench_lanes.sh $(OUT) 4 5
 
-# The ECO's sweep of core resets over the acknowledge's trip, in the patched
-# bench on the released RTL, must fail at 5 and 20 MHz with an access made
-# again after its acknowledge, and pass at 50 MHz
+# The sweep of core resets over the acknowledge's trip, on release 1.0's
+# port, must fail at 5 and 20 MHz with an access made again after its
+# acknowledge, and pass at 50 MHz
 .PHONY: bench-1.0-fails
 BENCH_FAULT_MHZ := 5 20
-bench-1.0-fails: $(ECO_DESIGN)
-	@mkdir -p $(ECO)/bench-1.0
+RELEASE_1.0_FILES = $(patsubst rtl/%,$(abspath $(BUILD))/release-1.0/rtl/%,$(DESIGN_FILES))
+bench-1.0-fails: $(BUILD)/release-1.0/rtl/acq_cfg_port.sv
+	@mkdir -p $(BUILD)/release-1.0/bench
 	@status=0; \
 	for mhz in $(BENCH_FAULT_MHZ) 50; do \
 	    period=$$(awk -v mhz=$$mhz 'BEGIN { printf "%.3f", 1000.0 / mhz }'); \
-	    log=$(ECO)/bench-1.0/reset_port_$${mhz}MHz.log; \
-	    ACQ_RTL_FILES="$(abspath $(DESIGN_FILES))" ACQ_BENCH_BUILD=$(abspath $(ECO)/bench-1.0) \
-	        $(ECO)/tb/run.sh reset_port +cfg_period_ns=$$period +verilator+error+limit+1000 > $$log 2>&1; \
+	    log=$(BUILD)/release-1.0/bench/reset_port_$${mhz}MHz.log; \
+	    ACQ_RTL_FILES="$(RELEASE_1.0_FILES)" ACQ_BENCH_BUILD=$(abspath $(BUILD))/release-1.0/bench \
+	        tb/run.sh reset_port +cfg_period_ns=$$period +verilator+error+limit+1000 > $$log 2>&1; \
 	    if [ $$mhz = 50 ]; then \
 	        grep -q "^BENCH PASS" $$log && echo "50 MHz: pass, as documented for release 1.0" \
-	            || { tail -3 $$log; echo "FAIL bench-1.0-fails: the released RTL fails at 50 MHz"; status=1; }; \
+	            || { tail -3 $$log; echo "FAIL bench-1.0-fails: release 1.0's RTL fails at 50 MHz"; status=1; }; \
 	    elif grep -q "^BENCH PASS" $$log; then \
-	        echo "FAIL bench-1.0-fails: the released RTL passes at $$mhz MHz"; status=1; \
+	        echo "FAIL bench-1.0-fails: release 1.0's RTL passes at $$mhz MHz"; status=1; \
 	    elif ! grep -q "was made again after its acknowledge" $$log; then \
-	        tail -3 $$log; echo "FAIL bench-1.0-fails: the released RTL fails at $$mhz MHz for another reason"; status=1; \
+	        tail -3 $$log; echo "FAIL bench-1.0-fails: release 1.0's RTL fails at $$mhz MHz for another reason"; status=1; \
 	    else \
 	        echo "$$mhz MHz: $$(grep -c "was made again after its acknowledge" $$log) swept moments repeat an acknowledged write"; \
 	        grep -m 1 "was made again after its acknowledge" $$log; \
 	    fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "PASS bench-1.0-fails: the released RTL repeats acknowledged writes at $(BENCH_FAULT_MHZ) MHz"; \
+	[ $$status -eq 0 ] && echo "PASS bench-1.0-fails: release 1.0's RTL repeats acknowledged writes at $(BENCH_FAULT_MHZ) MHz"; \
 	exit $$status
 
 # Mutants that survive the bench, each proved to change no output of its unit

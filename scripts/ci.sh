@@ -23,20 +23,15 @@ step() {
 # coverage (from RTL freeze on) and the mutants
 step function signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# The same on the patched copy of release 1.1, whose bench adds a run
-step function-eco sh -c "make eco-sources && signoff run signoff/acq-eco1.toml --only lock,design,bench,coverage \
-    --out build/signoff/ci-function-eco"
-
 # Own function checks: the reference model's word positions at the ends of
 # the rate range, and the register port alone under random resets, each with
-# its known-bad copy. The released port runs in its documented clk_cfg range,
-# the patched one from 5 to 50 MHz, and both benches must find the released
-# port's fault below 30 MHz.
+# its known-bad copy. The port runs from 5 to 50 MHz, and both benches must
+# find the fault of release 1.0's port below 30 MHz.
 step lane-range make lane-range lane-range-bad
-step cfg-port make cfg-port cfg-port-bad cfg-port-eco cfg-port-1.0-fails
+step cfg-port make cfg-port cfg-port-bad cfg-port-1.0-fails
 step bench-1.0-fails make bench-1.0-fails
 
-# Every bench run on the patched RTL built with four and with five lanes
+# Every bench run on the RTL built with four and with five lanes
 step bench-lanes make bench-lanes
 
 # Proofs that the mutants surviving the bench change no output, with their

@@ -1,4 +1,4 @@
-# Parts of the configuration that release 1.0 and its ECO share
+# Parts of the configuration that the release and an ECO of it share
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -41,6 +41,12 @@ from = ["u_cfg_port.u_regfile.read_data"]
 to = ["u_cfg_port.cfg_rdata_q"]
 gated_by = ["u_cfg_port.u_rdata_gate.u_cell"]
 reason = "the core holds its read data from the access until the acknowledge falls, and the cfg side loads it once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_tick"]
+to = ["u_cfg_port.u_tick_sync.sync_stage1"]
+reason = "level that changes at every clk_cfg edge, taken into clk_core by two flops for the core's start-up wait"
 
 # Resets
 [[crossing]]

@@ -112,21 +112,35 @@ module acq_tb;
     forever #(real'(core_half_fs) * 1.0e-6) clk_core = ~clk_core;
   end
 
+  // The cfg clock runs at +cfg_period_ns (20 by default), and a test may
+  // change its period between accesses. Half periods are whole multiples of
+  // 10 fs, so every cfg edge stays 1 fs off the core clock's grid.
+  real cfg_period_ns;
+  longint cfg_half_fs;
+
+  function automatic void set_cfg_period(real period);
+    cfg_period_ns = period;
+    cfg_half_fs = longint'(period * 1.0e5 / 2.0) * 10;
+  endfunction
+
   initial begin
+    real given;
+    set_cfg_period(20.0);
+    if ($value$plusargs("cfg_period_ns=%f", given)) set_cfg_period(given);
     clk_cfg = 1'b0;
     #3.300001;
-    forever #10 clk_cfg = ~clk_cfg;
+    forever #(real'(cfg_half_fs) * 1.0e-6) clk_cfg = ~clk_cfg;
   end
 
   initial core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-  // watchdog
+  // watchdog, stretched for a slower cfg clock
   longint watchdog_ns;
   initial begin
     wait (test_name != "");
     #1;
-    #(real'(watchdog_ns));
+    #(real'(watchdog_ns) * (cfg_period_ns > 20.0 ? cfg_period_ns / 20.0 : 1.0));
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
     $display("BENCH FAIL");
     $finish;
@@ -612,13 +626,17 @@ module acq_tb;
   // cfg_ack rises within 5 clk_cfg plus 4 clk_core periods of cfg_req. A
   // request raised while cfg_ack is still 1 is timed from the fall of cfg_ack.
   // Accesses near a reset are not timed: the core takes no request for 8
-  // cycles after its reset, and a cfg reset restarts the handshake.
+  // core cycles and then 4 clk_cfg cycles after its reset, so the first 16
+  // core cycles and the 5 clk_cfg cycles after them are left out, and a cfg
+  // reset restarts the handshake.
   int ack_limit;
   int ack_wait;
   bit ack_timed;
   bit ack_seen;
   bit cfg_reset_hit;
+  bit core_reset_hit;
   longint core_up_cycles;
+  int core_up_cfg_cycles;
   int cfg_up_cycles;
   longint acks_timed;
   int ack_wait_longest;
@@ -628,18 +646,21 @@ module acq_tb;
     ack_timed = 0;
     ack_seen = 0;
     cfg_reset_hit = 0;
+    core_reset_hit = 0;
     core_up_cycles = 0;
+    core_up_cfg_cycles = 0;
     cfg_up_cycles = 0;
     acks_timed = 0;
     ack_wait_longest = 0;
   end
 
-  always @(posedge clk_core) begin
+  // either reset may begin and end between two samples
+  always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) core_up_cycles <= 0;
     else core_up_cycles <= core_up_cycles + 1;
   end
 
-  // a cfg reset may begin and end between two samples
+  always @(negedge rst_core_n) core_reset_hit = 1;
   always @(negedge rst_cfg_n) cfg_reset_hit = 1;
 
   always @(negedge clk_cfg) begin
@@ -647,8 +668,11 @@ module acq_tb;
     if (!rst_cfg_n || cfg_reset_hit) cfg_up_cycles = 0;
     else cfg_up_cycles++;
     cfg_reset_hit = 0;
-    settled = checking && rst_core_n === 1'b1 && core_up_cycles >= 16 && cfg_up_cycles > 8;
-    ack_limit = 5 + int'($ceil(4.0 * period_ns / 20.0));
+    if (core_reset_hit || core_up_cycles < 16) core_up_cfg_cycles = 0;
+    else if (core_up_cfg_cycles < 1000) core_up_cfg_cycles++;
+    core_reset_hit = 0;
+    settled = checking && rst_core_n === 1'b1 && core_up_cfg_cycles > 5 && cfg_up_cycles > 8;
+    ack_limit = 5 + int'($ceil(4.0 * period_ns / cfg_period_ns));
     if (cfg_ack === 1'b1) begin
       if (!ack_seen && ack_wait > 0 && ack_timed) begin
         acks_timed++;
@@ -669,7 +693,11 @@ module acq_tb;
   end
 
   longint access_begin;
+  realtime access_requested;
+  realtime acknowledge_rose;
   bit access_interrupted;
+
+  always @(posedge cfg_ack) acknowledge_rose = $realtime;
 
   // one four-phase access; gives up when the cfg reset hits it
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -685,6 +713,7 @@ module acq_tb;
     cfg_addr <= address;
     cfg_wdata <= data;
     access_begin = core_cycle;
+    access_requested = $realtime;
     access_interrupted = 0;
     enable_before = registers.value(REG_CHANNEL_ENABLE);
     if (write) registers.write_begin(address, data);
@@ -1071,6 +1100,7 @@ module acq_tb;
       case (name)
         "workload", "limits": watchdog_ns = 500000;
         "reset_core": watchdog_ns = 400000;
+        "reset_port": watchdog_ns = 2000000;
         default: watchdog_ns = 200000;
       endcase
       test_name = name;
@@ -1088,6 +1118,7 @@ module acq_tb;
       "idle": test_idle();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "reset_port": test_reset_port();
       "registers": test_registers();
       "contention": test_contention();
       "backpressure": test_backpressure();
