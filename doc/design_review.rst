@@ -270,7 +270,7 @@ Gate-level simulation with delays and reset-domain analysis were not run.
        so nothing is lost, and the wait adds about one ``clk_cfg`` cycle.
      - note
      - The interface names ``rst_cfg_n`` released beside ``clk_cfg`` running.
-     - ``cfg-port-eco`` bench (random resets of both clocks)
+     - port bench (``make cfg-port``) (random resets of both clocks)
    * - E3
      - A cfg reset asserted while the level is 1 forces it to 0, which the
        core counts as an edge.
@@ -278,7 +278,7 @@ Gate-level simulation with delays and reset-domain analysis were not run.
      - None: the same reset clears the request level and the acknowledge
        synchronizer, so no acknowledge in flight can be taken, and a new
        request waits for the release and four cycles.
-     - ``cfg-port-eco`` bench; the reviewer's random sweeps
+     - port bench (``make cfg-port``); the reviewer's random sweeps
    * - E4
      - A reset asserted inside a clock gate's aperture (``rst_cfg_n`` just
        after the edge that takes a request, or ``rst_core_n`` at the access

@@ -13,9 +13,8 @@ Views
 The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
 each corner, a Liberty timing view for each corner (slow, typical, fast), the
 SDC of both modes and the power report of the three loads. ``make handoff``
-builds all of them from the final layout of release 1.1 into
-``build/eco/handoff/`` (``RELEASE=1.0`` gives release 1.0's in
-``build/acq/handoff/``), with a
+builds all of them from the final layout into ``build/acq/handoff/``
+(``build/eco/handoff/`` when an ECO is laid out, as in release 1.1), with a
 manifest that gives the run, the commit and the SHA-256 of every file. The
 run is named by ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=route-4``, for
 example) and is called "local build" otherwise, and a commit with edits not

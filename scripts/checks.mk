@@ -85,6 +85,16 @@ power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 	scripts/power/run_power.py --netlist $(BUILD)/detail_place.v --layout $(BUILD)/detail_place.def \
 	    --build build/power --threads $(THREADS)
 
+# The same after a later stage, such as the clock tree, to judge a change
+# before routing (make power-stage STAGE=cts)
+STAGE ?= cts
+.PHONY: power-stage
+power-stage: $(BUILD)/$(STAGE).odb
+	$(LAYOUT_ENV) EXPORT_STAGE=$(STAGE) $(RUN_LAYOUT) -log $(LOGS)/export_$(STAGE).log flow/export_stage.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/export_$(STAGE).log; exit 1; }
+	scripts/power/run_power.py --netlist $(BUILD)/views/$(STAGE).v --layout $(BUILD)/views/$(STAGE).def \
+	    --build $(BUILD)/power-$(STAGE) --threads $(THREADS)
+
 # The same on the final netlist and layout, with extracted parasitics. It
 # also writes the readable report of the three loads for the hand-off, and
 # runs again only when one of its inputs has changed.
