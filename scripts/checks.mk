@@ -8,7 +8,7 @@ ECO_CONFIG ?= acq-$(ECO_NAME)
 SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),acq)
 SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
-.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final
+.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final power-breakdown
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
@@ -32,6 +32,21 @@ feed-points:
 	    $(RUN_LAYOUT) -log $(OUT_LOGS)/feed_points.log scripts/feed_points.tcl > /dev/null; \
 	status=$$?; \
 	grep -E "^(FAIL|PASS) feed_points" $(OUT_LOGS)/feed_points.log || echo "FAIL feed_points: no verdict (see $(OUT_LOGS)/feed_points.log)"; \
+	exit $$status
+
+# Clock insertion delay and skew by clock-gate domain, on the final layout at
+# the slow corner. CLOCK_DB and CLOCK_SPEF can name another layout, and
+# CLOCK_NAMES a subset of the clocks.
+CLOCK_DB ?= $(FINAL)/$(DESIGN_TOP).odb
+CLOCK_SPEF ?= $(FINAL)/$(DESIGN_TOP).slow.spef
+.PHONY: clock-domains
+clock-domains:
+	@mkdir -p $(OUT_REPORTS) $(OUT_LOGS)
+	@$(OUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(OUT_REPORTS)/clock_domains.rpt \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/clock_domains.log flow/clock_domains.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS) clock_domains" $(OUT_LOGS)/clock_domains.log \
+	    || { echo "FAIL clock_domains: no verdict (see $(OUT_LOGS)/clock_domains.log)"; status=1; }; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -113,6 +128,12 @@ $(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
 	    --build $(POWER_FINAL) --threads $(THREADS)
 	@touch $@
+
+# Power of every load by unit, kind and clock-gate domain, and the register
+# activity of each bench run, from the activity and instance power that
+# power-final wrote. It simulates nothing, so run power-final first.
+power-breakdown:
+	@scripts/power/breakdown.py --power $(POWER_FINAL) --netlist $(FINAL)/acq.v --out $(POWER_FINAL)/breakdown.txt
 
 # The README's layout picture, a reduced copy of the final layout picture
 .PHONY: doc-picture

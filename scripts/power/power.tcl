@@ -106,18 +106,24 @@ set cell_mw [expr {$group_mw(Total) - $group_mw(Macro) - $group_mw(Pad)}]
 
 # Clock tree
 # Buffers and inverters reached from the clock ports through gates count as
-# the clock tree. Before the tree is built there are none.
+# the clock tree. Before the tree is built there are none. Every clock gate
+# opens a domain of its own that holds the buffers below it and the sinks
+# they clock. Cells above the first gates are in the upper tree of their port.
 set block [ord::get_db_block]
 set clock_nets {}
+set net_domains {}
 foreach port {clk_core clk_cfg} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "no clock port $port"
     }
     lappend clock_nets [$bterm getNet]
+    lappend net_domains upper/$port
 }
 array set clock_tree {}
+array set domain {}
 for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    set net_domain [lindex $net_domains $index]
     foreach sink [[lindex $clock_nets $index] getITerms] {
         set inst [$sink getInst]
         set master [[$inst getMaster] getName]
@@ -127,12 +133,18 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
         if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
             if {![string match sg13g2_slgcp_* $master]} {
                 set clock_tree($inst) 1
+                set domain($inst) $net_domain
+            } else {
+                set domain($inst) [string map {\\ {}} [$inst getName]]
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend clock_nets [$output getNet]
+                    lappend net_domains $domain($inst)
                 }
             }
+        } elseif {![info exists domain($inst)]} {
+            set domain($inst) $net_domain
         }
     }
 }
@@ -294,6 +306,7 @@ foreach sta_inst [all_registers -cells] {
 
 # Instance power by unit and kind
 set scene [sta::cmd_scene]
+set instance_lines {}
 array set row_mw {}
 array set row_cells {}
 foreach sta_inst [get_cells *] {
@@ -321,6 +334,8 @@ foreach sta_inst [get_cells *] {
         }
     }
     set power [lindex [sta::instance_power $sta_inst $scene] 3]
+    lappend instance_lines [join [list $name [$master getName] [lindex $row 0] $kind \
+        [expr {[info exists domain($inst)] ? $domain($inst) : "-"}] [expr {$power * 1e3}]] \t]
     if {![info exists row_mw($row)]} {
         set row_mw($row) 0.0
         set row_cells($row) 0
@@ -353,3 +368,12 @@ foreach row [lsort -dictionary [array names row_mw]] {
     puts $units [join [list {*}$row $row_cells($row) $row_mw($row)] \t]
 }
 close $units
+
+# Instance power
+# Written only when asked for, as the breakdown by domain and register reads it.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set instances [open $::env(POWER_INSTANCES) w]
+    puts $instances [join {instance master unit kind domain mw} \t]
+    puts $instances [join $instance_lines \n]
+    close $instances
+}

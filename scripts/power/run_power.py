@@ -200,11 +200,12 @@ def analyse(build, layout, activities, spefs, threads):
             run, corner = jobs.pop(0)
             folder = build / run / corner
             folder.mkdir(parents=True, exist_ok=True)
-            for name in ("power.txt", "units.tsv"):
+            for name in ("power.txt", "units.tsv", "instances.tsv"):
                 (folder / name).unlink(missing_ok=True)
             environment = dict(os.environ, POWER_DEF=str(layout), POWER_ACTIVITY=str(require_file(activities[run])),
                                POWER_SCOPE=SCOPE, POWER_REPORT=str(folder / "power.txt"),
-                               POWER_UNITS=str(folder / "units.tsv"), POWER_CORNER=corner,
+                               POWER_UNITS=str(folder / "units.tsv"), POWER_INSTANCES=str(folder / "instances.tsv"),
+                               POWER_CORNER=corner,
                                POWER_SPEF=str(spefs.get(corner, "")), SDC_FILE="constraints/acq.sdc")
             command = [*openroad, "-exit", "-no_splash", "-threads", "1", str(HERE / "power.tcl")]
             with open(folder / "power.log", "w") as log:
