@@ -1,6 +1,6 @@
 # gatesyn script for the acquisition engine at the slow corner
 
-foreach name {DESIGN_TOP DESIGN_FILES SDC_FILE NETLIST REPORT_DIR STAGE_DIR} {
+foreach name {DESIGN_TOP DESIGN_FILES SDC_FILE NETLIST REPORT_DIR STAGE_DIR ACTIVITY} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "synth.tcl: $name is not set"
     }
@@ -36,7 +36,10 @@ link_design $top
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $::env(STAGE_DIR)
+# Cells are chosen for power as well, weighed by the port activity of the
+# full-load bench run: 1% of power counts as much as 1% of area.
+read_activity -scope acq_port_activity/bench/dut -clock clk_core $::env(ACTIVITY)
+synthesize -power 1 -stages $::env(STAGE_DIR)
 
 file mkdir $::env(REPORT_DIR)
 report_results > $::env(REPORT_DIR)/synth_results.rpt

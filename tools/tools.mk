@@ -7,7 +7,8 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
 # Synthesis at the slow corner; DESIGN_TOP, DESIGN_FILES, SDC_FILE, NETLIST,
-# REPORT_DIR and STAGE_DIR come from the environment.
+# REPORT_DIR, STAGE_DIR and ACTIVITY (a VCD of the ports) come from the
+# environment.
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # One layout stage script; FLOW_BUILD_DIR, DESIGN_TOP, SDC_FILE and NETLIST
