@@ -8,6 +8,7 @@ STAMPS := $(BUILD)/stamps
 SDC := constraints/acq.sdc
 NETLIST := $(BUILD)/synth/acq.v
 STAGES := $(BUILD)/synth/stages
+ACTIVITY := $(BUILD)/activity/workload.vcd
 ROUTE_THREADS := 8
 
 # The release is built from rtl/ and tb/ directly. A functional ECO, once
@@ -69,7 +70,9 @@ clean-flow:
 # that hash changes. build/ outlives checkouts, so file dates can't be trusted.
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(SDC)
 
-INPUTS_synth = $(DESIGN_JSON) $(DESIGN_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+INPUTS_activity = $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) \
+	scripts/power/port_activity.sh scripts/power/acq_port_activity.sv
+INPUTS_synth = $(DESIGN_JSON) $(DESIGN_FILES) $(SDC) $(ACTIVITY) tools/synth.tcl tools/tools.mk flow/settings.tcl
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -106,19 +109,25 @@ $(eval $(call hash_rule,$(OUT_STAMPS)))
 endif
 
 # Inputs that the build makes are also prerequisites of their hash
-STAMPED := synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish \
+STAMPED := activity synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish \
 	timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
 	equivalence_scan_stitch equivalence_final
 $(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
 OUT_STAMPED := gds picture
 $(foreach stamp,$(OUT_STAMPED),$(eval $(OUT_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
 
+# Port activity of the full-load bench run on the RTL, by which synthesis
+# weighs power
+$(ACTIVITY): $(STAMPS)/activity.hash
+	@mkdir -p $(LOGS)
+	scripts/power/port_activity.sh $@ $(BUILD)/activity > $(LOGS)/activity.log 2>&1 || { tail -5 $(LOGS)/activity.log; exit 1; }
+
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS) $(REPORTS) $(@D)
 	rm -rf $(STAGES)
 	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" SDC_FILE=$(SDC) NETLIST=$@ \
-	REPORT_DIR=$(REPORTS) STAGE_DIR=$(STAGES) \
+	REPORT_DIR=$(REPORTS) STAGE_DIR=$(STAGES) ACTIVITY=$(ACTIVITY) \
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(LOGS)/synth.log || true
 
@@ -266,7 +275,7 @@ endif
 
 INPUTS_eco_sources = $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/run.sh tb/models/*.v) \
 	$(wildcard eco/rtl.patch eco/tb.patch eco/bench_runs.txt) scripts/eco/design.py
-INPUTS_eco_synth = $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+INPUTS_eco_synth = $(ECO_DESIGN) $(SDC) $(ACTIVITY) tools/synth.tcl tools/tools.mk flow/settings.tcl
 INPUTS_eco_cones = $(NETLIST) $(ECO_NETLIST) scripts/eco/cones.py flow/settings.tcl
 INPUTS_eco_netlist = $(ECO_START) $(ECO)/cones.tcl flow/eco_netlist.tcl $(FLOW_COMMON)
 INPUTS_eco_place = $(ECO)/eco_netlist.odb flow/eco_place.tcl $(FLOW_COMMON)
@@ -294,7 +303,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.hash
 	@mkdir -p $(ECO_LOGS) $(ECO)/reports $(@D)
 	rm -rf $(ECO)/synth/stages
 	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(ECO_FILES)" SDC_FILE=$(SDC) NETLIST=$@ \
-	REPORT_DIR=$(ECO)/reports STAGE_DIR=$(ECO)/synth/stages \
+	REPORT_DIR=$(ECO)/reports STAGE_DIR=$(ECO)/synth/stages ACTIVITY=$(ACTIVITY) \
 	$(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 
 # The netlist patch: registers whose fan-in changed, new registers, and the
