@@ -242,8 +242,9 @@ module acq_buffers (
     .gclk    (skid_low_clk)
   );
 
+  // The captured word reaches it only in a held cycle or the one after, when it may load
   always_ff @(posedge skid_low_clk) begin
-    skid_low <= held_before ? skid_high : captured;
+    skid_low <= held_before ? skid_high : captured & {24{hold | held_last}};
   end
 
   acq_clock_gate u_skid_high_gate (

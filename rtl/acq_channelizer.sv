@@ -44,6 +44,8 @@ module acq_channelizer (
   logic [15:0] bin_re;
   logic [15:0] bin_im;
   logic        read_valid;
+  logic [11:0] read_i;
+  logic [11:0] read_q;
 
   // Sample pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,11 +147,15 @@ module acq_channelizer (
     .bin_re     (bin_re),
     .bin_im     (bin_im),
     .read_valid (read_valid),
-    .read_i     (slot_i),
-    .read_q     (slot_q)
+    .read_i     (read_i),
+    .read_q     (read_q)
   );
 
+  // The slot leaves at 0 while it is invalid, so that the read words of disabled channels
+  // do not reach the D pins of the channel and buffer write registers
   assign slot_valid = sample_valid & read_valid;
+  assign slot_i = read_i & {12{slot_valid}};
+  assign slot_q = read_q & {12{slot_valid}};
 
   // Block number of the slot being read
   // It steps at the last slot of each block, three times before block 0 is read, so it

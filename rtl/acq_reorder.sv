@@ -17,6 +17,7 @@ module acq_reorder (
 );
 
   localparam int WORDS = 16;
+  localparam int GROUPS = WORDS / 2;
 
   logic               bin_clk;
   logic signed [15:0] held_re;
@@ -30,6 +31,8 @@ module acq_reorder (
   logic [3:0]         address;
   logic [23:0]        word [WORDS];
   logic [WORDS-1:0]   word_valid;
+  logic [23:0]        group_data [GROUPS];
+  logic               valid_clk;
 
   // Bin register
   acq_clock_gate u_bin_gate (
@@ -39,9 +42,10 @@ module acq_reorder (
     .gclk    (bin_clk)
   );
 
+  // The bins of disabled channels are held at 0 in front of it, to keep its D pins still
   always_ff @(posedge bin_clk) begin
-    held_re <= bin_re;
-    held_im <= bin_im;
+    held_re <= bin_re & {16{load}};
+    held_im <= bin_im & {16{load}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,6 +76,12 @@ module acq_reorder (
   assign address = reversed ? {position[0], position[1], position[2], position[3]} : position;
 
   // Reorder words, one gate per word
+  // The write data reaches only the two words of the group being written and is held at 0
+  // elsewhere, since a scan flop draws power on every change at its D pin, clocked or not.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_data[g] = {rounded_i, rounded_q} & {24{held_valid && (address[3:1] == 3'(g))}};
+  end
+
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic        word_clk;
     logic [23:0] value;
@@ -84,13 +94,23 @@ module acq_reorder (
     );
 
     always_ff @(posedge word_clk) begin
-      value <= {rounded_i, rounded_q};
+      value <= group_data[w / 2];
     end
 
     assign word[w] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid flags
+  // A flag only changes when a channel is enabled or disabled, so the flags are clocked
+  // only when the one being written would change.
+  acq_clock_gate u_valid_gate (
+    .clk     (clk),
+    .enable  (held_valid != word_valid[address]),
+    .scan_en (scan_en),
+    .gclk    (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= '0;
     end else begin

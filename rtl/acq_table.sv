@@ -43,6 +43,7 @@ module acq_table #(
   logic             sram_clk;
   logic             capture_clk;
   logic             cleared_clk;
+  logic             clear_clk;
 
   logic [LANES-1:0] writeback_mask;
   logic [3:0]       writeback_candidate;
@@ -133,7 +134,15 @@ module acq_table #(
   assign scan_blocked = (visit_pending & (visit_channel == scan_channel))
                       | (pass_running & (pass_channel == scan_channel));
 
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  // The clear state holds whenever no clear is running or due, so its clock stops then
+  acq_clock_gate u_clear_gate (
+    .clk     (table_clk),
+    .enable  (sweep_busy | clear_busy | (|clear_need)),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy <= 1'b1;
       clear_busy <= 1'b0;
@@ -148,7 +157,8 @@ module acq_table #(
         clear_addr[3:0] <= clear_addr[3:0] + 4'd1;
         clear_busy <= ~clear_finish;
       end
-    end else if (|clear_need) begin
+    end else begin
+      // the gate opens here only with a clear due
       if (clear_need[scan_channel] & ~scan_blocked) begin
         clear_busy <= 1'b1;
       end else begin
