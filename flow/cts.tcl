@@ -33,6 +33,23 @@ proc driver_of {net} {
     return NULL
 }
 
+# A move can leave the repeaters below the new tap without a load. These go,
+# up to the first net that still has one, so no clock net is left without
+# parasitics.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set repeater [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$repeater getMaster] getName]]} break
+        set upstream [[$repeater findITerm A] getNet]
+        puts "Removed [$repeater getName], left without a load on [$net getName]"
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 estimate_parasitics -placement
 set worst [dict create]
 foreach lead [sram_clock_leads] {
@@ -66,8 +83,10 @@ dict for {pin_name entry} $worst {
         if {$inversions % 2 || $upstream eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} continue
         set times [clock_arrivals [pin_of $upstream]]
         if {[dict exists $times $clock $corner] && [dict get $times $clock $corner] <= $target} {
+            set old_net [$moving getNet]
             $moving disconnect
             $moving connect $net
+            remove_unloaded $old_net
             puts [format "%s: %+.3f ns at %s, moved up to %s" $pin_name $ahead $corner [$net getName]]
             break
         }
