@@ -13,7 +13,7 @@ SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --re
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush \
-	four-state gated-flops power-final check-floorplan-final readback pin-access
+	four-state gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -128,6 +128,12 @@ $(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
 	    --build $(POWER_FINAL) --threads $(THREADS)
 	@touch $@
+
+# The release's own power targets on the same report. A target that three
+# attempts missed passes only while signoff/pending lists it with its figure.
+.PHONY: power-targets
+power-targets: $(POWER_FINAL)/power.pass
+	@scripts/power/release_targets.py $(POWER_FINAL)/power.rpt
 
 # Power of every load by unit, kind and clock-gate domain, and the register
 # activity of each bench run, from the activity and instance power that
