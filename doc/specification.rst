@@ -482,7 +482,27 @@ at its D pin as for a clock edge, even while its clock is gated. So the
 delay line's write data reach only the pair of words being written and are
 held at 0 elsewhere, each FFT feedback word holds its own value at D, the
 twiddle stage leaves its multipliers still for the elements that turn by
-``W^0``, and a lane that sits out a pass sees a broadcast held at 0.
+``W^0``, and a lane that sits out a pass sees a broadcast held at 0. For the
+same reason the reorder buffer's write data reach only the pair of words being
+written, the bin register takes 0 for a disabled channel, the slot is 0
+while it is invalid, and the skid buffer's low word sees the captured
+word only in a held cycle and the one after. Registers that hold their value
+for long stretches are clocked only when they change: the reorder buffer's
+valid flags when a channel's flag flips, and the table's clear state while a
+clear runs or is due.
+
+Release 1.2 has targets of its own at the same corner and from the same
+bench runs: partial load at most 62% of full load, and full load at most
+21.6 mW. Take ``P`` and ``F`` as partial and full load before a change, a
+saving ``s`` in power that both loads draw alike and a saving ``f`` in power
+that full load alone draws. Then ``F' = F - s - f`` and ``P' = P - s``. On the
+fresh layout of release 1.1's function (run base-1), ``P`` is 14.94 mW and
+``F`` 23.37 mW. Full load at 21.6 mW needs ``s + f >= 1.77`` mW, and partial
+load at 62% of it needs ``P' <= 13.39`` mW, so ``s >= 1.55`` mW, a tenth of
+partial load. A saving in full load alone raises the ratio. Of partial load,
+96% is drawn alike at full load, 9.2 mW of it in the channelizer, which
+computes all 16 bins whatever ``CHANNEL_ENABLE`` holds (Output), and 2.5 mW
+in the one lane.
 
 Main sizes and margins
 ----------------------
