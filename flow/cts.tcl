@@ -12,7 +12,7 @@ load_stage detail_place
 # bound on skew it spends skew on setup, which moves the port registers off
 # the mean arrival.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 report_cts -out_file $report_dir/cts.rpt
 
 # SRAM clock pins

@@ -120,6 +120,12 @@ set max_displacement {500 100}
 # is larger, the bound for a block with macros.
 set cts_cluster_size 8
 set cts_max_skew 0.2
+# The tree is built without sg13g2_buf_16. No clock net has more than 8
+# loads, which buf_8 drives, and a buf_16 input doubles its parent's load.
+# In run cts-1 the tree drew 0.27 mW less at full load and 0.12 mW less at
+# idle after the tree. The skew it leaves on the routed layout moved with the
+# placement (0.057 ns wider in run cts-1, 0.036 ns narrower in run power-1).
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_lead 0.02
 set hold_margin 0.1
 set port_spread_share 0.03
