@@ -296,3 +296,60 @@ Gate-level simulation with delays and reset-domain analysis were not run.
      - note
      - Added to the Resets section.
      - none needed
+
+Review of the power changes of release 1.2
+------------------------------------------
+
+The RTL changes of release 1.2 (*Specification*, Clocking, gating and power)
+were reviewed in two parts, each by a reviewer who had no part in them and was
+given only the specification's sections of the changed units and the change:
+first the reorder buffer's write isolation and valid-flag gate, the slot at 0
+while invalid, the held bin and the skid buffer's isolation and the table's
+clear-state gate, then the polyphase filter's row gates, the reorder buffer's
+bank gate and valid read select and the pass control's block register. Each
+reviewer worked every point through by hand and ran the old and new modules
+side by side in an event-driven simulator on random stimulus (channel
+enables toggled, sample gaps, holds, resets): no output differed in the first
+part (3 seeds, about 85,000 valid channel samples each) or in the second (8
+seeds of up to 400,000 cycles for the channelizer units, 7 of 300,000 for
+the pass control). Each bench of the second part was seen to catch a planted
+fault. The stand-ins for the units outside each part were the reviewers'
+own. The second part was measured and left out of the release, because it
+put partial load over the specification's 65% of full load (run power-1), so
+its rows below stand for the record of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With ``scan_en`` raised for one edge in an RTL simulation that models
+       no scan chain, and traffic then resuming without a reset, the reorder
+       buffer's 14 unwritten words load 0 where they used to load the bin,
+       and the next samples of those channels differ.
+     - note
+     - None: a real scan shift overwrites every flop, the old design's
+       output was wrong in that case too, and a reset after the pulse brings
+       both back in step. The delay line isolates its write data in the same
+       way.
+     - none needed
+   * - P2
+     - (second part, not released) A word gate now sits below a row or bank gate, so its latch closes a
+       gate delay after the clock edge, while its enable is launched from
+       that edge. That tightens the hold check on the lower gate's enable.
+     - note
+     - None in the RTL. The gate-to-gate checks are timed like any other.
+     - sign-off ``slack`` (hold at the fast corner)
+   * - P3
+     - (second part, not released) The lower gates' latches follow their
+       enables while the gate above is closed, and the block register's gate
+       adds a 24-bit comparison.
+     - note
+     - None: their inputs change once a step or once a block, which is small
+       against what the gates save.
+     - ``make power-final``
