@@ -110,6 +110,61 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 672,752
+   * - base-1
+     - 275917c
+     - GDS; sign-off slack, clocks and electrical (release 1.1's function
+       laid out afresh)
+     - +0.461
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - not measured
+   * - power-1 (cand1)
+     - working copy of ddc46aa with sizing recovery
+     - GDS; sign-off slack, clocks and electrical
+     - +0.165
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - not measured
+   * - power-1 (rel12)
+     - 23658e6
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.679
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 683,203
+   * - power-1 (cand2)
+     - working copy of 23658e6 with the second round of RTL changes
+     - GDS; sign-off slack, clocks and electrical
+     - +0.462
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - not measured
+   * - power-1 (c4)
+     - 23658e6 with the tree of 4581059
+     - GDS; sign-off slack, clocks and electrical
+     - +0.548
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - not measured
+   * - cts-1
+     - working copy of 23658e6
+     - detailed routing of clock tree trials; sign-off clocks
+     - flow +0.557 (no ``buf_16``)
+     - 0.000
+     - flow +0.066
+     - 0
+     - 0 (router)
+     - not measured
 
 Records
 -------
@@ -137,3 +192,10 @@ run's name.
 - eco-1: release 1.1, the register port ECO on the routed 1.0 database,
   with the fault it removes, its stages and figures, ``make signoff`` of the
   release commit from a clean clone and the release run; the run of record.
+- base-1: release 1.1's function folded into the RTL and laid out afresh;
+  the baseline of release 1.2's power work.
+- power-1: where the power goes by unit, kind and clock-gate domain, the
+  clock events of the registers against their data changes, what the
+  targets need, and the changes tried, with their figures.
+- cts-1: where the clock tree's power goes, and trees with other buffers,
+  clusters and gate places.
