@@ -150,6 +150,15 @@ leaves only about 0.7 ns after its 6.56 ns access at the slow corner. The hold
 signal from the arbiter drives the enables of the lane root gates, which see
 the clock early, so it is the tightest hold path in the block.
 
+The tree is built from buffers of up to ``sg13g2_buf_8``. No clock net has
+more than 8 loads under the Liberty fanout limit, which ``buf_8`` drives, and
+a ``buf_16`` would double the load on the net above it. The tree from the port
+to the first gates runs at every load, idle included, and draws most of the
+idle power, so its size counts there most. The register clock skew on the
+routed layout comes mostly from the depth of gating: registers one gate below
+a root arrive earlier than those behind a second gate (``make clock-domains``
+names the earliest and latest sinks of every domain).
+
 ``clk_cfg`` feeds only the port's input registers, the request level, the
 acknowledge synchronizer, ``cfg_ack`` and the read-data holding register,
 placed in the band under the south buffer pair.
