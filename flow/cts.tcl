@@ -15,6 +15,20 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 report_cts -out_file $report_dir/cts.rpt
 
+# Clock ports
+# The builder may place a tree's root far inside the core, which leaves the
+# chip's driver a long wire on the port that the block's timing model, with
+# its lumped pin load, does not show. A buffer next to each clock port takes
+# that wire over, so the port sees one cell input.
+foreach port $scan_clock_ports {
+    set bterm [[stage_block] findBTerm $port]
+    set pin_box [$bterm getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    insert_buffer -buffer_cell $clock_port_buffer -net [[$bterm getNet] getName] \
+        -location [list [expr {$x + 5.0}] $y] -buffer_name ${port}_port -net_name ${port}_port
+}
+
 # SRAM clock pins
 # The 2P read leaves about 0.7 ns at the slow corner, so an SRAM clock that
 # lags the registers capturing its data takes that time off the read. Such a

@@ -98,6 +98,7 @@ set place_density 0.62
 
 # Repair
 set port_buffer sg13g2_buf_4
+set clock_port_buffer sg13g2_buf_8
 set test_ports {scan_en scan_mode}
 # The flow times with the kit's nominal RC rules at every corner, while
 # sign-off takes 1.12 times their capacitance at the slow corner. That read
