@@ -255,6 +255,14 @@ idle after the clock tree, and widened the skew on the routed layout.
      - 0.562
      - +0.548
      - 0.206
+   * - c6
+     - c4 with global placement leaving the netlist alone
+     - 22.754
+     - 14.918
+     - 0.656
+     - 0.643
+     - flow +0.884
+     - not run
    * - c5
      - c4 with each clock gate moved to the centre of what it drives
      - 22.350
@@ -268,6 +276,15 @@ The second round of RTL changes (r4) put partial load over the
 specification's 65% in both layouts that carried it (0.653), since it saved
 more at full load than at partial load. It was left out, though its review
 found no fault.
+
+Global placement buffers and sizes for timing on its own and keeps what it
+adds: 3,251 of its buffers were left in c4's final netlist, drawing 1.62 mW at
+full load and 1.23 mW at partial load. In c6 it was told to leave the
+netlist alone (``-keep_resize_below_overflow 0``), so that the repair after
+placement adds only what the margin needs. 878 of its buffers remained and
+the flow's final setup rose to +0.884 ns, but the repair sized so many cells
+up instead that the block drew 22.754 mW at full load and 14.918 mW at
+partial load (65.6%), so it was left out.
 
 Moving the clock gates among their registers before the tree had the lowest
 clock power in the tree study after global routing, and drew more than c4 on
