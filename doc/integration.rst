@@ -22,7 +22,7 @@ yet committed is marked as such. ``make signoff`` builds the same folder
 after its checks. ``make readback`` reads the abstract and the Liberty views
 back into a top with two copies, and ``make pin-access`` routes a test top to
 the pins through the abstract (run readback-1 for release 1.0, and again in
-run eco-1 for release 1.1, with the same results).
+runs eco-1 and release-1.2, with the same results).
 
 The timing views are of ``func`` mode and were written one corner to a
 session. The SPEF is extracted once, and the slow and fast files scale its
@@ -111,9 +111,10 @@ accesses. After a core reset the core counts four ``clk_cfg`` edges before it
 takes a request, so that an acknowledge that was in flight lands on the
 ``clk_cfg`` side first, and a request waits for ``clk_cfg`` to run. Release
 1.0 waited a fixed 8 core cycles instead and needs ``clk_cfg`` at 30 MHz or
-faster. Sign-off of run eco-1 (release 1.1) measured an
-insertion delay of 1.813 ns at the slow corner, a skew of 0.340 ns and a
-spread of 0.091 ns across the port registers. The Liberty views carry each
+faster. Sign-off of run release-1.2 measured an insertion delay of 2.063 ns
+at the slow corner, a skew of 0.205 ns and a spread of 0.089 ns across the
+port registers. Each clock port drives one buffer next to it, so the chip's
+driver sees a single cell input. The Liberty views carry each
 clock's insertion delay as clock tree arcs.
 
 Resets
@@ -216,8 +217,8 @@ them as ideal sources.
 
 The 3% static drop limit is the block's own, from those points to its cells.
 The drop in the chip's grid down to them adds to it and is the chip's
-budget, and no total for the two is set. Run eco-1 measured 0.10%
-(1.16 mV) in the block at 28.0 mW of workload power.
+budget, and no total for the two is set. Run release-1.2 measured 0.12%
+(1.47 mV) in the block at 27.4 mW of workload power.
 
 Test
 ----
@@ -288,28 +289,29 @@ the slow corner, and the typical figures are given beside them.
      - cells, typical (mW)
      - SRAMs, typical (mW)
    * - ``workload``
-     - 22.768
+     - 22.227
      - 0.784
      - 1.000
      -
-     - 27.138
+     - 26.608
      - 0.999
    * - ``partial``
-     - 14.691
+     - 14.425
      - 1.459
-     - 0.645
+     - 0.649
      - 0.65
-     - 17.575
+     - 17.305
      - 1.798
    * - ``idle``
-     - 0.663
+     - 0.600
      - 0.011
-     - 0.029
+     - 0.027
      - 0.15
-     - 0.768
+     - 0.691
      - 0.004
 
-These are the figures of run eco-1, the sign-off of release 1.1. SRAM power is an estimate, because
+These are the figures of run release-1.2. Partial load stands 0.1 point under
+its limit, so a change to the layout can tip it. SRAM power is an estimate, because
 the macros' Liberty views hold one energy per clock edge for each kind of
 access, and the split of each load by kind and by unit is in the hand-off's
 power report.

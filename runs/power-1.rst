@@ -255,6 +255,14 @@ idle after the clock tree, and widened the skew on the routed layout.
      - 0.562
      - +0.548
      - 0.206
+   * - c7
+     - c4 with a buffer next to each clock port
+     - 22.227
+     - 14.425
+     - 0.649
+     - 0.600
+     - +0.640
+     - 0.205
    * - c6
      - c4 with global placement leaving the netlist alone
      - 22.754
@@ -293,11 +301,17 @@ the routed layout in every load, so it was left out.
 The release
 -----------
 
-Release 1.2 takes c4: the first round of RTL changes, synthesis weighing
-power by the port activity and the tree without ``buf_16``. Its sign-off
-run (run release-1.2) repeats c4's layout. Against run base-1 it draws 1.22 mW
-less at full load, 0.59 mW less at partial load and 0.14 mW less at idle, and
-against release 1.1 (run eco-1) 0.62, 0.34 and 0.10 mW less.
+Release 1.2 takes c4 with one fix, c7. Without ``buf_16`` the tree builder
+placed the root of ``clk_core`` 450 um inside the core, so the chip's driver
+would see a long wire on the port. The hand-off's timing model lumps the
+pin's load, and with the constraints' driver it read the port times 21 to 26
+ps off the block's own (``make readback``, whose tolerance is 20 ps). A
+buffer next to each clock port now takes the wire over, and the read-back
+passes. The layout moved with it: the ratio came out at 64.9%, 0.1 point
+under the specification's limit. The sign-off run of the release (run
+release-1.2) repeats c7's layout. Against run base-1 it draws 1.14 mW less at
+full load, 0.52 mW less at partial load and 0.10 mW less at idle, and against
+release 1.1 (run eco-1) 0.54, 0.27 and 0.06 mW less.
 
 .. list-table:: By unit, slow corner, standard cells, mW (full / partial / idle)
    :header-rows: 1
@@ -305,15 +319,15 @@ against release 1.1 (run eco-1) 0.62, 0.34 and 0.10 mW less.
    * - unit
      - release 1.1 (eco-1)
      - base-1
-     - release 1.2 (c4)
+     - release 1.2 (c7)
    * - polyphase filter
      - 4.60 / 4.38 / 0.01
      - 4.52 / 4.30 / 0.01
-     - 4.52 / 4.30 / 0.01
+     - 4.55 / 4.33 / 0.01
    * - FFT
      - 3.99 / 3.80 / 0.01
      - 3.99 / 3.80 / 0.01
-     - 4.03 / 3.83 / 0.01
+     - 4.02 / 3.83 / 0.01
    * - reorder buffer
      - 1.59 / 0.58 / 0.00
      - 1.62 / 0.60 / 0.00
@@ -321,15 +335,15 @@ against release 1.1 (run eco-1) 0.62, 0.34 and 0.10 mW less.
    * - channelizer, other cells
      - 0.69 / 0.46 / 0.03
      - 0.75 / 0.51 / 0.05
-     - 0.69 / 0.46 / 0.04
+     - 0.70 / 0.47 / 0.04
    * - lanes 0, 1, 2
      - 7.88 / 2.52 / 0.02
      - 8.25 / 2.60 / 0.02
-     - 8.11 / 2.58 / 0.02
+     - 8.12 / 2.58 / 0.02
    * - sample buffers
      - 1.93 / 1.19 / 0.01
      - 2.02 / 1.26 / 0.01
-     - 1.94 / 1.18 / 0.01
+     - 1.93 / 1.17 / 0.01
    * - pass control and table
      - 0.88 / 0.68 / 0.08
      - 0.88 / 0.67 / 0.07
@@ -337,21 +351,21 @@ against release 1.1 (run eco-1) 0.62, 0.34 and 0.10 mW less.
    * - clock tree serving several units
      - 0.79 / 0.78 / 0.40
      - 0.85 / 0.83 / 0.43
-     - 0.61 / 0.60 / 0.26
+     - 0.65 / 0.63 / 0.29
    * - the rest
      - 0.43 / 0.31 / 0.11
      - 0.48 / 0.37 / 0.09
-     - 0.54 / 0.44 / 0.14
+     - 0.55 / 0.45 / 0.14
    * - clock tree / registers / logic
      - 4.10 / 10.26 / 8.41 (full)
      - 4.61 / 10.26 / 8.50 (full)
-     - 4.24 / 9.41 / 8.50 (full)
+     - 4.27 / 9.43 / 8.53 (full)
 
 What limits the targets
 -----------------------
 
 Partial load would need 1.55 mW of savings that both loads share, and the
-three attempts found about 0.6 mW that partial load shares (the reorder
+three attempts found about 0.5 mW that partial load shares (the reorder
 buffer's isolation, the tree without ``buf_16`` and the layout's share), while
 full load fell twice as much. The channelizer draws 9.2 mW at partial load,
 62% of it, and runs at full rate in both loads because the specification has
@@ -365,7 +379,7 @@ ratio. Of the flops that partial load clocks, the channelizer's pipeline and
 delay-line registers change at about half of their clock events, as data
 does, and the groups that hold their value were small (0.02 to 0.09 mW each).
 
-Full load reached 22.15 mW against 21.6 mW. The second round of RTL changes
+Full load reached 22.23 mW against 21.6 mW. The second round of RTL changes
 took it to 21.73 mW (cand3) but put partial load over the specification's
 65%, and sizing recovery cost setup margin and a slew limit.
 

@@ -156,6 +156,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - not measured
+   * - release-1.2
+     - c234a11
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.640
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 683,347
    * - cts-1
      - working copy of 23658e6
      - detailed routing of clock tree trials; sign-off clocks
@@ -199,3 +208,6 @@ run's name.
   targets need, and the changes tried, with their figures.
 - cts-1: where the clock tree's power goes, and trees with other buffers,
   clusters and gate places.
+- release-1.2: ``make signoff`` of release 1.2's commit in one go from a
+  clean clone, and the sign-off command's release run; the run of record,
+  with the before-and-after table against release 1.1.

@@ -1,18 +1,18 @@
 name,figure,value
 acq,bench_pass_cycles,138
-acq,cell_area_um2,672453
+acq,cell_area_um2,683347
 acq,core_area_um2,1.92165e+06
 acq,die_area_um2,1.94295e+06
-acq,excepted_endpoints,4244
+acq,excepted_endpoints,4256
 acq,exceptions,14
-acq,hold_slack_ns,0.043322
+acq,hold_slack_ns,0.04613
 acq,max_delays_ns,8
 acq,period_ns,8.333
-acq,power_mw,27.9348
-acq,setup_slack_ns,0.417135
-acq,synth_cells,33360
-acq,timed_endpoints,27204
-acq,wire_length_um,2.05091e+06
+acq,power_mw,27.4358
+acq,setup_slack_ns,0.640338
+acq,synth_cells,34534
+acq,timed_endpoints,27232
+acq,wire_length_um,2.02293e+06
 acq-eco1,bench_pass_cycles,138
 acq-eco1,cell_area_um2,672752
 acq-eco1,core_area_um2,1.92165e+06
