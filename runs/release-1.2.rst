@@ -7,13 +7,23 @@ commit c234a11 (the build folder empty, 56 minutes), and then
 the function of release 1.1, synthesized and laid out afresh in the frozen
 outline, with the power changes of run power-1: operand isolation and gating
 at the causes the measurement named, synthesis weighing power by the
-full-load run's port activity, and a clock tree without ``sg13g2_buf_16``.
+full-load run's port activity, a clock tree without ``sg13g2_buf_16`` and a
+buffer next to each clock port.
 
 Verdicts::
 
   SIGNOFF PASS acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS idle and partial load within their limits at the slow corner
+  PENDING power-1.2-partial: partial load of full load 0.649, target 0.62
+  PENDING power-1.2-full: full load 22.227 mW, target 21.6 mW
+  met     power-1.2-idle: idle of full load 0.027, target 0.03
+  PASS gated_flops: 99.6% of 5501 flops behind a clock gate (limit 90%), 20 free
+  PASS scan_lengths: lengths 688 687 688 688 687 688 687 688, spread 1 flops
+  PASS readback: pins, keep-out and port timing of the views agree with the final layout
   PASS signoff: the sign-off command, every own check and the hand-off views
-  RELEASE_LINE
+  SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  (the release run, 17 minutes; the kit's extra DRC rules, left out at this
+  size, ran and passed in the make signoff run)
 
 The layout is that of c7 in run power-1: the same power, timing and clock
 figures came out again.
