@@ -160,7 +160,14 @@ Sample and channel streams
 Samples are taken in every cycle in which ``smp_valid`` is 1. There is no
 back-pressure. The channel stream has no back-pressure either: ``chn_valid``
 is 1 for one cycle per channel sample. For each block of 16 valid input
-samples the enabled channels come out in ascending order of ``chn_index``.
+samples the channels shown come out in ascending order of ``chn_index``.
+
+A block is computed for the channels enabled one valid input step after its
+last sample, in the cycle after the first sample of the next block is at the
+pins, and a channel is shown only if it is still enabled when its slot
+reaches the output stage. So a bit that is set takes effect from the first
+block whose set has it, and a bit that is cleared takes effect with the next
+slot of its channel that reaches the output stage (specification, Output).
 
 Report stream
 -------------
@@ -356,9 +363,13 @@ Where requests meet
    * - ``LANE_ENABLE`` written during a visit
      - the visit keeps the lane set latched at its selection; the next visit
        takes the new one
+   * - ``CHANNEL_ENABLE`` bit set while samples arrive
+     - the channel is shown from the first block whose set has its bit,
+       taken in the cycle after the first sample of the next block is at the
+       pins; a block whose set was taken before is not shown for it
    * - ``CHANNEL_ENABLE`` bit cleared during a visit of that channel
-     - the channel stops appearing on ``chn_`` and being written at once; the
-       visit runs to its end on the buffer as it stands, and the channel is
+     - the channel stops appearing on ``chn_`` and being written from its
+       next slot at the output stage; the visit runs to its end on the buffer as it stands, and the channel is
        not selected again while disabled
    * - ``CHANNEL_ENABLE`` bit set again during a visit of that channel
      - the channel's table words are cleared after the visit's last

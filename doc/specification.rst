@@ -138,10 +138,41 @@ The reorder buffer puts the bins of each block in natural order, and the
 channel sample is ``y_m[k] = sat_12(rnd(U_m[k], 3))`` for I and Q. A tone of
 amplitude ``A`` at a channel centre gives about ``2A`` at the output. Block
 ``m`` leaves on ``chn_`` as up to 16 consecutive valid outputs, channel 0 first,
-one for each valid input step. A channel whose bit in ``CHANNEL_ENABLE`` is 0
-when its slot reaches the output stage leaves its slot invalid and is not
-written to its buffer. The FFT still computes it. The latency from the input
-pins to ``chn_`` is fixed in valid input steps and is not otherwise specified.
+one for each valid input step. The latency from the input pins to ``chn_`` is
+fixed in valid input steps and is not otherwise specified.
+
+The *channel set* of block ``m`` is ``CHANNEL_ENABLE`` as the core holds it in
+the cycle after the valid sample ``x[16m+16]`` is at the pins. That is the step
+in which the FFT takes ``u_m[15]``, one valid input step after the block's last
+sample. The FFT computes block ``m`` only for the channels of its set (FFT
+work). A channel outside the set, or whose bit in ``CHANNEL_ENABLE`` is 0 when
+its slot reaches the output stage, leaves its slot invalid and is not written
+to its buffer. So a channel that is disabled stops with the next of its slots
+that reaches the output stage, and a channel that is enabled is shown from the
+first block ``m`` whose set has its bit. For example, with a sample in every
+cycle, a bit that the core first holds while ``x[16m+20]`` is at the pins shows
+the channel from block ``m + 1``, where release 1.2 showed block ``m`` for
+every channel already.
+
+FFT work
+^^^^^^^^
+
+Element ``e`` of stage A's output feeds the bins ``k`` with ``k[0] = e[3]``,
+of stage B's output and of the twiddle stage those with ``k[1:0] = (e[2],
+e[3])``, of stage C's those with ``k[2:0] = (e[1], e[2], e[3])``, and of stage
+D's only the bin ``k`` that is the 4-bit reverse of ``e``. From the step after
+the FFT has taken ``u_m[15]``, every stored word, pipeline register and twiddle
+product of block ``m`` is computed only if it feeds a channel of the block's
+set. Otherwise the word or register is not clocked, and the adders and stage
+outputs that would serve it are held at 0. The work on block ``m`` up to that
+step is done for every channel: all of stage A, stage B's stores of elements 0
+to 6 and its outputs 0 to 2 (which the twiddle stage takes), and the first two
+elements that the register after the twiddle stage takes, and stage C's store
+of element 0. A computed bin is exactly the ``U_m[k]`` above. With channels 2,
+6, 10 and 14 enabled, 23 of the 64 stage outputs and 3 of the 9 twiddle
+products that turn are computed for each block; with channels 0 to 3, 44 and
+9. The twiddle stage's one-bit turn flag stays on the step clock with a hold,
+since a gate of its own would draw as much as the flop.
 
 Sample buffers and windows
 --------------------------
@@ -486,7 +517,10 @@ twiddle stage leaves its multipliers still for the elements that turn by
 same reason the reorder buffer's write data reach only the pair of words being
 written, the bin register takes 0 for a disabled channel, the slot is 0
 while it is invalid, and the skid buffer's low word sees the captured
-word only in a held cycle and the one after. Registers that hold their value
+word only in a held cycle and the one after. In the FFT the registers after
+stages A and C and the twiddle stage's input registers are clocked only for an
+element that is used, the feedback words only when written, and the adders and
+stage outputs are held at 0 in the steps that do not use them (FFT work). Registers that hold their value
 for long stretches are clocked only when they change: the reorder buffer's
 valid flags when a channel's flag flips, and the table's clear state while a
 clear runs or is due.
@@ -500,9 +534,16 @@ fresh layout of release 1.1's function (run base-1), ``P`` is 14.94 mW and
 ``F`` 23.37 mW. Full load at 21.6 mW needs ``s + f >= 1.77`` mW, and partial
 load at 62% of it needs ``P' <= 13.39`` mW, so ``s >= 1.55`` mW, a tenth of
 partial load. A saving in full load alone raises the ratio. Of partial load,
-96% is drawn alike at full load, 9.2 mW of it in the channelizer, which
-computes all 16 bins whatever ``CHANNEL_ENABLE`` holds (Output), and 2.5 mW
+96% is drawn alike at full load, 9.2 mW of it in the channelizer, which in
+release 1.2 computed all 16 bins whatever ``CHANNEL_ENABLE`` held, and 2.5 mW
 in the one lane.
+
+Release 1.3 computes in the FFT only what the channel set needs (FFT work),
+and its own targets at the same corner are: partial load at most 62% of full
+load on the ``partial`` run, partial load with channels 0 to 3 enabled, the
+set of four on which the FFT saves least, within the 65% limit, full load at
+most 22.45 mW (release 1.2's 22.23 mW and 1%), and idle at most 3% of full
+load.
 
 Main sizes and margins
 ----------------------

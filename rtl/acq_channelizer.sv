@@ -1,8 +1,9 @@
 // Channelizer: polyphase filter, streaming 16-point FFT and reorder into channel order.
 // Everything below the root gate moves one step per valid input sample, so a gap in
-// smp_valid only stops the pipeline. A bin enters the output stage 20 steps after its
-// sample, and the channel enable is sampled there, so a disabled channel's slot is never
-// rounded, stored or shown.
+// smp_valid only stops the pipeline. The FFT computes a block only for the channels
+// enabled as its last element comes in, and a bin enters the output stage 20 steps after
+// its sample. The channel enable is sampled there again, so a channel disabled in flight
+// is never rounded, stored or shown.
 module acq_channelizer (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,6 +39,7 @@ module acq_channelizer (
   logic        filled_next;
   logic [3:0]  bin_position;
   logic [3:0]  bin_channel;
+  logic        bin_computed;
   logic        bin_load;
   logic [11:0] filter_i;
   logic [11:0] filter_q;
@@ -121,22 +123,27 @@ module acq_channelizer (
   );
 
   acq_fft u_fft (
-    .clk      (step_clk),
-    .scan_en  (scan_en),
-    .position (position - 4'd1),
-    .in_re    (filter_i),
-    .in_im    (filter_q),
-    .bin_re   (bin_re),
-    .bin_im   (bin_im)
+    .clk            (step_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .position       (position - 4'd1),
+    .channel_enable (channel_enable),
+    .in_re          (filter_i),
+    .in_im          (filter_q),
+    .bin_re         (bin_re),
+    .bin_im         (bin_im),
+    .bin_computed   (bin_computed)
   );
 
   // Output stage entry
   // The FFT leaves its bins in bit-reversed order, so the element at position p is channel
-  // bitrev(p). The reorder bank reads the slots one step behind.
+  // bitrev(p). The reorder bank reads the slots one step behind. The FFT also marks the bins
+  // of the block before block 0 as computed, from words that no reset clears, so the fill
+  // flag stays in the load.
   assign bin_position = position - 4'd4;
   assign slot_index = position - 4'd5;
   assign bin_channel = {bin_position[0], bin_position[1], bin_position[2], bin_position[3]};
-  assign bin_load = filled_next & channel_enable[bin_channel];
+  assign bin_load = filled_next & channel_enable[bin_channel] & bin_computed;
 
   acq_reorder u_reorder (
     .clk        (step_clk),

@@ -1,7 +1,9 @@
 // Radix-2 single-path delay-feedback butterfly of the FFT, with an optional -j turn.
 // In the first half of each group of 2*SPAN elements the input is stored and the
 // difference kept from the previous group leaves. In the second half the sum leaves and
-// the difference goes into the same word, so one word is written per step.
+// the difference goes into the same word, so one word is written per step. The caller
+// says in each step whether the word is written and whether the output is used, and the
+// adders and the output are held at 0 when nothing needs them.
 module acq_fft_stage #(
   parameter int SPAN = 8,
   parameter int WIDTH = 12,
@@ -10,6 +12,8 @@ module acq_fft_stage #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic [3:0]              position,
+  input  logic                    store,
+  input  logic                    pass,
   input  logic signed [WIDTH-1:0] in_re,
   input  logic signed [WIDTH-1:0] in_im,
   output logic signed [WIDTH:0]   out_re,
@@ -20,10 +24,15 @@ module acq_fft_stage #(
 
   logic                  compute;
   logic                  rotate;
+  logic                  active;
   logic signed [WIDTH:0] stored_re;
   logic signed [WIDTH:0] stored_im;
-  logic signed [WIDTH:0] operand_re;
-  logic signed [WIDTH:0] operand_im;
+  logic signed [WIDTH:0] turned_re;
+  logic signed [WIDTH:0] turned_im;
+  logic signed [WIDTH:0] left_re;
+  logic signed [WIDTH:0] left_im;
+  logic signed [WIDTH:0] right_re;
+  logic signed [WIDTH:0] right_im;
   logic signed [WIDTH:0] sum_re;
   logic signed [WIDTH:0] sum_im;
   logic signed [WIDTH:0] difference_re;
@@ -41,28 +50,47 @@ module acq_fft_stage #(
   end
 
   // -j (a + jb) = b - ja
-  assign operand_re = rotate ? (WIDTH + 1)'(in_im) : (WIDTH + 1)'(in_re);
-  assign operand_im = rotate ? -(WIDTH + 1)'(in_re) : (WIDTH + 1)'(in_im);
+  assign turned_re = rotate ? (WIDTH + 1)'(in_im) : (WIDTH + 1)'(in_re);
+  assign turned_im = rotate ? -(WIDTH + 1)'(in_re) : (WIDTH + 1)'(in_im);
+
+  // Operand isolation
+  // The adders only serve the second half, and only when the sum leaves or the difference
+  // is stored.
+  assign active = compute & (pass | store);
+  assign left_re = stored_re & {(WIDTH + 1){active}};
+  assign left_im = stored_im & {(WIDTH + 1){active}};
+  assign right_re = turned_re & {(WIDTH + 1){active}};
+  assign right_im = turned_im & {(WIDTH + 1){active}};
 
   // Butterfly
   // The stored word holds an input of WIDTH bits whenever a sum is formed, so one more bit
   // always holds the result and no clamp is needed.
-  assign sum_re = stored_re + operand_re;
-  assign sum_im = stored_im + operand_im;
-  assign difference_re = stored_re - operand_re;
-  assign difference_im = stored_im - operand_im;
+  assign sum_re = left_re + right_re;
+  assign sum_im = left_im + right_im;
+  assign difference_re = left_re - right_re;
+  assign difference_im = left_im - right_im;
 
-  assign out_re = compute ? sum_re : stored_re;
-  assign out_im = compute ? sum_im : stored_im;
+  assign out_re = (compute ? sum_re : stored_re) & {(WIDTH + 1){pass}};
+  assign out_im = (compute ? sum_im : stored_im) & {(WIDTH + 1){pass}};
   assign next_re = compute ? difference_re : (WIDTH + 1)'(in_re);
   assign next_im = compute ? difference_im : (WIDTH + 1)'(in_im);
 
   // Feedback words
   if (SPAN == 1) begin : g_single
+    logic                  word_clk;
     logic signed [WIDTH:0] word_re;
     logic signed [WIDTH:0] word_im;
 
-    always_ff @(posedge clk) begin
+    acq_clock_gate u_word_gate (
+      .clk     (clk),
+      .enable  (store),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    // No hold at D, since in most steps without a write the input register holds and the
+    // adders are at 0
+    always_ff @(posedge word_clk) begin
       word_re <= next_re;
       word_im <= next_im;
     end
@@ -84,7 +112,7 @@ module acq_fft_stage #(
       logic signed [WIDTH:0] value_re;
       logic signed [WIDTH:0] value_im;
 
-      assign word_select = address == ADDRESS_BITS'(w);
+      assign word_select = store && (address == ADDRESS_BITS'(w));
 
       acq_clock_gate u_word_gate (
         .clk     (clk),

@@ -1,11 +1,12 @@
 // Twiddle rotation between the two radix-2^2 halves of the FFT, with the register in front of
 // it. Seven of the sixteen elements of a block turn by W^0 and pass unchanged, so they load a
 // register of their own. The multiplier operands and the exponent keep the last element that
-// turned, and the multipliers only move for the other nine.
+// turned, and the multipliers only move for the other nine, and only when the element is used.
 module acq_fft_twiddle (
   input  logic               clk,
   input  logic               scan_en,
   input  logic [3:0]         position,
+  input  logic               load,
   input  logic signed [13:0] in_re,
   input  logic signed [13:0] in_im,
   output logic signed [13:0] out_re,
@@ -32,21 +33,24 @@ module acq_fft_twiddle (
   assign exponent_next = position[1:0] * {position[2], position[3]};
   assign turn_next = exponent_next != 4'd0;
 
+  // Held with the registers, so that the output stays still between loads
   always_ff @(posedge clk) begin
-    turning <= turn_next;
+    if (load) begin
+      turning <= turn_next;
+    end
   end
 
   // Input registers
   // Each also holds its own value at D while the other one loads, to keep its D pins still.
   acq_clock_gate u_pass_gate (
     .clk     (clk),
-    .enable  (~turn_next),
+    .enable  (load && !turn_next),
     .scan_en (scan_en),
     .gclk    (pass_clk)
   );
 
   always_ff @(posedge pass_clk) begin
-    if (!turn_next) begin
+    if (load && !turn_next) begin
       pass_re <= in_re;
       pass_im <= in_im;
     end
@@ -54,13 +58,13 @@ module acq_fft_twiddle (
 
   acq_clock_gate u_turn_gate (
     .clk     (clk),
-    .enable  (turn_next),
+    .enable  (load && turn_next),
     .scan_en (scan_en),
     .gclk    (turn_clk)
   );
 
   always_ff @(posedge turn_clk) begin
-    if (turn_next) begin
+    if (load && turn_next) begin
       operand_re <= in_re;
       operand_im <= in_im;
       exponent <= exponent_next;

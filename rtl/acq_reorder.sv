@@ -1,7 +1,7 @@
 // Output stage: bin register, rounding to 12 bits and a 16-word reorder bank.
 // In every step the word of the channel due at the output is read and the new bin is
 // written into that same word, so the bank alternates between natural and bit-reversed
-// addressing from block to block. A bin of a disabled channel is never loaded, rounded or
+// addressing from block to block. A bin that is not shown is never loaded, rounded or
 // written, and its word is marked invalid.
 module acq_reorder (
   input  logic               clk,
@@ -42,7 +42,7 @@ module acq_reorder (
     .gclk    (bin_clk)
   );
 
-  // The bins of disabled channels are held at 0 in front of it, to keep its D pins still
+  // Bins that are not shown are held at 0 in front of it, to keep its D pins still
   always_ff @(posedge bin_clk) begin
     held_re <= bin_re & {16{load}};
     held_im <= bin_im & {16{load}};
