@@ -12,7 +12,7 @@ SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --re
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port bench-lanes mutant-proofs feed-points scan-flush \
+OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
 	four-state gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
 
 signoff: final
@@ -196,6 +196,29 @@ cfg-port-bad:
 	@if ! grep -q "holding registers change" $(BUILD)/cfg_port/bad/result.txt; then \
 	    tail -5 $(BUILD)/cfg_port/bad/result.txt; echo "FAIL cfg-port-bad: the port bench failed for another reason"; exit 1; fi
 	@echo "PASS cfg-port-bad: the port bench fails on holding registers that take the cfg reset"
+
+# FFT alone: random and full-scale blocks under sets held, changed at every
+# position and cut by resets, every computed bin against the reference model
+# and every computed flag against its block's set
+FFT_WRONG_PRUNING := tests/cases/fft_wrong_pruning.patch
+
+.PHONY: fft-bench fft-bench-bad
+fft-bench:
+	@tests/fft/run.sh rtl/acq_fft.sv $(BUILD)/fft_bench/good
+
+# The same bench must fail on a copy of the FFT that prunes element 0 of stage
+# B by the previous block's set
+fft-bench-bad:
+	@rm -rf $(BUILD)/fft_bench/bad/rtl
+	@mkdir -p $(BUILD)/fft_bench/bad
+	@cp -r rtl $(BUILD)/fft_bench/bad/
+	patch -d $(BUILD)/fft_bench/bad -p1 --quiet --no-backup-if-mismatch < $(FFT_WRONG_PRUNING)
+	@if tests/fft/run.sh $(BUILD)/fft_bench/bad/rtl/acq_fft.sv $(BUILD)/fft_bench/bad > $(BUILD)/fft_bench/bad/result.txt; then \
+	    echo "FAIL fft-bench-bad: the FFT bench passed a copy that prunes a bin of the set"; exit 1; fi
+	@if ! grep -Eq "bin mismatch|missing computed bin" $(BUILD)/fft_bench/bad/result.txt; then \
+	    tail -5 $(BUILD)/fft_bench/bad/result.txt; echo "FAIL fft-bench-bad: the FFT bench failed for another reason"; exit 1; fi
+	@grep -m 2 -E "bin mismatch|missing computed bin" $(BUILD)/fft_bench/bad/result.txt
+	@echo "PASS fft-bench-bad: the FFT bench fails on a copy that prunes a bin of the set"
 
 # Unique-word start positions at the ends of the rate range, on the reference
 # model

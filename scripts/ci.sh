@@ -31,6 +31,9 @@ step lane-range make lane-range lane-range-bad
 step cfg-port make cfg-port cfg-port-bad cfg-port-1.0-fails
 step bench-1.0-fails make bench-1.0-fails
 
+# The FFT alone against the reference model, with its known-bad copy
+step fft-bench make fft-bench fft-bench-bad
+
 # Every bench run on the RTL built with four and with five lanes
 step bench-lanes make bench-lanes
 
