@@ -30,7 +30,9 @@ capacitance by 1.12 and 0.88 as the sign-off command does.
 
 The power report has a table for each load (full, partial, idle), each from
 its own testbench run on the final netlist, at the slow corner with the
-typical corner beside it. Standard-cell power is split once by kind (clock
+typical corner beside it. A fourth table, ``partial_low``, repeats the
+``partial`` run with channels 0 to 3 enabled, the set on which the FFT saves
+least. Standard-cell power is split once by kind (clock
 tree with the clock gates, registers, logic) and once by unit, and both
 splits are checked to add up to the total. A cell that the layout flow added
 counts in a unit when all its loads lie in that unit, with the clock tree
@@ -275,8 +277,10 @@ Power
 Standard-cell and SRAM power of the final netlist with extracted parasitics,
 from the testbench's three loads. ``workload`` is full load (16 channels, all
 lanes), ``partial`` is 4 channels with one lane, and ``idle`` is the clock
-running with ``smp_valid`` at 0 and no channel enabled. The limits are set at
-the slow corner, and the typical figures are given beside them.
+running with ``smp_valid`` at 0 and no channel enabled. A fourth load,
+``partial_low``, is the ``partial`` run with channels 0 to 3 enabled, and the
+table below predates it. The limits are set at the slow corner, and the
+typical figures are given beside them.
 
 .. list-table::
    :header-rows: 1

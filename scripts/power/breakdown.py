@@ -253,24 +253,25 @@ def domain_table(power, corner):
               "the sinks. The upper tree of a port runs from the port to the first gates, and its sinks are",
               "clocked without a gate. Sinks are the flops, latches and macros clocked from the domain, not",
               "counting further gates. A macro with a clock from each of two gates counts as a sink of the",
-              "first gate reached only. Power of the domain's sinks is not included.", ""]
+              "first gate reached only. Power of the domain's sinks is not included. Part is the partial run",
+              "and low the partial_low run.", ""]
     width = 60
     lines.append(f"  {'domain':<{width}}{'sinks':>6}{'bufs':>5}{'full gate':>10}{'full tree':>10}"
-                 f"{'part gate':>10}{'part tree':>10}{'idle':>8}{'common':>8}")
-    sums = [0] * 8
+                 f"{'part gate':>10}{'part tree':>10}{'low gate':>10}{'low tree':>10}{'idle':>8}{'common':>8}")
+    sums = [0] * 10
     for domain, entry in sorted(domains.items(), key=lambda item: (-common(item[1]), item[0])):
         label = domain.removesuffix(".u_cell")
         if domain.startswith("upper/"):
             label = f"upper tree {domain.split('/', 1)[1]}"
         figures = [len(entry["sinks"]), len(entry["buffers"])]
-        for run in ("workload", "partial"):
+        for run in ("workload", "partial", "partial_low"):
             figures += [entry["power"].get(run, {}).get(part, 0.0) for part in ("gate", "tree")]
         figures += [total(entry, "idle"), common(entry)]
         sums = [a + b for a, b in zip(sums, figures)]
-        lines.append(f"  {label:<{width}}{figures[0]:>6}{figures[1]:>5}" + "".join(f"{value:>10.4f}" for value in figures[2:6])
-                     + f"{figures[6]:>8.4f}{figures[7]:>8.4f}")
+        lines.append(f"  {label:<{width}}{figures[0]:>6}{figures[1]:>5}" + "".join(f"{value:>10.4f}" for value in figures[2:8])
+                     + f"{figures[8]:>8.4f}{figures[9]:>8.4f}")
     lines.append(f"  {f'total, {len(domains)} domains':<{width}}{sums[0]:>6}{sums[1]:>5}"
-                 + "".join(f"{value:>10.4f}" for value in sums[2:6]) + f"{sums[6]:>8.4f}{sums[7]:>8.4f}")
+                 + "".join(f"{value:>10.4f}" for value in sums[2:8]) + f"{sums[8]:>8.4f}{sums[9]:>8.4f}")
     return lines
 
 
@@ -355,7 +356,7 @@ def breakdown(arguments):
     totals["common"] = {key: min(totals["partial"].get(key, 0.0), totals["workload"].get(key, 0.0))
                         for key in set(totals["partial"]) | set(totals["workload"])}
     sums = {}
-    for run, title in (("workload", LOADS["workload"]), ("partial", LOADS["partial"]), ("idle", LOADS["idle"]),
+    for run, title in (*LOADS.items(),
                        ("common", "Common to partial and full load (smaller of the two, per unit and kind)")):
         table, sums[run] = unit_table(f"{title}, by unit and kind, mW", totals[run], units)
         lines += table
@@ -376,7 +377,7 @@ def breakdown(arguments):
                  f"{period_ns} ns, and clock events are the toggles at the CLK pin's net over 2.")
     for run in RUNS:
         figures = activity[run]
-        lines.append(f"  {run:<9}{figures['saif']}: DURATION {figures['header']['DURATION']} at TIMESCALE"
+        lines.append(f"  {run:<12}{figures['saif']}: DURATION {figures['header']['DURATION']} at TIMESCALE"
                      f" {figures['header']['TIMESCALE']} = {figures['duration_ns']:.1f} ns = {figures['cycles']:.1f}"
                      f" cycles (clk_core {figures['clock_toggles']} toggles), {len(figures['missing'])} flops"
                      " without activity")
@@ -401,7 +402,7 @@ def breakdown(arguments):
                                    width))
 
     width = 54
-    for run in ("partial", "workload"):
+    for run in ("partial", "partial_low", "workload"):
         cycles = activity[run]["cycles"]
         rows = activity_rows(flops, lambda flop: group_name(flop.name), run, cycles)
         for index, what in ((3, "held clock events"), (4, "D toggles beyond data changes")):

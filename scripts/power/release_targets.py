@@ -7,25 +7,27 @@ import re
 import sys
 from pathlib import Path
 
-# Release 1.2: 5% under the specification's 65%, 5% under release 1.1's
-# 22.77 mW, and idle at 3% of full load
+# Release 1.3: 62% on the bench's partial run, the specification's 65% with
+# channels 0 to 3, release 1.2's 22.23 mW and 1%, and idle at 3% of full load
 TARGETS = [
-    ("power-1.2-partial", "partial load of full load", "ratio", "partial", 0.62),
-    ("power-1.2-full", "full load", "mw", "workload", 21.6),
-    ("power-1.2-idle", "idle of full load", "ratio", "idle", 0.03),
+    ("power-1.3-partial", "partial load of full load", "ratio", "partial", 0.62),
+    ("power-1.3-partial-low", "partial load with channels 0 to 3 of full load", "ratio", "partial_low", 0.65),
+    ("power-1.3-full", "full load", "mw", "workload", 22.45),
+    ("power-1.3-idle", "idle of full load", "ratio", "idle", 0.03),
 ]
+LOADS = ("workload", "partial", "partial_low", "idle")
 CORNER = "slow"
 
 
 def read_report(path):
     figures = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"^(\w+)\s+(workload|partial|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s", line)
+        match = re.match(r"^(\w+)\s+(workload|partial_low|partial|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s", line)
         if match and match.group(1) == CORNER:
             figures[match.group(2)] = (float(match.group(3)), float(match.group(5)))
-    missing = {"workload", "partial", "idle"} - set(figures)
+    missing = [load for load in LOADS if load not in figures]
     if missing:
-        raise ValueError(f"{path} has no {CORNER} line for {', '.join(sorted(missing))}")
+        raise ValueError(f"{path} has no {CORNER} line for {', '.join(missing)}")
     return figures
 
 

@@ -12,9 +12,10 @@ import subprocess
 import sys
 import textwrap
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-RUNS = ("workload", "partial", "idle")
+RUNS = ("workload", "partial", "partial_low", "idle")
 CORNERS = {"slow": "1.08 V, 125 C", "typical": "1.20 V, 25 C"}
 JUDGED = "slow"
 IDLE_LIMIT = 0.15
@@ -24,8 +25,16 @@ SCOPE = "acq_power_bench/bench/dut"
 LOADS = {
     "workload": "Full load (workload run): 16 channels, every lane",
     "partial": "Partial load (partial run): 4 of 16 channels, one lane",
+    "partial_low": "Partial load, channels 0 to 3 (partial_low run): 4 of 16 channels, one lane",
     "idle": "Idle (idle run): clock running, no valid samples, all channels disabled",
 }
+# partial_low is the bench's partial run with channels 0 to 3, the set of four
+# on which the FFT saves least. The testbench is locked, so a second bench is
+# built from a copy of its tests with the one enable write changed.
+BENCH_TESTS = {"partial_low": "partial"}
+LOW_HEADER = "acq_tb_tests.svh"
+LOW_TASK = "test_partial"
+LOW_WRITE = ("reg_write(ADDR_CHANNEL_ENABLE, 32'h4444);", "reg_write(ADDR_CHANNEL_ENABLE, 32'h000F);")
 KINDS = {
     "clock": "clock tree: buffers, inverters, gates",
     "register": "registers",
@@ -106,10 +115,61 @@ def file_digest(paths, extra):
     return digest.hexdigest()
 
 
-# Cell models and the gate-level bench
+# Channel set of partial_low
+# The copy must differ from the testbench's file in the enable write of
+# test_partial alone, so that the run keeps the partial run's lanes, rates and
+# length. Anything else stops the check rather than measure another test.
+def low_header(build, design):
+    folders = design["bench"]["inc"]
+    source = next((Path(folder) / LOW_HEADER for folder in folders if (Path(folder) / LOW_HEADER).is_file()), None)
+    if source is None:
+        raise PowerError(f"no {LOW_HEADER} in the bench's include folders ({', '.join(folders) or 'none'})")
+    include = build / "partial_low_include"
+    shutil.rmtree(include, ignore_errors=True)
+    include.mkdir(parents=True)
+    target = include / LOW_HEADER
+    target.write_text(source.read_text().replace(*LOW_WRITE))
+    check_low_header(source, target)
+    return include, source
+
+
+def check_low_header(source, target):
+    original = source.read_text().splitlines()
+    changed = target.read_text().splitlines()
+    if len(original) != len(changed):
+        raise PowerError(f"{target} has {len(changed)} lines, {source} has {len(original)}")
+    differ = [number for number, (old, new) in enumerate(zip(original, changed)) if old != new]
+    if len(differ) != 1:
+        raise PowerError(f"{target} differs from {source} in {len(differ)} lines, not in exactly one"
+                         + "".join(f"\n  line {number + 1}: {changed[number].strip()}" for number in differ[:10]))
+    start = next((number for number, line in enumerate(original)
+                  if re.match(rf"^\s*task\s+automatic\s+{LOW_TASK}\s*\(", line)), None)
+    end = None
+    if start is not None:
+        end = next((number for number in range(start + 1, len(original))
+                    if re.match(r"^\s*endtask\b", original[number])), None)
+    if start is None or end is None:
+        raise PowerError(f"{source} has no task {LOW_TASK} with its endtask")
+    if not start < differ[0] < end:
+        raise PowerError(f"line {differ[0] + 1} of {target} lies outside task {LOW_TASK}"
+                         f" (lines {start + 1} to {end + 1})")
+    if changed[differ[0]].strip() != LOW_WRITE[1]:
+        raise PowerError(f"line {differ[0] + 1} of {target} is not {LOW_WRITE[1]}")
+
+
+# Verilator lists every file that it read in its dependency file, which shows
+# whether the copy took the place of the testbench's own.
+def check_included(objects, wanted, shadowed):
+    listed = require_file(objects / "Vacq_power_bench__ver.d").read_text().split()
+    names = {Path(name.rstrip(":")).resolve() for name in listed if name.endswith(".svh")}
+    if Path(wanted).resolve() not in names or Path(shadowed).resolve() in names:
+        raise PowerError(f"the bench in {objects} was not built from {wanted} in place of {shadowed}")
+
+
+# Cell models and the gate-level benches
 # The clock gates have no Liberty function, so read_liberty leaves them out
 # and the latch model from tb/models takes their place.
-def build_bench(build, netlist, threads, design):
+def build_benches(build, netlist, threads, design, benches):
     cell_liberty, sram_models = kit_paths()
     yosys = require_tool("YOSYS", "yosys")
     verilate = require_tool("VERILATE", "verilator")
@@ -126,33 +186,56 @@ def build_bench(build, netlist, threads, design):
                + [require_file(netlist)] + [require_file(name) for name in bench["files"]]
                + [require_file(HERE / "acq_power_bench.sv")])
     control = require_file(HERE / "acq_power_bench.vlt")
-    headers = [path for folder in bench["inc"] for path in sorted(Path(folder).glob("*.svh"))]
-    objects = build / "bench"
-    binary = objects / "Vacq_power_bench"
-    options = ["--binary", "--timing", "-j", str(threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    options = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--trace-saif", "--trace-underscore", "--top-module", "acq_power_bench",
                "+define+FUNCTIONAL", "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1"]
-    options += [f"+incdir+{folder}" for folder in bench["inc"]]
 
-    stamp = objects / "inputs.sha256"
-    digest = file_digest([control] + sources + headers, verilate + options)
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest:
-        print(f"bench: {binary} is up to date")
-        return binary
-    shutil.rmtree(objects, ignore_errors=True)
-    objects.mkdir(parents=True)
+    binaries = {}
+    stale = []
+    for name, include in benches.items():
+        objects = build / name
+        folders = [*map(str, include), *bench["inc"]]
+        headers = [path for folder in folders for path in sorted(Path(folder).glob("*.svh"))]
+        incdirs = [f"+incdir+{folder}" for folder in folders]
+        digest = file_digest([control] + sources + headers, verilate + options + incdirs)
+        binaries[name] = objects / "Vacq_power_bench"
+        stamp = objects / "inputs.sha256"
+        if binaries[name].is_file() and stamp.is_file() and stamp.read_text() == digest:
+            print(f"bench: {binaries[name]} is up to date")
+        else:
+            stale.append((name, objects, incdirs, digest))
+
+    # Side by side, sharing the threads
+    at_once = max(1, min(len(stale), threads))
+    jobs = max(1, threads // at_once)
     started = time.time()
-    run_logged([*verilate, *options, "-Mdir", str(objects), str(control), *map(str, sources)],
-               build / "bench_build.log")
-    stamp.write_text(digest)
-    print(f"bench: built in {time.time() - started:.0f} s")
-    return binary
+    with ThreadPoolExecutor(max_workers=at_once) as pool:
+        builds = {}
+        for name, objects, incdirs, digest in stale:
+            shutil.rmtree(objects, ignore_errors=True)
+            objects.mkdir(parents=True)
+            command = [*verilate, *options, "-j", str(jobs), *incdirs, "-Mdir", str(objects), str(control),
+                       *map(str, sources)]
+            builds[name] = (pool.submit(run_logged, command, build / f"{name}_build.log"), objects, digest)
+        errors = []
+        for name, (future, objects, digest) in builds.items():
+            try:
+                future.result()
+                (objects / "inputs.sha256").write_text(digest)
+            except PowerError as error:
+                errors.append(str(error))
+    if errors:
+        raise PowerError("\n".join(errors))
+    if stale:
+        print(f"bench: {', '.join(name for name, *_ in stale)} built in {time.time() - started:.0f} s,"
+              f" {at_once} at once with {jobs} threads each")
+    return binaries
 
 
 # Testbench runs
 # Bench errors must not stop a run, since its activity is still wanted, so
 # the error limit is raised and the verdict is read from the log.
-def simulate(binary, build, runs, period_ns):
+def simulate(binaries, build, runs, period_ns):
     started = time.time()
     processes = {}
     for run in runs:
@@ -161,8 +244,8 @@ def simulate(binary, build, runs, period_ns):
         activity = folder / "activity.saif"
         activity.unlink(missing_ok=True)
         log = open(folder / "bench.log", "w")
-        command = [str(binary), f"+test={run}", f"+period_ns={period_ns}", f"+activity={activity}",
-                   "+verilator+error+limit+1000000"]
+        command = [str(binaries[run]), f"+test={BENCH_TESTS.get(run, run)}", f"+period_ns={period_ns}",
+                   f"+activity={activity}", "+verilator+error+limit+1000000"]
         processes[run] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT), log)
     for process, log in processes.values():
         process.wait()
@@ -361,7 +444,7 @@ def sram_views(results):
 
 
 def power_report(results, verdicts, sources, misses):
-    lines = ["Power of the acquisition engine at three loads", ""]
+    lines = ["Power of the acquisition engine at four loads", ""]
     lines.append(f"Netlist: {sources['netlist']} (sha256 {sources['netlist_sha256'][:16]})")
     lines.append(f"Layout: {sources['layout']}")
     parasitics = {figures["parasitics"] for figures in results.values()}
@@ -369,6 +452,8 @@ def power_report(results, verdicts, sources, misses):
                                    else "estimated from placement"))
     lines.append("Activity: each load from its own testbench run on this netlist, read at the block's pins and"
                  " cell pins")
+    lines.append("Channel set: partial_low is the partial run on a second bench, built with channels 0 to 3"
+                 " enabled in place of 2, 6, 10 and 14")
     lines.append(f"Corners: {JUDGED} ({CORNERS[JUDGED]}) is judged, "
                  + ", ".join(f"{corner} ({condition})" for corner, condition in CORNERS.items() if corner != JUDGED)
                  + " is given beside it")
@@ -430,13 +515,15 @@ def power_report(results, verdicts, sources, misses):
 
     title = "Ratios of standard-cell power to full load"
     lines += ["", title, "-" * len(title)]
-    lines.append(f"  {'':<22}" + "".join(f"{corner:>10}" for corner in CORNERS) + f"{'limit':>8}  verdict")
-    for run, limit in (("partial", PARTIAL_LIMIT), ("idle", IDLE_LIMIT)):
+    lines.append(f"  {'':<24}" + "".join(f"{corner:>10}" for corner in CORNERS) + f"{'limit':>8}  verdict")
+    for run, limit in (("partial", PARTIAL_LIMIT), ("partial_low", None), ("idle", IDLE_LIMIT)):
         ratios = {corner: results[(run, corner)]["standard_cell_mw"] / results[("workload", corner)]["standard_cell_mw"]
                   for corner in CORNERS}
-        verdict = "PASS" if ratios[JUDGED] <= limit else "FAIL"
-        lines.append(f"  {run + ' / workload':<22}" + "".join(f"{ratios[corner]:>10.3f}" for corner in CORNERS)
-                     + f"{limit:>8.2f}  {verdict} at the {JUDGED} corner")
+        if limit is None:
+            judged = f"{'':>8}  not judged here, see the release targets"
+        else:
+            judged = f"{limit:>8.2f}  {'PASS' if ratios[JUDGED] <= limit else 'FAIL'} at the {JUDGED} corner"
+        lines.append(f"  {run + ' / workload':<24}" + "".join(f"{ratios[corner]:>10.3f}" for corner in CORNERS) + judged)
 
     title = "Notes"
     lines += ["", title, "-" * len(title)]
@@ -468,7 +555,7 @@ def report(results, verdicts, extra_misses):
     lines.append(f"Limits apply at the {JUDGED} corner ({CORNERS[JUDGED]}), and the {others} figures are"
                  f" for information.")
     lines.append("")
-    lines.append(f"{'corner':<9}{'run':<10}{'cells mW':>10}{'SRAM mW':>10}{'of full':>9}{'limit':>7}"
+    lines.append(f"{'corner':<9}{'run':<13}{'cells mW':>10}{'SRAM mW':>10}{'of full':>9}{'limit':>7}"
                  f"{'annotated':>11}  bench")
     misses = []
     for corner in CORNERS:
@@ -478,7 +565,7 @@ def report(results, verdicts, extra_misses):
             ratio = figures["standard_cell_mw"] / full
             limit = {"idle": IDLE_LIMIT, "partial": PARTIAL_LIMIT}.get(run) if corner == JUDGED else None
             annotated = 100.0 * figures["annotated_pins"] / figures["total_pins"]
-            lines.append(f"{corner:<9}{run:<10}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}"
+            lines.append(f"{corner:<9}{run:<13}{figures['standard_cell_mw']:>10.3f}{figures['sram_mw']:>10.3f}"
                          f"{ratio:>9.3f}{limit if limit else '':>7}{annotated:>10.1f}%  {verdicts.get(run, 'not run')}")
             if corner == JUDGED and run in verdicts and verdicts[run] != "PASS":
                 misses.append(f"bench run {run} on the netlist ended {verdicts[run]}, so its activity is not trusted")
@@ -493,10 +580,10 @@ def report(results, verdicts, extra_misses):
     units = {run: unit_totals(results[(run, JUDGED)]["rows"]) for run in RUNS}
     rows = sorted({row for run in RUNS for row in units[run]}, key=lambda row: -units["workload"].get(row, (0, 0.0))[1])
     lines.append("")
-    lines.append(f"{f'instances, {JUDGED} (mW)':<50}{'cells':>7}" + "".join(f"{run:>10}" for run in RUNS))
+    lines.append(f"{f'instances, {JUDGED} (mW)':<50}{'cells':>7}" + "".join(f"{run:>12}" for run in RUNS))
     for row in rows:
         cells = max(units[run].get(row, (0, 0.0))[0] for run in RUNS)
-        powers = "".join(f"{units[run].get(row, (0, 0.0))[1]:>10.3f}" for run in RUNS)
+        powers = "".join(f"{units[run].get(row, (0, 0.0))[1]:>12.3f}" for run in RUNS)
         lines.append(f"{row:<50}{cells:>7}{powers}")
     misses += extra_misses
     lines.append("")
@@ -544,8 +631,17 @@ def main():
         simulated = [run for run in RUNS if run not in activities]
         verdicts = {}
         if simulated:
-            binary = build_bench(build, arguments.netlist, arguments.threads, design)
-            verdicts = simulate(binary, build, simulated, period_ns)
+            benches = {}
+            if any(run not in BENCH_TESTS for run in simulated):
+                benches["bench"] = []
+            if "partial_low" in simulated:
+                include, shadowed = low_header(build, design)
+                benches["bench_partial_low"] = [include]
+            binaries = build_benches(build, arguments.netlist, arguments.threads, design, benches)
+            if "partial_low" in simulated:
+                check_included(build / "bench_partial_low", include / LOW_HEADER, shadowed)
+            verdicts = simulate({run: binaries["bench_partial_low" if run == "partial_low" else "bench"]
+                                 for run in simulated}, build, simulated, period_ns)
             activities.update({run: build / run / "activity.saif" for run in simulated})
         results = analyse(build, arguments.layout, {run: activities[run] for run in RUNS}, spefs, arguments.threads)
         text, misses = report(results, verdicts, check_sums(results))
