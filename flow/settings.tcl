@@ -107,9 +107,12 @@ set test_ports {scan_en scan_mode}
 set setup_margin 0.5
 set max_utilization 80
 # Sign-off's slow corner takes 1.12 times the nominal capacitance, so design
-# repair keeps that much off the capacitance and slew limits.
+# repair keeps that much off the capacitance and slew limits. Slew keeps more:
+# in run power-2 a 880 um net from the register port read 0.07 pF on global
+# routes and 0.12 pF extracted, and its 2.79 ns broke the limit of 2.51 ns in
+# sign-off.
 set cap_margin 15
-set slew_margin 15
+set slew_margin 30
 
 # Detailed placement
 set max_displacement {500 100}
@@ -119,8 +122,11 @@ set max_displacement {500 100}
 # leads the registers capturing its data by 20 ps at least. Port registers
 # must stay within 3% of the period or 0.5 ns of the mean arrival, whichever
 # is larger, the bound for a block with macros.
+# Sign-off reads skew wider than the builder's bound: 0.205 ns for a bound
+# of 0.2 in release 1.2, and up to 0.257 ns in run power-2, so the bound
+# stays 0.075 ns under the target of 0.225 ns.
 set cts_cluster_size 8
-set cts_max_skew 0.2
+set cts_max_skew 0.15
 # The tree is built without sg13g2_buf_16. No clock net has more than 8
 # loads, which buf_8 drives, and a buf_16 input doubles its parent's load.
 # In run cts-1 the tree drew 0.27 mW less at full load and 0.12 mW less at
