@@ -36,11 +36,13 @@ feed-points:
 
 # Clock insertion delay and skew by clock-gate domain, on the final layout at
 # the slow corner. CLOCK_DB and CLOCK_SPEF can name another layout, and
-# CLOCK_NAMES a subset of the clocks.
+# CLOCK_NAMES a subset of the clocks. The final layout's parasitics are
+# extracted again first when the layout has changed.
 CLOCK_DB ?= $(FINAL)/$(DESIGN_TOP).odb
 CLOCK_SPEF ?= $(FINAL)/$(DESIGN_TOP).slow.spef
 .PHONY: clock-domains
 clock-domains:
+	@if [ "$(CLOCK_SPEF)" = "$(FINAL)/$(DESIGN_TOP).slow.spef" ]; then $(MAKE) --no-print-directory $(CLOCK_SPEF); fi
 	@mkdir -p $(OUT_REPORTS) $(OUT_LOGS)
 	@$(OUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(OUT_REPORTS)/clock_domains.rpt \
 	    $(RUN_LAYOUT) -log $(OUT_LOGS)/clock_domains.log flow/clock_domains.tcl > /dev/null; \
