@@ -8,8 +8,9 @@ synth = "build/acq/synth/acq.v"
 def = "build/acq/final/acq.def"
 gds = "build/acq/final/acq.gds"
 
-# Channel sets that the testbench never enables, each held over several blocks
+# Channel sets that the testbench never enables, each held over several blocks, and passes
+# that fall due in input gaps
 [[extra_bench]]
 top = "acq_sets_tb"
 files = ["tb/acq_model_pkg.sv", "tests/channel_sets/acq_sets_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+test=passes"]

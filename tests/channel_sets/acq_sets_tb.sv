@@ -1,4 +1,5 @@
-// Whole-block bench for channel sets: chn_ against the channelizer model under many CHANNEL_ENABLE values
+// Whole-block bench: chn_ against the channelizer model under many CHANNEL_ENABLE values, and passes
+// that fall due in input gaps (+test=passes)
 `timescale 1ns / 1fs
 
 module acq_sets_tb;
@@ -7,7 +8,10 @@ module acq_sets_tb;
   localparam int RANDOM_SETS = 200;
   localparam int RANDOM_WRITES = 60;
   localparam int SHOWN_ERRORS = 20;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_CHANNEL_ENABLE = 16'h0008;
+  localparam logic [15:0] ADDR_LANE_ENABLE = 16'h000C;
+  localparam logic [15:0] ADDR_PASS_COUNT = 16'h0020;
 
   // A block's slots are finalized this many steps after its channel 0 should have been
   // shown. It leaves room for the offset that input gaps give and for channel 15.
@@ -17,6 +21,17 @@ module acq_sets_tb;
   // sample come out when fewer valid inputs have been seen than without them.
   localparam int EARLY_STEPS = 6;
   localparam int LATE_STEPS = 1;
+
+  // Passes run
+  localparam int PASSES_PER_VISIT = 16;
+  localparam int GAP_CHANNELS = 4;
+  localparam int GAP_CYCLES = 600;
+  localparam int FEWEST_GAP_PASSES = 3;
+  localparam int VISIT_WAIT_CYCLES = 8000;
+
+  // A chn_ sample may still come out in the first cycles of a gap, from the valid input
+  // held in the pin register when the gap reaches it.
+  localparam int IN_FLIGHT_CYCLES = 4;
 
   logic        clk_core;
   logic        clk_cfg;
@@ -318,53 +333,102 @@ module acq_sets_tb;
       void'(changes.pop_front());
   endfunction
 
+  // Output during a gap
+  longint gap_first;
+  longint gap_last;
+  int     gap_latest;
+
+  function automatic void watch_gap();
+    int into;
+    if (chn_valid !== 1'b1 || core_cycle < gap_first || core_cycle > gap_last) return;
+    into = int'(core_cycle - gap_first);
+    if (into > gap_latest) gap_latest = into;
+    if (into >= IN_FLIGHT_CYCLES)
+      fail($sformatf("channel %0d shown %0d cycles into an input gap", chn_index, into));
+  endfunction
+
   always @(negedge clk_core) begin
     if (monitoring && rst_core_n) begin
       take_input();
       check_output();
       close_blocks();
+      watch_gap();
     end else if (monitoring && chn_valid !== 1'b0) begin
       fail($sformatf("chn_valid is %b during the core reset", chn_valid));
     end
   end
 
   // Register port
-  task automatic write_enable(input logic [15:0] value, input int index);
-    int waited;
-    change_t change;
-
+  task automatic raise_request(input logic write, input logic [15:0] address, input logic [31:0] data);
     @(posedge clk_cfg);
     cfg_req <= 1'b1;
-    cfg_write <= 1'b1;
-    cfg_addr <= ADDR_CHANNEL_ENABLE;
-    cfg_wdata <= {16'h0, value};
+    cfg_write <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+  endtask
+
+  task automatic await_acknowledge(input string access, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      if (++waited > 400) begin
+        fail($sformatf("register port: no acknowledge for the %s", access));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    data = cfg_rdata;
+  endtask
+
+  task automatic drop_request(input string access);
+    int waited;
+    cfg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      if (++waited > 400) begin
+        fail($sformatf("register port: the acknowledge of the %s never falls", access));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b0);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value, input string name);
+    string       access;
+    logic [31:0] old_value;
+    access = $sformatf("write of %0h to %s", value, name);
+    raise_request(1'b1, address, value);
+    await_acknowledge(access, old_value);
+    drop_request(access);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, input string name, output logic [31:0] value);
+    string access;
+    access = $sformatf("read of %s", name);
+    raise_request(1'b0, address, '0);
+    await_acknowledge(access, value);
+    drop_request(access);
+    if ($isunknown(value)) fail($sformatf("register port: %s reads %b", name, value));
+  endtask
+
+  task automatic write_enable(input logic [15:0] value, input int index);
+    string       access;
+    logic [31:0] old_value;
+    change_t     change;
+
+    access = $sformatf("write of %04h to CHANNEL_ENABLE", value);
+    raise_request(1'b1, ADDR_CHANNEL_ENABLE, {16'h0, value});
     change.requested = core_cycle;
     change.acknowledged = NOT_YET;
     change.bits = value ^ enable_written;
     changes.push_back(change);
     enable_written = value;
 
-    waited = 0;
-    do begin
-      @(posedge clk_cfg);
-      if (++waited > 400) begin
-        fail($sformatf("register port: no acknowledge for the write of %04h", value));
-        finish_run();
-      end
-    end while (cfg_ack !== 1'b1);
+    await_acknowledge(access, old_value);
     changes[changes.size() - 1].acknowledged = core_cycle;
     enable_held = value;
     set_index = index;
-    cfg_req <= 1'b0;
-
-    waited = 0;
-    do begin
-      @(posedge clk_cfg);
-      if (++waited > 400) begin
-        fail($sformatf("register port: the acknowledge of %04h never falls", value));
-        finish_run();
-      end
-    end while (cfg_ack !== 1'b0);
+    drop_request(access);
   endtask
 
   task automatic wait_steps(longint target);
@@ -422,15 +486,197 @@ module acq_sets_tb;
     wait_steps(16 * (first + holds[index] - 1) + 16 + latency + CLOSE_STEPS + 1 + draw(plan_state, 16));
   endtask
 
-  // Main
-  initial begin
-    longint     seed;
-    longint     planned_stable;
-    int         planned_blocks;
-    int         fewest;
+  // Drain
+  // The input runs on until every block that has come in is closed.
+  task automatic drain(output int planned_blocks);
+    wait_steps(input_steps + 64);
+    planned_blocks = blocks_in;
+    wait_steps(input_steps + latency + CLOSE_STEPS + 32);
+    samples_on = 0;
+    repeat (20) @(posedge clk_core);
+    if (blocks_checked < planned_blocks)
+      fail($sformatf("only %0d of %0d blocks were checked", blocks_checked, planned_blocks));
+  endtask
+
+  task automatic learn_latency();
+    set_stimulus(0);
+    write_enable(16'hFFFF, 0);
+    samples_on = 1;
+    wait_steps(16 * 20);
+    if (latency < 0) begin
+      fail("no channel sample shown 20 blocks into the run with every channel enabled");
+      finish_run();
+    end
+  endtask
+
+  // Channel sets run
+  task automatic check_sets(longint seed);
+    longint      planned_stable;
+    int          planned_blocks;
+    int          fewest;
     logic [15:0] value;
 
+    make_plan();
+
+    // Latency, with every channel on
+    learn_latency();
+    hold_set(0);
+
+    // Sets held for 4 to 6 blocks each
+    planned_stable = holds[0];
+    for (int n = 1; n < sets.size(); n++) begin
+      set_stimulus(n);
+      write_enable(sets[n], n);
+      hold_set(n);
+      planned_stable += holds[n];
+    end
+
+    // Writes at random times, in the second half with gaps
+    for (int n = 0; n < RANDOM_WRITES; n++) begin
+      gap_percent = (n >= RANDOM_WRITES / 2) ? 30 : 0;
+      case (draw(plan_state, 4))
+        0: value = enable_written ^ (16'h0001 << draw(plan_state, 16));
+        1: value = ~enable_written;
+        default: value = 16'(draw(plan_state, 65536));
+      endcase
+      write_enable(value, -1);
+      repeat (draw(plan_state, 60)) @(posedge clk_cfg);
+    end
+
+    gap_percent = 0;
+    write_enable(16'hFFFF, -1);
+    drain(planned_blocks);
+
+    fewest = 1000;
+    foreach (sets[n]) begin
+      int count;
+      count = stable_by_set.exists(n) ? stable_by_set[n] : 0;
+      if (count < fewest) fewest = count;
+      if (count < holds[n])
+        fail($sformatf("set %04h was judged in %0d blocks with no write near them, %0d planned", sets[n], count,
+                       holds[n]));
+    end
+
+    $display("acq_sets_tb: seed %0d, %0d sets and %0d writes at random times, %0d valid input steps", seed,
+             sets.size(), RANDOM_WRITES, input_steps);
+    $display("acq_sets_tb: latency %0d valid steps, shown samples %0d to %0d steps off their slots", latency,
+             offset_low, offset_high);
+    $display("acq_sets_tb: %0d blocks checked (%0d planned), %0d with no write near them (%0d planned, at least %0d per set), %0d samples compared, %0d mismatches",
+             blocks_checked, planned_blocks, stable_blocks, planned_stable, fewest, samples_compared, errors);
+  endtask
+
+  // Passes run
+  // One channel and one lane are enabled, so every visit has 16 passes and PASS_COUNT
+  // modulo 16 tells which pass of its visit has started last. Each gap comes early in a
+  // visit of its own and starts at phase k: its first cycle is the one after chn_ would
+  // show channel c + k if every channel were enabled. The 16 phases are spread over a few
+  // channels.
+  task automatic check_passes(longint seed);
+    int          channels [GAP_CHANNELS];
+    int          phases [16];
+    int          channel;
+    int          other;
+    int          held;
+    bit          taken;
+    int          visit;
+    int          gap_passes;
+    int          fewest;
+    int          most;
+    int          latest;
+    int          planned_blocks;
+    longint      waited_from;
+    logic [31:0] count;
+    logic [31:0] count_in;
+    logic [31:0] count_out;
+
+    for (int n = 0; n < GAP_CHANNELS; n++)
+      do begin
+        channels[n] = draw(plan_state, 16);
+        taken = 0;
+        for (int m = 0; m < n; m++) if (channels[m] == channels[n]) taken = 1;
+      end while (taken);
+    foreach (phases[k]) phases[k] = k;
+    for (int n = 15; n > 0; n--) begin
+      other = draw(plan_state, n + 1);
+      held = phases[n];
+      phases[n] = phases[other];
+      phases[other] = held;
+    end
+
+    learn_latency();
+    write_register(ADDR_LANE_ENABLE, 32'h1, "LANE_ENABLE");
+
+    visit = -1;
+    fewest = 1000;
+    most = 0;
+    latest = 0;
+    for (int n = 0; n < 16; n++) begin
+      channel = channels[n * GAP_CHANNELS / 16];
+      if (enable_written != 16'h0001 << channel) write_enable(16'h0001 << channel, -1);
+      if (n == 0) write_register(ADDR_CONTROL, 32'h1, "CONTROL");
+
+      // First pass of a new visit
+      waited_from = core_cycle;
+      do begin
+        read_register(ADDR_PASS_COUNT, "PASS_COUNT", count);
+        if (core_cycle - waited_from > VISIT_WAIT_CYCLES) begin
+          fail($sformatf("no new visit of channel %0d started within %0d cycles (PASS_COUNT %0d)", channel,
+                         VISIT_WAIT_CYCLES, count));
+          finish_run();
+        end
+      end while (count % PASSES_PER_VISIT != 1 || int'(count / PASSES_PER_VISIT) <= visit);
+      visit = int'(count / PASSES_PER_VISIT);
+
+      // Gap at the chosen phase
+      waited_from = core_cycle;
+      do begin
+        @(negedge clk_core);
+        if (core_cycle - waited_from > 64) begin
+          fail($sformatf("channel %0d not shown for 64 cycles with a sample in every cycle", channel));
+          finish_run();
+        end
+      end while (!(chn_valid === 1'b1 && chn_index == 4'(channel)));
+      repeat (phases[n]) @(negedge clk_core);
+      samples_on = 0;
+      gap_first = core_cycle + 1;
+      gap_last = NOT_YET;
+      gap_latest = -1;
+
+      read_register(ADDR_PASS_COUNT, "PASS_COUNT", count_in);
+      while (core_cycle < gap_first + GAP_CYCLES - 40) @(negedge clk_core);
+      read_register(ADDR_PASS_COUNT, "PASS_COUNT", count_out);
+      while (core_cycle < gap_first + GAP_CYCLES - 1) @(negedge clk_core);
+      gap_last = core_cycle;
+      samples_on = 1;
+
+      gap_passes = int'(count_out - count_in);
+      if (gap_passes < fewest) fewest = gap_passes;
+      if (gap_passes > most) most = gap_passes;
+      if (gap_latest > latest) latest = gap_latest;
+      $display("acq_sets_tb: gap %0d, channel %0d, phase %0d, cycles %0d to %0d: PASS_COUNT %0d to %0d", n,
+               channel, phases[n], gap_first, gap_last, count_in, count_out);
+      if (gap_passes < FEWEST_GAP_PASSES)
+        fail($sformatf("only %0d passes started in the gap at phase %0d of channel %0d, at least %0d expected",
+                       gap_passes, phases[n], channel, FEWEST_GAP_PASSES));
+    end
+
+    drain(planned_blocks);
+
+    $display("acq_sets_tb: seed %0d, 16 gaps of %0d cycles over channels %0d, %0d, %0d and %0d, %0d valid input steps",
+             seed, GAP_CYCLES, channels[0], channels[1], channels[2], channels[3], input_steps);
+    $display("acq_sets_tb: %0d to %0d passes started in a gap, last chn_ sample %0d cycles into a gap", fewest,
+             most, latest);
+    $display("acq_sets_tb: latency %0d valid steps, %0d blocks checked (%0d planned), %0d samples compared, %0d mismatches",
+             latency, blocks_checked, planned_blocks, samples_compared, errors);
+  endtask
+
+  // Main
+  initial begin
+    longint seed;
+    string  test;
+
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test)) test = "sets";
     plan_state = seed * 64'd7919 + 64'd17;
     sample_state = seed * 64'd104729 + 64'd3;
     void'(draw(plan_state, 2));
@@ -469,8 +715,10 @@ module acq_sets_tb;
     enable_held = '0;
     set_index = -1;
     filling = null;
+    gap_first = NOT_YET;
+    gap_last = NOT_YET;
+    gap_latest = -1;
     channelizer = new();
-    make_plan();
 
     // Resets
     // Both start released and are asserted once the clocks run, so that every flop behind
@@ -490,65 +738,11 @@ module acq_sets_tb;
     repeat (24) @(posedge clk_core);
     repeat (10) @(posedge clk_cfg);
 
-    // Latency, with every channel on
-    set_stimulus(0);
-    write_enable(sets[0], 0);
-    samples_on = 1;
-    wait_steps(16 * 20);
-    if (latency < 0) begin
-      fail("no channel sample shown 20 blocks into the run with every channel enabled");
-      finish_run();
-    end
-    hold_set(0);
-
-    // Sets held for 4 to 6 blocks each
-    planned_stable = holds[0];
-    for (int n = 1; n < sets.size(); n++) begin
-      set_stimulus(n);
-      write_enable(sets[n], n);
-      hold_set(n);
-      planned_stable += holds[n];
-    end
-
-    // Writes at random times, in the second half with gaps
-    for (int n = 0; n < RANDOM_WRITES; n++) begin
-      gap_percent = (n >= RANDOM_WRITES / 2) ? 30 : 0;
-      case (draw(plan_state, 4))
-        0: value = enable_written ^ (16'h0001 << draw(plan_state, 16));
-        1: value = ~enable_written;
-        default: value = 16'(draw(plan_state, 65536));
-      endcase
-      write_enable(value, -1);
-      repeat (draw(plan_state, 60)) @(posedge clk_cfg);
-    end
-
-    // Drain
-    gap_percent = 0;
-    write_enable(16'hFFFF, -1);
-    wait_steps(input_steps + 64);
-    planned_blocks = blocks_in;
-    wait_steps(input_steps + latency + CLOSE_STEPS + 32);
-    samples_on = 0;
-    repeat (20) @(posedge clk_core);
-
-    if (blocks_checked < planned_blocks)
-      fail($sformatf("only %0d of %0d blocks were checked", blocks_checked, planned_blocks));
-    fewest = 1000;
-    foreach (sets[n]) begin
-      int count;
-      count = stable_by_set.exists(n) ? stable_by_set[n] : 0;
-      if (count < fewest) fewest = count;
-      if (count < holds[n])
-        fail($sformatf("set %04h was judged in %0d blocks with no write near them, %0d planned", sets[n], count,
-                       holds[n]));
-    end
-
-    $display("acq_sets_tb: seed %0d, %0d sets and %0d writes at random times, %0d valid input steps", seed,
-             sets.size(), RANDOM_WRITES, input_steps);
-    $display("acq_sets_tb: latency %0d valid steps, shown samples %0d to %0d steps off their slots", latency,
-             offset_low, offset_high);
-    $display("acq_sets_tb: %0d blocks checked (%0d planned), %0d with no write near them (%0d planned, at least %0d per set), %0d samples compared, %0d mismatches",
-             blocks_checked, planned_blocks, stable_blocks, planned_stable, fewest, samples_compared, errors);
+    case (test)
+      "sets": check_sets(seed);
+      "passes": check_passes(seed);
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
     finish_run();
   end
 
