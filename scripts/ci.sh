@@ -41,8 +41,9 @@ step bench-lanes make bench-lanes
 # known-bad neighbours
 step mutant-proofs make mutant-proofs mutant-proofs-bad
 
-# Flow through global placement, constraint and supply checks, floorplan
-# check, and the placed netlist proved equal to the RTL
+# Flow through global placement, constraint and supply checks, the floorplan
+# check on the legalized placement, and the stitched netlist proved equal to
+# the RTL
 step flow make ci-flow
 
 # Constraints of both modes on the placed design
