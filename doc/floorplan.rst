@@ -93,7 +93,16 @@ The band under pair 0/1 is closed by the buffer above it and the table to the
 east, and its wires can only leave through the strip between them. A
 placement density cap of 25% there keeps the register port's own cells in the
 band and sends the register file out. Without it the register file packed
-into that dead end and one net detoured 1.1 mm.
+into that dead end and one net detoured 1.1 mm. The cap works in global
+placement only. The detailed placer takes such a blockage as closed and
+moves every cell out of the band, so the register port's cells end up
+north and east of it, and until release 1.3 so did the port buffers of the
+83 south pins, one of them 830 um from its pin (run release-1.3). Since
+then the port buffers of those pins go back next to their pins once the
+clock tree is built, and the band holds only them. Removing the cap before
+detailed placement kept the port's cells in the band instead, but their
+clock branches into that corner drew about 0.1 mW more at idle (run
+power-2).
 
 The column needs 4 x 219.77 + 2 x 60 (channels) + 60 (south band) plus the
 middle band, about 1,120 um of the core height. The hypothesis table lies

@@ -116,6 +116,9 @@ set slew_margin 30
 
 # Detailed placement
 set max_displacement {500 100}
+# A port buffer on the register port band's edge further than this from its
+# pin after the tree goes back to it
+set port_buffer_reach 100.0
 
 # Clock tree
 # Hold into the SRAMs needs a margin of 0.1 ns, and every SRAM clock pin
