@@ -353,3 +353,78 @@ its rows below stand for the record of the review.
      - None: their inputs change once a step or once a block, which is small
        against what the gates save.
      - ``make power-final``
+
+Review of the FFT's channel sets of release 1.3
+-----------------------------------------------
+
+The FFT of release 1.3 computes only what the channel set of each block needs
+(*Specification*, Output and FFT work). One reviewer who had no part in the
+change was given only the specification's sections on the channelizer and
+its output, the interface's text and rows on ``CHANNEL_ENABLE`` and the
+change itself. The reviewer traced every FFT position by hand, ran the FFT
+alone against a model of the specification's stage formulas (66,000 blocks,
+every one of the 65,536 sets, a random enable in every other step, 527,986
+computed bins bit-exact, four-state runs with no unknown on an enable), ran
+the channelizer from its pins with a stand-in polyphase filter of the
+reviewer's own (2.1 million cycles with random gaps and enable changes), and
+saw twelve planted faults in the pruning caught. Static timing, gate-level
+simulation and scan were not looked at. No fault was found in the RTL. The
+findings on the text and comments were taken up before release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The example of the enable rule said that release 1.2 showed block
+       ``m`` for most channels; it showed it for all 16.
+     - fault (text)
+     - The example says every channel.
+     - none needed
+   * - F2
+     - "Shown from the first block whose sample ``x[16m+16]`` arrives after
+       the write" was a cycle off the rule itself at its edge.
+     - risk (text)
+     - The specification and the interface state it once, in the rule's
+       terms: from the first block whose set has the bit.
+     - ``acq_sets_tb`` (window around each write)
+   * - F3
+     - The list of work done before a block's set is known left out the
+       twiddle loads of elements 0 to 2, the loads of elements 0 and 1 after
+       the twiddle stage and stage C's store of element 0, and the rule named
+       only outputs, products and differences.
+     - remark
+     - The specification's FFT work section names every stored word and
+       pipeline register, and the whole list.
+     - FFT unit bench (counts per block)
+   * - F4
+     - The text said operands are held still, while the RTL holds the adder
+       operands and stage outputs at 0.
+     - remark
+     - The text says held at 0.
+     - none needed
+   * - F5
+     - The twiddle stage's turn flag stays on the step clock with a hold.
+     - remark
+     - None: one flop, and a gate of its own would draw as much. The
+       specification says so.
+     - ``make power-final``
+   * - F6
+     - The FFT marks the bins of the block before block 0 as computed, from
+       words that no reset clears.
+     - remark
+     - None: the output stage's load also needs the fill flag, and a comment
+       there says why.
+     - testbench, every run
+   * - F7
+     - "Stops at once" for a cleared channel is loose: a sample already in
+       the reorder bank can still leave up to 17 cycles later, as in release
+       1.2.
+     - remark
+     - The interface says from its next slot at the output stage.
+     - testbench ``enables``
