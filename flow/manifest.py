@@ -22,7 +22,7 @@ VIEWS = {
     ".func.sdc": "constraints of func mode as read on this layout",
     ".shift.sdc": "constraints of shift mode as read on this layout",
     ".sdc": "constraints as signed off, for either mode",
-    "power_report.txt": "power at full load, partial load and idle, slow and typical corners",
+    "power_report.txt": "power at full load, two partial loads and idle, slow and typical corners",
 }
 
 
