@@ -12,7 +12,7 @@ Views
 
 The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
 each corner, a Liberty timing view for each corner (slow, typical, fast), the
-SDC of both modes and the power report of the three loads. ``make handoff``
+SDC of both modes and the power report of the four loads. ``make handoff``
 builds all of them from the final layout into ``build/acq/handoff/``
 (``build/eco/handoff/`` when an ECO is laid out, as in release 1.1), with a
 manifest that gives the run, the commit and the SHA-256 of every file. The
@@ -22,7 +22,7 @@ yet committed is marked as such. ``make signoff`` builds the same folder
 after its checks. ``make readback`` reads the abstract and the Liberty views
 back into a top with two copies, and ``make pin-access`` routes a test top to
 the pins through the abstract (run readback-1 for release 1.0, and again in
-runs eco-1 and release-1.2, with the same results).
+runs eco-1, release-1.2 and release-1.3, with the same results).
 
 The timing views are of ``func`` mode and were written one corner to a
 session. The SPEF is extracted once, and the slow and fast files scale its
@@ -77,8 +77,8 @@ energy per clock edge for each kind of access.
        this layout, with every port budget set against a register clock pin
    * - power
      - report of ``make power-final``
-     - the testbench's three loads on the final netlist with extracted
-       parasitics (see Power)
+     - the testbench's three loads and the partial load with channels 0 to
+       3 on the final netlist with extracted parasitics (see Power)
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, SRAMs -55 C). The Liberty views carry the block's 5% derate
@@ -113,8 +113,8 @@ accesses. After a core reset the core counts four ``clk_cfg`` edges before it
 takes a request, so that an acknowledge that was in flight lands on the
 ``clk_cfg`` side first, and a request waits for ``clk_cfg`` to run. Release
 1.0 waited a fixed 8 core cycles instead and needs ``clk_cfg`` at 30 MHz or
-faster. Sign-off of run release-1.2 measured an insertion delay of 2.063 ns
-at the slow corner, a skew of 0.205 ns and a spread of 0.089 ns across the
+faster. Sign-off of run release-1.3 measured an insertion delay of 1.959 ns
+at the slow corner, a skew of 0.176 ns and a spread of 0.080 ns across the
 port registers. Each clock port drives one buffer next to it, so the chip's
 driver sees a single cell input. The Liberty views carry each
 clock's insertion delay as clock tree arcs.
@@ -219,8 +219,8 @@ them as ideal sources.
 
 The 3% static drop limit is the block's own, from those points to its cells.
 The drop in the chip's grid down to them adds to it and is the chip's
-budget, and no total for the two is set. Run release-1.2 measured 0.12%
-(1.47 mV) in the block at 27.4 mW of workload power.
+budget, and no total for the two is set. Run release-1.3 measured 0.14%
+(1.68 mV) in the block at 27.7 mW of workload power.
 
 Test
 ----
@@ -231,8 +231,8 @@ Test
    * - item
      - value
    * - scan chains
-     - 8, from ``scan_in[i]`` to ``scan_out[i]``, 5,497 flops: chain 3 of
-       688 flops and the others of 687
+     - 8, from ``scan_in[i]`` to ``scan_out[i]``, 5,524 flops: chains 0,
+       2, 4 and 6 of 691 flops and the others of 690
    * - clock domains
      - chain 0 starts with the 77 ``clk_cfg`` flops and passes to ``clk_core``
        through a lockup latch, which adds no shift cycle
@@ -255,6 +255,19 @@ cover ``func`` and ``shift`` only, not capture. No test patterns were
 generated for the block. A flush of a pattern through all eight chains of the
 final netlist is simulated by ``make scan-flush``.
 
+Channel enable
+--------------
+
+Since release 1.3 the FFT computes a block only for the channels enabled one
+valid input step after the block's last sample, and the output stage still
+drops a channel whose bit is 0 when its slot arrives. Software that enables a
+channel sees it on ``chn_`` from the first block whose set has it, up to one
+block later than with release 1.2, and a channel that it disables stops at
+once at the output stage, as before (*Specification*, Output). Power at
+partial load now depends on which channels are enabled: four channels in one
+class modulo 4 (such as 2, 6, 10 and 14) draw least, and four that differ in
+their two low bits (such as 0 to 3) draw most.
+
 Input level
 -----------
 
@@ -275,11 +288,11 @@ Power
 -----
 
 Standard-cell and SRAM power of the final netlist with extracted parasitics,
-from the testbench's three loads. ``workload`` is full load (16 channels, all
-lanes), ``partial`` is 4 channels with one lane, and ``idle`` is the clock
-running with ``smp_valid`` at 0 and no channel enabled. A fourth load,
-``partial_low``, is the ``partial`` run with channels 0 to 3 enabled, and the
-table below predates it. The limits are set at the slow corner, and the
+from the testbench's three loads and one more. ``workload`` is full load (16
+channels, all lanes), ``partial`` is 4 channels (2, 6, 10 and 14) with one
+lane, ``partial_low`` is the same run with channels 0 to 3, the set on which
+the FFT saves least, and ``idle`` is the clock running with ``smp_valid`` at 0
+and no channel enabled. The limits are set at the slow corner, and the
 typical figures are given beside them.
 
 .. list-table::
@@ -293,29 +306,36 @@ typical figures are given beside them.
      - cells, typical (mW)
      - SRAMs, typical (mW)
    * - ``workload``
-     - 22.227
+     - 22.433
      - 0.784
      - 1.000
      -
-     - 26.608
+     - 26.894
      - 0.999
    * - ``partial``
-     - 14.425
+     - 12.739
      - 1.459
-     - 0.649
+     - 0.568
      - 0.65
-     - 17.305
+     - 15.270
      - 1.798
+   * - ``partial_low``
+     - 14.009
+     - 0.191
+     - 0.624
+     - 0.65 (release 1.3's own)
+     - 16.815
+     - 0.236
    * - ``idle``
-     - 0.600
+     - 0.534
      - 0.011
-     - 0.027
+     - 0.024
      - 0.15
-     - 0.691
+     - 0.610
      - 0.004
 
-These are the figures of run release-1.2. Partial load stands 0.1 point under
-its limit, so a change to the layout can tip it. SRAM power is an estimate, because
+These are the figures of run release-1.3. Partial load depends on which
+channels are enabled (Channel enable). SRAM power is an estimate, because
 the macros' Liberty views hold one energy per clock edge for each kind of
 access, and the split of each load by kind and by unit is in the hand-off's
 power report.

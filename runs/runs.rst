@@ -174,6 +174,70 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0 (router)
      - not measured
+   * - power-2 (r13b)
+     - working copy of 7dc4a43
+     - GDS; sign-off slack, clocks and electrical (electrical failed)
+     - +0.434
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - not measured
+   * - power-2 (c2)
+     - 84d8b11
+     - GDS; sign-off slack, clocks and electrical
+     - +0.538
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - not measured
+   * - release-1.3 (first candidate)
+     - 843df06
+     - GDS, whole sign-off and own checks from a clean clone; read-back
+       failed
+     - +0.538
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 690,210
+   * - power-2 (c6)
+     - working copy of a971f82
+     - GDS; sign-off slack, clocks and electrical
+     - +0.631
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - not measured
+   * - power-2 (c9)
+     - working copy of a971f82
+     - GDS; sign-off slack, clocks and electrical
+     - +0.554
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - not measured
+   * - power-2 (c14)
+     - working copy of d066787, as 6602410
+     - GDS; sign-off slack, clocks and electrical; read-back
+     - +0.518
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - not measured
+   * - release-1.3
+     - 6602410
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.518
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 690,506
 
 Records
 -------
@@ -211,3 +275,10 @@ run's name.
 - release-1.2: ``make signoff`` of release 1.2's commit in one go from a
   clean clone, and the sign-off command's release run; the run of record,
   with the before-and-after table against release 1.1.
+- power-2: the FFT computing only what the channel sets need, the work per
+  block, the layouts that missed in sign-off and the settings that followed,
+  and the power of four loads with the FFT by stage.
+- release-1.3: ``make signoff`` of release 1.3's commit in one go from a
+  clean clone, and the sign-off command's release run; the run of record,
+  with the first candidate's failed read-back and the before-and-after table
+  against release 1.2.
