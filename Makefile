@@ -55,11 +55,10 @@ timing: $(REPORTS)/timing.rpt
 check-floorplan: $(REPORTS)/check_floorplan_detail_place.pass
 
 # Synthesis through global placement and scan stitching, held to the
-# constraints, then the stitched netlist proved against the RTL. The floorplan
-# check judges the legalized placement: global placement may leave a cell's
-# centre inside the keep-out, which detailed placement moves out.
+# constraints, the floorplan checked on the global placement, then the
+# stitched netlist proved against the RTL.
 ci-flow: $(REPORTS)/check_place_func.pass $(REPORTS)/check_place_shift.pass \
-	$(REPORTS)/check_floorplan_detail_place.pass $(BUILD)/equivalence/scan_stitch.pass
+	$(REPORTS)/check_floorplan_scan_stitch.pass $(BUILD)/equivalence/scan_stitch.pass
 
 versions:
 	@$(TOOL_VERSIONS)

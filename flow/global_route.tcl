@@ -6,40 +6,6 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 load_stage cts {func shift}
 
-# Register port band
-# Its density cap serves global placement, and the detailed placer takes it
-# as closed: it moved every cell out of the band, and with them the port
-# buffers of the pins on the band's edge, up to 955 um from their pins. Those
-# buffers go back to their pins once the tree is built, so that the tree
-# stays as it is, and repair on the routes buffers the longer wire behind
-# them. The band's other cells stay where the placer put them.
-set block [stage_block]
-set dbu [$block getDbUnitsPerMicron]
-set moved 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == 0.0} continue
-    set band [$blockage getBBox]
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        set pin [$bterm getBBox]
-        if {$net eq "NULL" || [$pin xMin] < [$band xMin] || [$pin xMax] > [$band xMax] || [$pin yMin] > [$band yMin]} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
-            lassign [$inst getLocation] x y
-            if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) > $port_buffer_reach * $dbu} {
-                $inst setLocation [$pin xMin] [$band yMin]
-                incr moved
-            }
-        }
-    }
-    odb::dbBlockage_destroy $blockage
-}
-detailed_placement -max_displacement $max_displacement
-puts "Port buffers moved back to their pins: $moved"
-
 # Routes
 # Overflow stops the route, because its cause lies in the placement.
 dict for {layer adjustment} $layer_adjustments {

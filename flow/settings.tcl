@@ -38,6 +38,8 @@ set aspect_ratio 1.25
 set frozen_core {1549.92 1239.84}
 set core_margin {3.84 3.78}
 set keepout_size 320.0
+# Widening of the keep-out while cells are spread, taken off before legalization
+set keepout_place_margin 10.0
 set buffer_channel 60.0
 set buffer_lift 60.0
 set table_gap 40.0
@@ -107,18 +109,13 @@ set test_ports {scan_en scan_mode}
 set setup_margin 0.5
 set max_utilization 80
 # Sign-off's slow corner takes 1.12 times the nominal capacitance, so design
-# repair keeps that much off the capacitance and slew limits. Slew keeps more:
-# in run power-2 a 880 um net from the register port read 0.07 pF on global
-# routes and 0.12 pF extracted, and its 2.79 ns broke the limit of 2.51 ns in
-# sign-off.
+# repair keeps that much off the capacitance and slew limits, and a little
+# more for the difference between global routes and extracted wires.
 set cap_margin 15
-set slew_margin 30
+set slew_margin 15
 
 # Detailed placement
 set max_displacement {500 100}
-# A port buffer on the register port band's edge further than this from its
-# pin after the tree goes back to it
-set port_buffer_reach 100.0
 
 # Clock tree
 # Hold into the SRAMs needs a margin of 0.1 ns, and every SRAM clock pin
