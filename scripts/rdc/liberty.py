@@ -275,6 +275,7 @@ class Cell:
         self.storage_outputs = set()
         self.gate_pins = {}
         self.unsupported = None
+        self.raw_functions = {}
 
     def bits(self, pin):
         return self.pin_bits.get(pin, [pin])
@@ -349,6 +350,7 @@ def read_cell(library, group):
             for attribute in ("clear", "preset"):
                 if attribute in storage[kind].attrs:
                     cell.async_pins[attribute] = Function(storage[kind].attrs[attribute])
+    cell.raw_functions = dict(cell.functions)
     if cell.kind == "comb":
         for pin, direction in cell.directions.items():
             if direction == "output" and pin not in cell.functions:

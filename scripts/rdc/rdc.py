@@ -158,7 +158,9 @@ class Register:
         self.kind = cell.kind
         self.group = "none"
         self.clocks = set()
+        self.gates = set()
         self.synchronizer = None
+        self.reset_state = None
 
 
 def read_config(path):
@@ -206,7 +208,6 @@ class Check:
 
     # Clocks
     def clock_root(self, net, register):
-        seen_gates = []
         for _ in range(1000):
             end = self.design.origin(net)
             if end[0] == "port":
@@ -218,7 +219,7 @@ class Check:
                 index = end[1]
                 cell, pins = self.design.bound[index]
                 if cell.kind == "gate" and end[2] == cell.gate_pins["clock_gate_out_pin"]:
-                    seen_gates.append(index)
+                    register.gates.add(index)
                     net = pins[cell.gate_pins["clock_gate_clock_pin"]]
                     continue
             self.error("{}: clock pin traces to {}".format(register.instance, self.describe(end)))
@@ -297,6 +298,7 @@ class Check:
                     group = self.reset_of(register, attribute, function, pin, pins[pin], ports, last)
                     if group:
                         groups.add(group)
+                        register.reset_state = 0 if attribute == "clear" else 1
             if len(groups) > 1:
                 self.error("{}: reset by {}".format(register.instance, " and ".join(sorted(groups))))
             elif groups:
@@ -369,6 +371,101 @@ class Check:
             self.notes.append("reset {}: {} stages on {}, cleared by port {}: {}".format(
                 name, len(chain), settings["clock"], settings["port"],
                 " <- ".join(register.instance for register in chain)))
+
+    # Values while one reset is asserted
+    def values_in_reset(self, group):
+        """Net values with the registers of one group in reset and everything
+        else unknown (None)."""
+        design = self.design
+        known = dict(design.constants)
+        for register in self.registers:
+            if register.group != group or register.reset_state is None:
+                continue
+            cell, pins = design.bound[register.index]
+            for pin, net in pins.items():
+                if cell.directions.get(pin) == "output":
+                    text = self.output_state(cell, pin)
+                    known[net] = register.reset_state if text == "IQ" else 1 - register.reset_state
+        memo = {}
+
+        def value(net):
+            if net in known:
+                return known[net]
+            if net in memo:
+                return memo[net]
+            memo[net] = None
+            source = design.driver.get(net)
+            if source is None or source[0] == "port":
+                return None
+            index, pin = source
+            cell, pins = design.bound[index]
+            if cell.kind != "comb":
+                return None
+            held = {}
+            for input_pin in cell.functions[pin].inputs:
+                input_value = value(pins[input_pin])
+                if input_value is not None:
+                    held[input_pin] = input_value
+            kind, result, _ = cell.functions[pin].reduce(held)
+            memo[net] = result if kind == "const" else None
+            return memo[net]
+
+        return value
+
+    def output_state(self, cell, pin):
+        return self.design.cells[cell.name].raw_functions.get(pin, "").strip()
+
+    def verify(self, rows, entries):
+        """Checks that some classes ask for beyond matching names."""
+        in_reset = {}
+        behind = collections.defaultdict(set)
+        for register in self.registers:
+            if register.kind == "gate":
+                continue
+            for gate in register.gates:
+                behind[gate].add(register.group)
+        gate_index = {register.name: register.index for register in self.registers if register.kind == "gate"}
+        done = set()
+        for entry, source, destination, pin, group in rows:
+            if entry is None:
+                continue
+            rule = self.config["classes"][entries[entry]["class"]].get("verify")
+            if not rule or (entry, source.group, destination) in done:
+                continue
+            done.add((entry, source.group, destination))
+            if rule == "enable-low-in-reset":
+                index = gate_index.get(destination)
+                if index is None:
+                    self.error("entry {}: {} is not a clock gate".format(entry + 1, destination))
+                    continue
+                cell, pins = self.design.bound[index]
+                if source.group not in in_reset:
+                    in_reset[source.group] = self.values_in_reset(source.group)
+                if in_reset[source.group](pins[cell.gate_pins["clock_gate_enable_pin"]]) != 0:
+                    self.error("entry {}: the enable of {} is not 0 while {} is in reset".format(
+                        entry + 1, destination, source.group))
+            elif rule == "gated-registers-in-source-reset":
+                index = gate_index.get(destination)
+                if index is None:
+                    self.error("entry {}: {} is not a clock gate".format(entry + 1, destination))
+                    continue
+                if behind[index] != {source.group}:
+                    self.error("entry {}: registers behind {} belong to {}, not only to {}".format(
+                        entry + 1, destination, " and ".join(sorted(behind[index])) or "nothing", source.group))
+            elif rule == "synchronizer":
+                target = next((register for register in self.registers if register.name == destination), None)
+                if target is None or target.kind != "ff" or pin == "port":
+                    self.error("entry {}: {} is not a flop".format(entry + 1, destination))
+                    continue
+                loads = self.fanout.get(target.index, [])
+                second = [self.by_name.get(name) for name, load_pin in loads]
+                if (len(self.fanin.get(target.name, ())) != 1 or len(loads) != 1 or second[0] is None or second[0].kind != "ff"
+                        or second[0].clocks != target.clocks or second[0].group != target.group
+                        or len(self.fanin.get(second[0].name, ())) != 1):
+                    self.error("entry {}: {} is not the first of two flops in one clock and reset".format(
+                        entry + 1, destination))
+            else:
+                self.error("class {}: unknown verify rule {}".format(entries[entry]["class"], rule))
 
     # Crossings
     def destinations(self):
@@ -454,12 +551,17 @@ class Check:
 
     def crossings(self):
         self.memo = {}
+        self.fanout = collections.defaultdict(list)
+        self.fanin = collections.defaultdict(set)
+        self.by_name = {register.name: register for register in self.registers}
         found = []
         self.path_count = 0
         for name, pin, group, net in self.destinations():
             for index in self.support(net):
                 source = self.by_index[index]
                 self.path_count += 1
+                self.fanout[index].append((name, pin))
+                self.fanin[name].add(index)
                 if source.group != group:
                     found.append((source, name, pin, group))
         return found
@@ -531,8 +633,8 @@ def write_report(path, label, netlist_path, check, rows, unlisted, stale, matche
         if unlisted:
             out.write("\nUnlisted crossings ({})\n".format(len(unlisted)))
             for source, destination, pin, group in unlisted:
-                out.write("  {} -> {}  {} ({}) -> {} ({} {})\n".format(
-                    source.group, group, source.name, source.master, destination, pin, "port" if pin == "port" else ""))
+                out.write("  {} -> {}  {} ({}) -> {} ({})\n".format(
+                    source.group, group, source.name, source.master, destination, pin))
         if stale:
             out.write("\nEntries that match no crossing ({})\n".format(len(stale)))
             for number in stale:
@@ -574,6 +676,7 @@ def main():
 
     entries = config["crossing"]
     rows, unlisted, stale, matched = classify(found, entries)
+    check.verify(rows, entries)
     write_report(args.report, label, args.netlist, check, rows, unlisted, stale, matched, entries)
 
     groups = collections.Counter(register.group for register in check.registers)
