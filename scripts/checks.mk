@@ -13,7 +13,7 @@ SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --re
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
-	four-state gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
+	four-state reset-domains gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -81,6 +81,57 @@ four-state-bad:
 	@if $(FOUR_STATE) $(OUT)/four_state/cut $(OUT)/four_state/cut/acq.v; then \
 	    echo "the four-state run passed a flop without reset"; exit 1; fi
 	@echo "the four-state run fails on a flop without reset, as it must"
+
+# Reset-domain crossings
+# Every path between registers of different resets must match an entry of
+# the list. The synthesized netlist is always checked, and the stitched and
+# final netlists whenever they have been built.
+RDC_LIST := scripts/rdc/crossings.toml
+RDC_CHECK = python3 scripts/rdc/rdc.py $(addprefix --liberty ,$(call kit_views,[dict get $$corners slow]))
+RDC_LAYOUT_NETLISTS = $(if $(ECO_PATCH),,$(wildcard $(BUILD)/scan_stitch.v)) $(wildcard $(FINAL)/$(DESIGN_TOP).v)
+
+.PHONY: reset-domains reset-domains-bad
+reset-domains: $(OUT_NETLIST)
+	@mkdir -p $(OUT)/rdc
+	@status=0; \
+	for netlist in $(OUT_NETLIST) $(RDC_LAYOUT_NETLISTS); do \
+	    case $$netlist in */synth/*) label=synth;; */final/*) label=final;; *) label=$$(basename $$netlist .v);; esac; \
+	    $(RDC_CHECK) --crossings $(RDC_LIST) --netlist $$netlist --label $$label --report $(OUT)/rdc/$$label.txt || status=1; \
+	done; \
+	[ -f $(FINAL)/$(DESIGN_TOP).v ] || echo "reset-domains: no final netlist yet, so only the netlists above were checked"; \
+	exit $$status
+
+# The check must fail on the synthesized copy of an RTL patch that lets the
+# raw acknowledge level reach the request level, naming that one crossing,
+# and on the list with an entry that matches nothing
+RDC_BAD := $(BUILD)/rdc-bad
+RDC_BAD_PATCH := tests/cases/rdc_unlisted_crossing.patch
+RDC_BAD_SUMMARY := FAIL reset-domains unlisted-crossing: 1 unlisted crossings (first: core u_cfg_port.ack_level -> cfg u_cfg_port.request_level D); see
+RDC_STALE_ENTRY := tests/cases/rdc_stale_entry.toml
+RDC_STALE_SUMMARY := FAIL reset-domains stale-entry: 1 entries match no crossing (first: u_cfg_port.cfg_ack -> u_cfg_port.u_request_sync.sync_stage1); see
+
+reset-domains-bad: $(NETLIST)
+	@rm -rf $(RDC_BAD)
+	@mkdir -p $(RDC_BAD)/synth
+	@cp -r rtl $(RDC_BAD)/
+	patch -d $(RDC_BAD) -p1 --quiet --no-backup-if-mismatch < $(RDC_BAD_PATCH)
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(patsubst rtl/%,$(RDC_BAD)/rtl/%,$(DESIGN_FILES))" SDC_FILE=$(SDC) \
+	NETLIST=$(RDC_BAD)/synth/acq.v REPORT_DIR=$(RDC_BAD)/reports STAGE_DIR=$(RDC_BAD)/synth/stages ACTIVITY=$(ACTIVITY) \
+	$(SYNTHESIZE) > $(RDC_BAD)/synth.log 2>&1 || { tail -20 $(RDC_BAD)/synth.log; exit 1; }
+	@$(RDC_CHECK) --crossings $(RDC_LIST) --netlist $(RDC_BAD)/synth/acq.v --label unlisted-crossing \
+	    --report $(RDC_BAD)/unlisted_crossing.txt > $(RDC_BAD)/unlisted_crossing.out; \
+	status=$$?; cat $(RDC_BAD)/unlisted_crossing.out; \
+	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed an unlisted crossing"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_BAD_SUMMARY)" $(RDC_BAD)/unlisted_crossing.out; then \
+	    echo "FAIL reset-domains-bad: the check failed on the patched netlist for another reason"; exit 1; fi
+	@cat $(RDC_LIST) $(RDC_STALE_ENTRY) > $(RDC_BAD)/stale_entry.toml
+	@$(RDC_CHECK) --crossings $(RDC_BAD)/stale_entry.toml --netlist $(NETLIST) --label stale-entry \
+	    --report $(RDC_BAD)/stale_entry.txt > $(RDC_BAD)/stale_entry.out; \
+	status=$$?; cat $(RDC_BAD)/stale_entry.out; \
+	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed an entry that matches nothing"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_STALE_SUMMARY)" $(RDC_BAD)/stale_entry.out; then \
+	    echo "FAIL reset-domains-bad: the check failed on the stale entry for another reason"; exit 1; fi
+	@echo "PASS reset-domains-bad: the check fails on an unlisted crossing and on an entry that matches nothing"
 
 # Share of flops behind clock gates in the final netlist
 gated-flops:
