@@ -46,6 +46,10 @@ step mutant-proofs make mutant-proofs mutant-proofs-bad
 # the RTL
 step flow make ci-flow
 
+# Every crossing between the resets in the synthesized and stitched
+# netlists against the list, with its known-bad copies
+step reset-domains make reset-domains reset-domains-bad
+
 # Constraints of both modes on the placed design
 step early signoff run signoff/acq.toml --early build/acq/scan_stitch.def --out build/signoff/ci-early
 
