@@ -158,6 +158,18 @@ An access that the core had already acknowledged is never made again after
 a core reset. The cases in full are in *Interface of the acquisition
 engine*, sections Resets and Where requests meet.
 
+Every path from a register of one reset group (``rst_core_n``, ``rst_cfg_n``
+or none) into a register, latch, clock-gate enable or output of another is
+listed with its reason in ``scripts/rdc/crossings.toml``, and ``make
+reset-domains`` fails on a crossing that the list lacks or an entry that
+matches nothing, on the synthesized, stitched and final netlists. The runts
+that a reset can leave on the handshake levels are harmless only while the
+reset reaches the level's flop before the change that it starts elsewhere
+reaches the gate enables and held data behind that level. ``make
+reset-races`` times this on the final layout at the slow and fast corners
+and asks for 0.1 ns to spare. A chip that rebuilds the reset tree inside the
+block must run it again.
+
 Port timing
 -----------
 

@@ -345,6 +345,73 @@ acknowledge, and if the host still holds ``cfg_req`` after the release the
 access is taken again as a new request. The host must repeat an access that a
 reset interrupted.
 
+The table gives what each reset alone does to the other side of the port at
+each step of an access. The steps are those of the handshake: the request
+rises (the ``clk_cfg`` side takes ``cfg_req``, loads the holding registers and
+raises its request level), the core sees it and captures the access, the core
+makes the access (the register file is written or read and the read data is
+held), the acknowledge rises (the core's level, then ``cfg_ack`` with
+``cfg_rdata``), the request falls (the request level falls as the
+acknowledge is seen, and the host drops ``cfg_req``), and the acknowledge
+falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rst_cfg_n`` alone, seen by the core
+     - ``rst_core_n`` alone, seen by the ``clk_cfg`` side
+   * - request rises
+     - the request level falls. If the core saw it, the access is made whole
+       from the holding registers and acknowledged into the reset, otherwise
+       it is not made. Holding registers loaded at the edge of the reset may
+       be left torn, and are loaded whole again before any later capture
+     - the request level stays at 1, the core takes it after its wait and
+       makes the access on the reset values
+   * - request seen
+     - the access is made whole, its acknowledge is lost, and the core drops
+       it once the request level has fallen
+     - the captured access is dropped before it is made, and is made after
+       the wait on the reset values
+   * - access made
+     - as for request seen
+     - the registers take their reset values whether or not the access was
+       made at that edge, the acknowledge is lost, and the access is made
+       again after the wait on the reset values
+   * - acknowledge rises
+     - the acknowledge is lost on the ``clk_cfg`` side, ``cfg_ack`` stays 0 and
+       ``cfg_rdata`` may be torn, which a host never reads while ``cfg_ack``
+       is 0. The core drops its acknowledge
+     - either the acknowledge still arrives, with the held read data of the
+       access (that register has no reset and its clock stays closed), and
+       the access is not made again, or it is lost, and the access is made
+       again after the wait on the reset values
+   * - request falls
+     - ``cfg_ack`` falls with the reset, nothing changes in the core
+     - nothing changes: ``cfg_ack`` follows ``cfg_req`` alone from here
+   * - acknowledge falls
+     - nothing changes in the core
+     - the core's acknowledge level falls at once. A next request waits for
+       the end of the wait
+
+A reset is asserted at any moment, so it can change a clock gate's enable
+inside the gate's aperture and leave a runt pulse on the gated clock. In the
+port this happens only on the gates of the holding registers and of
+``cfg_rdata`` (a cfg reset), and on those of the captured access and of the
+register file (a core reset). Every register behind such a gate is either
+held by the same reset or loaded whole again before it is read, as the table
+shows.
+
+A reset asserted just after the edge that raises the request level or the
+core's acknowledge level leaves a runt on that level, which the other side
+may or may not take. The reset reaches the level's flop before the change
+that it starts in the other registers of its domain can reach the enable of
+the holding registers' gate, the register file's gate or the held read data,
+with at least 0.1 ns to spare at either corner. A level that rises is
+therefore always followed by whole holding registers or whole read data, and
+a runt request is made whole or not at all. The reset-race check times this
+on the final layout (*Integration notes*, section Resets).
+
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own clock. With ``scan_mode`` at 1 the synchronizers are
 bypassed, so every flop's reset follows its reset port.

@@ -13,7 +13,7 @@ SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --re
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
-	four-state reset-domains gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
+	four-state reset-domains reset-races gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -50,6 +50,37 @@ clock-domains:
 	grep -E "^(FAIL|PASS) clock_domains" $(OUT_LOGS)/clock_domains.log \
 	    || { echo "FAIL clock_domains: no verdict (see $(OUT_LOGS)/clock_domains.log)"; status=1; }; \
 	exit $$status
+
+# Reset races of the register port on the final layout, a run for each of
+# the slow and fast corners
+RACE_CORNERS := slow fast
+.PHONY: reset-races reset-races-bad
+reset-races:
+	@$(MAKE) --no-print-directory $(foreach corner,$(RACE_CORNERS),$(FINAL)/$(DESIGN_TOP).$(corner).spef)
+	@mkdir -p $(OUT_LOGS)
+	@status=0; \
+	for corner in $(RACE_CORNERS); do \
+	    $(OUT_ENV) RACE_CORNER=$$corner RACE_DB=$(FINAL)/$(DESIGN_TOP).odb RACE_SPEF=$(FINAL)/$(DESIGN_TOP).$$corner.spef \
+	        $(RUN_LAYOUT) -log $(OUT_LOGS)/reset_races_$$corner.log flow/reset_races.tcl > /dev/null || status=1; \
+	    grep -E "^race " $(OUT_LOGS)/reset_races_$$corner.log; \
+	    grep -E "^(FAIL|PASS) reset_races" $(OUT_LOGS)/reset_races_$$corner.log \
+	        || { echo "FAIL reset_races $$corner: no verdict (see $(OUT_LOGS)/reset_races_$$corner.log)"; status=1; }; \
+	    grep -q "^PASS reset_races" $(OUT_LOGS)/reset_races_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a race whose level the reset reaches late
+reset-races-bad:
+	@mkdir -p $(OUT_LOGS)
+	@$(OUT_ENV) RACE_CORNER=fast RACE_DB=$(FINAL)/$(DESIGN_TOP).odb RACE_SPEF=$(FINAL)/$(DESIGN_TOP).fast.spef \
+	    RACE_LIST=tests/cases/reset_race_late.tcl \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/reset_races_bad.log flow/reset_races.tcl > /dev/null; \
+	grep -E "^race " $(OUT_LOGS)/reset_races_bad.log; \
+	if grep -q "^FAIL reset_races fast: 1 of" $(OUT_LOGS)/reset_races_bad.log; then \
+	    echo "PASS reset-races-bad: the check fails on a level that the reset reaches late"; \
+	else \
+	    echo "FAIL reset-races-bad: the check did not fail on tests/cases/reset_race_late.tcl"; exit 1; \
+	fi
 
 # Scan shift through every chain of the final netlist
 scan-flush:
