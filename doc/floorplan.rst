@@ -93,16 +93,21 @@ The band under pair 0/1 is closed by the buffer above it and the table to the
 east, and its wires can only leave through the strip between them. A
 placement density cap of 25% there keeps the register port's own cells in the
 band and sends the register file out. Without it the register file packed
-into that dead end and one net detoured 1.1 mm. The cap works in global
-placement only. The detailed placer takes such a blockage as closed and
-moves every cell out of the band, so the register port's cells end up
-north and east of it, and until release 1.3 so did the port buffers of the
-83 south pins, one of them 830 um from its pin (run release-1.3). Since
-then the port buffers of those pins go back next to their pins once the
-clock tree is built, and the band holds only them. Removing the cap before
-detailed placement kept the port's cells in the band instead, but their
-clock branches into that corner drew about 0.1 mW more at idle (run
-power-2).
+into that dead end and one net detoured 1.1 mm. The cap is a partial
+placement blockage, which global placement honours and the detailed placer
+takes as closed. Until release 1.3 the cap stayed in, so legalization moved
+every cell out of the band, and the port buffers of the 83 south pins were
+moved back after the clock tree. Since release 1.4 the cap is removed once
+global placement has spread the cells, so the port's cells and buffers stay
+in the band through legalization and no cell is moved after the tree. Their
+clock branches into that corner draw about 0.1 mW more at idle than the
+evicted placement did (run power-2).
+
+Global placement lets cells spill a few microns over a blockage's edge, and
+in release 1.3 one inverter's centre lay 7 um inside the keep-out after it.
+While cells are spread, the keep-out's blockage is therefore widened by
+10 um, and the margin is taken off again before legalization. The floorplan
+check judges the global placement.
 
 The column needs 4 x 219.77 + 2 x 60 (channels) + 60 (south band) plus the
 middle band, about 1,120 um of the core height. The hypothesis table lies
