@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=limits",
       "+test=enables",
-      "+test=reset_port"
+      "+test=reset_port",
+      "+test=resets,channel_sets,passes"
     ]
   },
   "spec": "doc/specification.rst",

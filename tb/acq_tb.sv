@@ -132,6 +132,19 @@ module acq_tb;
     forever #(real'(cfg_half_fs) * 1.0e-6) clk_cfg = ~clk_cfg;
   end
 
+  // Stretches one low half of clk_cfg, which moves its edges against the core
+  // clock's. The shift is rounded to 10 fs so that cfg edges stay off the grid.
+  task automatic shift_cfg_phase(real shift_ns);
+    longint half;
+    @(posedge clk_cfg);
+    #1;
+    half = cfg_half_fs;
+    cfg_half_fs = half + longint'(shift_ns * 1.0e5) * 10;
+    @(negedge clk_cfg);
+    #1;
+    cfg_half_fs = half;
+  endtask
+
   initial core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
@@ -285,6 +298,13 @@ module acq_tb;
   longint ready_state;
   longint gap_state;
 
+  // Uniform noise in place of the band, and gaps of random length as well as
+  // single ones, for the channel-set runs
+  int noise_amplitude;
+  longint noise_state;
+  int gap_percent;
+  int idle_left;
+
   function automatic int pseudo_random(inout longint state);
     state = (state * 64'd6364136223846793005 + 64'd1442695040888963407);
     return int'(state[46:33]);
@@ -298,7 +318,25 @@ module acq_tb;
     int value_q;
     take = samples_on && !(core_cycle + 1 >= blank_from && core_cycle + 1 < blank_until);
     if (take && gap_period > 0) take = (pseudo_random(gap_state) % gap_period) != 0;
-    if (take) begin
+    if (take && gap_percent > 0) begin
+      if (idle_left > 0) begin
+        idle_left--;
+        take = 0;
+      end else if (pseudo_random(gap_state) % 200 == 0) begin
+        idle_left = pseudo_random(gap_state) % 40;
+        take = 0;
+      end else begin
+        take = pseudo_random(gap_state) % 100 >= gap_percent;
+      end
+    end
+    if (take && noise_amplitude > 0) begin
+      value_i = pseudo_random(noise_state) % (2 * noise_amplitude) - noise_amplitude;
+      value_q = pseudo_random(noise_state) % (2 * noise_amplitude) - noise_amplitude;
+      smp_valid <= 1'b1;
+      smp_i <= 10'(value_i);
+      smp_q <= 10'(value_q);
+      sample_index <= sample_index + 1;
+    end else if (take) begin
       band_sample(sample_index, value_i, value_q);
       smp_valid <= 1'b1;
       smp_i <= 10'(value_i);
@@ -699,6 +737,9 @@ module acq_tb;
 
   always @(posedge cfg_ack) acknowledge_rose = $realtime;
 
+  realtime acknowledge_fell;
+  always @(negedge cfg_ack) acknowledge_fell = $realtime;
+
   // one four-phase access; gives up when the cfg reset hits it
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
@@ -1034,6 +1075,68 @@ module acq_tb;
 
   `include "acq_tb_tests.svh"
 
+  // A run may name several tests, separated by commas. Each one after the
+  // first starts from quiet inputs and then from its own reset.
+  string test_list [$];
+
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    for (int n = 0; n <= names.len(); n++) begin
+      if (n == names.len() || names[n] == ",") begin
+        if (n > start) test_list.push_back(names.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint test_watchdog(string name);
+    case (name)
+      "workload", "limits": return 500000;
+      "reset_core": return 400000;
+      "reset_port": return 2000000;
+      "resets": return 8000000;
+      "channel_sets": return 1500000;
+      "passes": return 1000000;
+      default: return 200000;
+    endcase
+  endfunction
+
+  task automatic bench_restart();
+    samples_on = 0;
+    gap_period = 0;
+    gap_percent = 0;
+    idle_left = 0;
+    noise_amplitude = 0;
+    bursts.delete();
+    drive_in_reset = 0;
+    ready_mode = 0;
+    cfg_req <= 1'b0;
+    wait_cycles(40);
+    set_cfg_period(20.0);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "idle": test_idle();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_port": test_reset_port();
+      "registers": test_registers();
+      "contention": test_contention();
+      "backpressure": test_backpressure();
+      "limits": test_limits();
+      "enables": test_enables();
+      "resets": test_resets();
+      "channel_sets": test_channel_sets();
+      "passes": test_passes();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // main
 
   initial begin
@@ -1060,6 +1163,10 @@ module acq_tb;
     ready_percent = 50;
     ready_state = 64'd12345;
     gap_state = 64'd777;
+    noise_amplitude = 0;
+    noise_state = 64'd4242;
+    gap_percent = 0;
+    idle_left = 0;
     errors = 0;
     chn_compared = 0;
     rpt_cycles_compared = 0;
@@ -1097,12 +1204,9 @@ module acq_tb;
     begin
       string name;
       if (!$value$plusargs("test=%s", name)) name = "workload";
-      case (name)
-        "workload", "limits": watchdog_ns = 500000;
-        "reset_core": watchdog_ns = 400000;
-        "reset_port": watchdog_ns = 2000000;
-        default: watchdog_ns = 200000;
-      endcase
+      split_tests(name);
+      watchdog_ns = 0;
+      foreach (test_list[n]) watchdog_ns += test_watchdog(test_list[n]);
       test_name = name;
     end
 
@@ -1112,20 +1216,11 @@ module acq_tb;
     if (vector_errors > 0) fail($sformatf("model disagrees with the reference vectors in %0d places", vector_errors));
     if (compared < 1000) fail($sformatf("only %0d reference vectors compared", compared));
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "idle": test_idle();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "reset_port": test_reset_port();
-      "registers": test_registers();
-      "contention": test_contention();
-      "backpressure": test_backpressure();
-      "limits": test_limits();
-      "enables": test_enables();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_list.size() == 0) fail($sformatf("no test named in %s", test_name));
+    foreach (test_list[n]) begin
+      if (n > 0) bench_restart();
+      run_test(test_list[n]);
+    end
 
     wait_cycles(20);
     print_summary();

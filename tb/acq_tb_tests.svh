@@ -1179,3 +1179,457 @@ task automatic test_enables();
   reg_check(ADDR_PASS_COUNT, "(CONTROL.run cleared)");
   reg_check(ADDR_STATUS, "(CONTROL.run cleared)");
 endtask
+
+// Handshake under resets
+
+// outcomes of the trials of one sweep
+int trial_kept;
+int trial_made_after;
+int trial_landed;
+int trial_lost;
+int trial_first_served;
+int trial_failed;
+
+// A write of RATE[7] with data that differs from the old value in every bit,
+// or a read of it, hit by one reset of one kind that is asserted instant ns
+// after the rise of cfg_req. The host holds cfg_req until it sees cfg_ack,
+// unless it sees the cfg reset first, and then waits for cfg_ack to fall.
+// The next access reads the register back, in the first clk_cfg cycle after
+// the release when the handshake ended before it.
+task automatic reset_trial(bit core, bit write, real instant, real length, string where);
+  logic [15:0] address;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] reset_value;
+  logic [31:0] returned;
+  logic [31:0] held;
+  realtime requested;
+  realtime released;
+  realtime ended;
+  realtime answered;
+  int acknowledges;
+  bit interrupted;
+  bit first_cycle;
+  real limit;
+  int errors_before;
+  string access;
+
+  address = ADDR_RATE + 16'd28;
+  reset_value = register_reset(REG_RATE + 7);
+  old_value = registers.value(REG_RATE + 7);
+  new_value = ~old_value & register_mask(REG_RATE + 7, lanes);
+  // after a core reset the old value must differ from the reset value
+  if (core && (old_value == reset_value || new_value == reset_value)) begin
+    reg_write(address, 32'h2_D3C5);
+    old_value = 32'h2_D3C5;
+    new_value = 32'h1_2C3A;
+  end
+  access = $sformatf("%s %0s reset asserted %0.2f ns after the request of a %s of RATE[7] (%05h over %05h), %0.1f ns long",
+                     where, core ? "core" : "cfg", instant, write ? "write" : "read", new_value, old_value, length);
+  errors_before = errors;
+
+  @(posedge clk_cfg);
+  cfg_write <= write;
+  cfg_addr <= address;
+  cfg_wdata <= write ? new_value : 32'h0;
+  cfg_req <= 1'b1;
+  if (write) registers.write_begin(address, new_value);
+  requested = $realtime;
+  returned = '0;
+  acknowledges = 0;
+  interrupted = 0;
+  answered = 0;
+  ended = 0;
+  released = 0;
+
+  fork
+    begin
+      #(instant);
+      if (core) begin
+        short_core_reset(length);
+      end else begin
+        rst_cfg_n = 1'b0;
+        #(length);
+        rst_cfg_n = 1'b1;
+      end
+      released = $realtime;
+    end
+    begin
+      int edges;
+      edges = 0;
+      forever begin
+        @(posedge clk_cfg);
+        edges++;
+        if (!core && !rst_cfg_n) begin
+          cfg_req <= 1'b0;
+          interrupted = 1;
+          break;
+        end
+        if (cfg_ack === 1'b1) begin
+          acknowledges++;
+          returned = cfg_rdata;
+          answered = acknowledge_rose;
+          cfg_req <= 1'b0;
+          break;
+        end
+        if (edges > 80) break;
+      end
+      while (cfg_ack === 1'b1 && edges <= 80) begin
+        @(posedge clk_cfg);
+        edges++;
+      end
+      ended = $realtime;
+    end
+  join
+  registers.write_abandon();
+
+  if (!interrupted && acknowledges == 0) fail($sformatf("S4: %s: no acknowledge", access));
+  if (cfg_ack === 1'b1) fail($sformatf("S4: %s: cfg_ack never falls", access));
+  wait (rst_cfg_n === 1'b1 && rst_core_n === 1'b1);
+
+  // a request pending at the release is served within the latency rule from the end of the exempt window
+  if (core) limit = (16.0 * period_ns + 5.0 * cfg_period_ns) + (4.0 * period_ns + 5.0 * cfg_period_ns);
+  else limit = 9.0 * cfg_period_ns + (4.0 * period_ns + 5.0 * cfg_period_ns);
+  if (acknowledges > 0 && answered > released && answered - released > limit)
+    fail($sformatf("register port: %s: acknowledged %0.1f ns after the release, %0.1f ns at most", access,
+                   answered - released, limit));
+
+  first_cycle = ended <= released;
+  if (!first_cycle) begin
+    bit previous;
+    previous = 0;
+    repeat (6) begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1 && !previous) fail($sformatf("S4: %s: a second acknowledge", access));
+      previous = cfg_ack === 1'b1;
+    end
+  end
+  reg_read(address, held, "", 0);
+  if (first_cycle) begin
+    trial_first_served++;
+    if (acknowledge_rose - released > limit)
+      fail($sformatf("register port: %s: the read in the first clk_cfg cycle after the release is acknowledged %0.1f ns after it, %0.1f ns at most",
+                     access, acknowledge_rose - released, limit));
+  end
+
+  // what each reset allows
+  if (core && write) begin
+    if (returned == old_value && held == reset_value) trial_kept++;
+    else if (returned == reset_value && held == new_value) trial_made_after++;
+    else if (returned == old_value && held == new_value)
+      fail($sformatf("S4: %s: cfg_ack brings the old value and RATE[7] holds the new one, so the write was made again after its acknowledge",
+                     access));
+    else if (acknowledges > 0)
+      fail($sformatf("S4: %s: cfg_ack brings %05h and RATE[7] reads %05h, expected %05h and %05h or %05h and %05h",
+                     access, returned, held, old_value, reset_value, reset_value, new_value));
+  end else if (core) begin
+    if (returned == old_value) trial_kept++;
+    else if (returned == reset_value) trial_made_after++;
+    else if (acknowledges > 0)
+      fail($sformatf("S4: %s: cfg_ack brings %05h, not the value of a read before or after the reset", access, returned));
+    if (held != reset_value) fail($sformatf("R5: %s: RATE[7] reads %05h after the core reset", access, held));
+  end else if (interrupted) begin
+    if (held == new_value) trial_landed++;
+    else if (held == old_value) trial_lost++;
+    else fail($sformatf("S3: %s: RATE[7] reads %05h, torn between the old and the new value", access, held));
+  end else begin
+    // a cfg reset that the host never saw, and the request taken again
+    if (write && returned != old_value && returned != new_value)
+      fail($sformatf("S3: %s: cfg_ack brings %05h, neither the old nor the new value", access, returned));
+    if (!write && returned != old_value)
+      fail($sformatf("S3: %s: a read brings %05h instead of %05h", access, returned, old_value));
+    if (held != (write ? new_value : old_value))
+      fail($sformatf("S3: %s: RATE[7] reads %05h after an acknowledged %s", access, held, write ? "write" : "read"));
+    if (write) trial_landed++;
+  end
+  if (errors > errors_before) trial_failed++;
+  registers.set_only(REG_RATE + 7, held);
+endtask
+
+// One kind of reset swept over a whole access at the current clk_cfg, from
+// the rise of cfg_req to the fall of cfg_ack of an undisturbed write, in
+// steps of step ns. Every fourth trial is a read.
+task automatic reset_sweep(bit core, real step, string where);
+  real window;
+  real lengths [4];
+  int points;
+
+  if (core) lengths = '{2.9, 1.5 * period_ns, 4.0 * period_ns, 12.0 * period_ns};
+  else lengths = '{0.35 * cfg_period_ns, 1.2 * cfg_period_ns, 3.1 * cfg_period_ns, 0.8 * cfg_period_ns};
+  reg_write(ADDR_RATE + 16'd28, 32'h2_D3C5);
+  reg_write(ADDR_RATE + 16'd28, 32'h1_2C3A);
+  window = acknowledge_fell - access_requested;
+  points = int'($ceil((window + cfg_period_ns) / step));
+  trial_kept = 0;
+  trial_made_after = 0;
+  trial_landed = 0;
+  trial_lost = 0;
+  trial_first_served = 0;
+  trial_failed = 0;
+  for (int n = 0; n < points; n++)
+    reset_trial(core, n % 4 != 3, 0.25 + real'(n) * step, lengths[n % 4], where);
+  if (core) begin
+    $display("resets at %s: %0d core resets from 0 to %0.1f ns after the request (access %0.1f ns): %0d acknowledges kept, %0d accesses made after the release, %0d reads in the first cycle after it, %0d failed",
+             where, points, 0.25 + real'(points - 1) * step, window, trial_kept, trial_made_after, trial_first_served,
+             trial_failed);
+    require(trial_kept > 0 && trial_made_after > 0,
+            $sformatf("S4: at %s the core resets must keep some acknowledges and make some accesses after the release", where));
+  end else begin
+    $display("resets at %s: %0d cfg resets from 0 to %0.1f ns after the request (access %0.1f ns): %0d writes landed, %0d lost, %0d reads in the first cycle after it, %0d failed",
+             where, points, 0.25 + real'(points - 1) * step, window, trial_landed, trial_lost, trial_first_served,
+             trial_failed);
+    require(trial_landed > 0 && trial_lost > 0,
+            $sformatf("S3: at %s the cfg resets must stop some writes and let others land", where));
+  end
+  require(trial_first_served > 0, $sformatf("resets at %s: no access in the first clk_cfg cycle after a release", where));
+endtask
+
+// Each reset alone swept over the register handshake at clk_cfg of 5, 20 and
+// 50 MHz, each at a few phases against clk_core. At 5 MHz the step is 1.5
+// core periods to keep the run short, and the second phase is half a core
+// period on, so that the two sweeps together meet every core cycle of the
+// access at two points.
+task automatic test_resets();
+  real periods [3] = '{200.0, 50.0, 20.0};
+  int phases [3] = '{2, 3, 3};
+  real steps [3];
+  longint enabled;
+
+  finding = "resets: R5 S3 S4";
+  steps = '{1.5 * period_ns, 0.5 * period_ns, 0.5 * period_ns};
+  set_cfg_period(periods[0]);
+  bench_start();
+  probe_lanes();
+  foreach (periods[p]) begin
+    set_cfg_period(periods[p]);
+    repeat (4) @(posedge clk_cfg);
+    for (int phase = 0; phase < phases[p]; phase++) begin
+      string where;
+      if (phase > 0) shift_cfg_phase(p == 0 ? 0.5 * period_ns : period_ns / real'(phases[p]));
+      where = $sformatf("%0.0f MHz phase %0d", 1000.0 / cfg_period_ns, phase);
+      reset_sweep(1, steps[p], where);
+      reset_sweep(0, steps[p], where);
+    end
+    check_all_registers($sformatf("(after the resets at %0.0f MHz)", 1000.0 / cfg_period_ns));
+  end
+
+  // a few blocks of one channel, so that the stream is compared too
+  reg_write(ADDR_CHANNEL_ENABLE, 32'h0020);
+  samples_on = 1;
+  enabled = core_cycle;
+  add_burst(5, sample_at_cycle(enabled - 200), sample_at_cycle(enabled + 2000), 1.0625, 150.0);
+  wait_cycles(400);
+endtask
+
+// Channel sets
+
+longint plan_state;
+
+function automatic int plan_draw(int range);
+  plan_state = plan_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+  return int'(plan_state[62:31] % 32'(range));
+endfunction
+
+function automatic void plan_seed();
+  longint seed;
+  if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  plan_state = seed * 64'd7919 + 64'd17;
+  noise_state = seed * 64'd104729 + 64'd3;
+  gap_state = seed * 64'd337 + 64'd5;
+  void'(plan_draw(2));
+endfunction
+
+// Waits until the blocks that start two blocks from now and the holds - 1
+// after them have left chn_, and a random number of steps more
+task automatic hold_blocks(int holds);
+  longint target;
+  target = 16 * (input_steps / 16 + 2 + holds) + latency_steps + 25 + plan_draw(16);
+  while (input_steps < target) @(posedge clk_core);
+endtask
+
+// Every set is held for 4 to 6 blocks with no write near them, and chn_ is
+// compared with the channelizer model throughout: all, none, the partial set,
+// channels 0 to 3, each channel alone, each one's complement and 200 random
+// sets, in random order after the first. Sets 40 to 79 see samples of
+// amplitude 8 and sets 120 to 179 input gaps. Then 60 writes at random times.
+task automatic test_channel_sets();
+  logic [15:0] sets [$];
+  int holds [$];
+  logic [15:0] value;
+  int fewest;
+
+  finding = "channel_sets";
+  plan_seed();
+  bench_start();
+  probe_lanes();
+
+  sets.push_back(16'hFFFF);
+  sets.push_back(16'h0000);
+  sets.push_back(16'h4444);
+  sets.push_back(16'h000F);
+  for (int c = 0; c < 16; c++) sets.push_back(16'h0001 << c);
+  for (int c = 0; c < 16; c++) sets.push_back(~(16'h0001 << c));
+  for (int n = 0; n < 200; n++) begin
+    bit known;
+    do begin
+      value = 16'(plan_draw(65536));
+      known = 0;
+      foreach (sets[m]) if (sets[m] == value) known = 1;
+    end while (known);
+    sets.push_back(value);
+  end
+  // 0xFFFF stays first, so that the first chn_ output fixes the latency
+  for (int n = sets.size() - 1; n > 1; n--) begin
+    int other;
+    other = 1 + plan_draw(n);
+    value = sets[n];
+    sets[n] = sets[other];
+    sets[other] = value;
+  end
+  foreach (sets[n]) holds.push_back(4 + plan_draw(3));
+
+  noise_amplitude = 512;
+  reg_write(ADDR_CHANNEL_ENABLE, 32'hFFFF);
+  samples_on = 1;
+  wait_cycles(16 * 20);
+  if (latency_steps < 0) fail("channel_sets: no chn_ sample 20 blocks into the run with every channel enabled");
+  hold_blocks(holds[0]);
+
+  fewest = 1000;
+  for (int n = 1; n < sets.size(); n++) begin
+    longint shown_before;
+    int blocks;
+    noise_amplitude = (n >= 40 && n < 80) ? 8 : 512;
+    gap_percent = (n >= 120 && n < 180) ? 30 : 0;
+    reg_write(ADDR_CHANNEL_ENABLE, {16'h0, sets[n]});
+    shown_before = chn_compared;
+    hold_blocks(holds[n]);
+    // the blocks held in the set must all have been shown
+    if (sets[n] != 0) begin
+      blocks = int'((chn_compared - shown_before) / popcount({16'h0, sets[n]}));
+      if (blocks < fewest) fewest = blocks;
+      require(blocks >= holds[n], $sformatf("channel_sets: set %04h shown for %0d blocks, held for %0d", sets[n],
+                                            blocks, holds[n]));
+    end
+  end
+
+  for (int n = 0; n < 60; n++) begin
+    logic [15:0] written;
+    gap_percent = (n >= 30) ? 30 : 0;
+    written = 16'(registers.value(REG_CHANNEL_ENABLE));
+    case (plan_draw(4))
+      0: value = written ^ (16'h0001 << plan_draw(16));
+      1: value = ~written;
+      default: value = 16'(plan_draw(65536));
+    endcase
+    reg_write(ADDR_CHANNEL_ENABLE, {16'h0, value});
+    repeat (plan_draw(60)) @(posedge clk_cfg);
+  end
+
+  gap_percent = 0;
+  reg_write(ADDR_CHANNEL_ENABLE, 32'hFFFF);
+  hold_blocks(8);
+  $display("channel_sets: %0d sets held, each shown for %0d blocks or more, %0d valid input steps, latency %0d steps",
+           sets.size(), fewest, input_steps, latency_steps);
+endtask
+
+// Passes that fall due in input gaps
+// One channel and one lane are enabled, so a visit has 16 passes. The input
+// stops for 600 cycles early in a visit, at each of the 16 phases of the
+// channel's slot (the gap's first cycle is the one after chn_ would show
+// channel c + k with every channel enabled), over four channels. At least 3
+// passes must start in each gap, since a pass due while chn_ shows nothing
+// waits for nothing, and chn_ may show a sample only in the gap's first 4
+// cycles.
+task automatic test_passes();
+  int channels [4];
+  int phases [16];
+  int fewest;
+  int most;
+
+  finding = "passes";
+  plan_seed();
+  bench_start();
+  probe_lanes();
+
+  for (int n = 0; n < 4; n++) begin
+    bit taken;
+    do begin
+      channels[n] = plan_draw(16);
+      taken = 0;
+      for (int m = 0; m < n; m++) if (channels[m] == channels[n]) taken = 1;
+    end while (taken);
+  end
+  foreach (phases[k]) phases[k] = k;
+  for (int n = 15; n > 0; n--) begin
+    int other;
+    int held;
+    other = plan_draw(n + 1);
+    held = phases[n];
+    phases[n] = phases[other];
+    phases[other] = held;
+  end
+
+  noise_amplitude = 512;
+  reg_write(ADDR_LANE_ENABLE, 32'h1);
+  reg_write(ADDR_CHANNEL_ENABLE, 32'h1 << channels[0]);
+  samples_on = 1;
+  reg_write(ADDR_CONTROL, 32'h1);
+
+  fewest = 1000;
+  most = 0;
+  for (int n = 0; n < 16; n++) begin
+    int channel;
+    longint visits;
+    longint deadline;
+    longint gap_first;
+    logic [31:0] count_in;
+    logic [31:0] count_out;
+
+    channel = channels[n / 4];
+    // the enable changes right after a pass start, away from any selection
+    if (registers.value(REG_CHANNEL_ENABLE) != 32'h1 << channel) begin
+      wait_pass_quiet();
+      reg_write(ADDR_CHANNEL_ENABLE, 32'h1 << channel);
+    end
+
+    // first pass of a new visit of the channel
+    visits = engine.visits_of[channel];
+    deadline = core_cycle + 8000;
+    while (engine.visits_of[channel] == visits && core_cycle < deadline) @(posedge clk_core);
+    if (engine.visits_of[channel] == visits) begin
+      fail($sformatf("passes: no visit of channel %0d within 8000 cycles", channel));
+      break;
+    end
+
+    // gap at the chosen phase
+    do @(negedge clk_core); while (!(chn_valid === 1'b1 && chn_index == 4'(channel)) && core_cycle < deadline);
+    repeat (phases[n]) @(negedge clk_core);
+    samples_on = 0;
+    gap_first = core_cycle + 1;
+    fork
+      begin
+        while (core_cycle < gap_first + 599) begin
+          @(negedge clk_core);
+          if (chn_valid === 1'b1 && core_cycle >= gap_first + 4)
+            fail($sformatf("passes: channel %0d shown %0d cycles into an input gap", chn_index, core_cycle - gap_first));
+        end
+      end
+    join_none
+    reg_read(ADDR_PASS_COUNT, count_in, "(passes: start of a gap)");
+    wait_until_cycle(gap_first + 560);
+    reg_read(ADDR_PASS_COUNT, count_out, "(passes: end of a gap)");
+    wait_until_cycle(gap_first + 599);
+    samples_on = 1;
+    $display("passes: gap %0d, channel %0d, phase %0d, cycles %0d to %0d: PASS_COUNT %0d to %0d", n, channel,
+             phases[n], gap_first, gap_first + 599, count_in, count_out);
+    if (int'(count_out - count_in) < fewest) fewest = int'(count_out - count_in);
+    if (int'(count_out - count_in) > most) most = int'(count_out - count_in);
+    require(count_out - count_in >= 3,
+            $sformatf("passes: only %0d passes started in the gap at phase %0d of channel %0d, at least 3 expected",
+                      count_out - count_in, phases[n], channel));
+  end
+  wait_cycles(400);
+  $display("passes: 16 gaps of 600 cycles over channels %0d, %0d, %0d and %0d, %0d to %0d passes started in a gap",
+           channels[0], channels[1], channels[2], channels[3], fewest, most);
+endtask
