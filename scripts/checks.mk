@@ -244,7 +244,8 @@ lane-range-bad:
 
 # Bench runs at four and five lanes, each lane count in a build folder of its
 # own. An ECO runs its patched bench on its patched RTL.
-BENCH_RUNS := workload partial idle reset_core reset_cfg registers contention backpressure limits enables reset_port
+BENCH_RUNS := workload partial idle reset_core reset_cfg registers contention backpressure limits enables reset_port \
+	resets channel_sets passes
 BENCH_LANES_TREE := $(if $(ECO_PATCH),BENCH_TREE=$(ECO) ACQ_RTL_FILES="$(DESIGN_FILES)")
 .PHONY: bench-lanes
 bench-lanes: $(if $(ECO_PATCH),$(ECO_DESIGN))
@@ -278,6 +279,25 @@ bench-1.0-fails: $(BUILD)/release-1.0/rtl/acq_cfg_port.sv
 	done; \
 	[ $$status -eq 0 ] && echo "PASS bench-1.0-fails: release 1.0's RTL repeats acknowledged writes at $(BENCH_FAULT_MHZ) MHz"; \
 	exit $$status
+
+# The reset, channel-set and gap runs must each fail on a copy of the RTL
+# with a fault that they are there to find: an access made again after its
+# acknowledge (release 1.0's port, below 30 MHz), held write data cleared by
+# a cfg reset, the FFT pruning by the previous block's set, and a pass start
+# that waits for the channel's slot in an input gap
+BENCH_BAD = $(BUILD)/bench-bad
+.PHONY: resets-bad channel-sets-bad passes-bad
+resets-bad:
+	@status=0; \
+	scripts/bench_bad.sh $(BENCH_BAD) resets $(RELEASE_1.0_PORT) "was made again after its acknowledge" || status=1; \
+	scripts/bench_bad.sh $(BENCH_BAD) resets tests/cases/cfg_port_data_reset.patch "torn between the old and the new value" || status=1; \
+	exit $$status
+
+channel-sets-bad:
+	@scripts/bench_bad.sh $(BENCH_BAD) channel_sets $(FFT_WRONG_PRUNING) "chn_: block"
+
+passes-bad:
+	@scripts/bench_bad.sh $(BENCH_BAD) passes tests/cases/pass_start_empty_slot.patch "passes started in the gap"
 
 # Mutants that survive the bench, each proved to change no output of its unit
 # from reset (scripts/mutants). The invariants that two of them assume are

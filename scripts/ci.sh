@@ -31,6 +31,9 @@ step lane-range make lane-range lane-range-bad
 step cfg-port make cfg-port cfg-port-bad cfg-port-1.0-fails
 step bench-1.0-fails make bench-1.0-fails
 
+# The testbench's reset, channel-set and gap tests on faulty copies of the RTL
+step bench-bad make resets-bad channel-sets-bad passes-bad
+
 # The FFT alone against the reference model, with its known-bad copy
 step fft-bench make fft-bench fft-bench-bad
 
