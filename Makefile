@@ -407,6 +407,23 @@ $(FINAL)/$(DESIGN_TOP).typical.spef: $(OUT_STAMPS)/extract.hash
 
 $(FINAL)/$(DESIGN_TOP).slow.spef $(FINAL)/$(DESIGN_TOP).fast.spef: $(FINAL)/$(DESIGN_TOP).typical.spef ;
 
+# Delays of the final layout for gate-level simulation, one session a
+# corner, with the mean clock arrivals that the port budgets start from
+SDF_CORNERS := slow fast
+SDF_FILES := $(foreach corner,$(SDF_CORNERS),$(FINAL)/$(DESIGN_TOP).$(corner).sdf)
+INPUTS_sdf_slow = $(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).slow.spef flow/sdf.tcl flow/settings.tcl $(SDC) tools/tools.mk
+INPUTS_sdf_fast = $(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).fast.spef flow/sdf.tcl flow/settings.tcl $(SDC) tools/tools.mk
+$(foreach stamp,$(addprefix sdf_,$(SDF_CORNERS)),$(eval $(OUT_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
+
+.PHONY: sdf
+sdf: $(SDF_FILES)
+
+$(FINAL)/$(DESIGN_TOP).%.sdf: $(OUT_STAMPS)/sdf_%.hash
+	@mkdir -p $(OUT_LOGS)
+	$(OUT_ENV) SDF_CORNER=$* $(RUN_LAYOUT) -log $(OUT_LOGS)/sdf_$*.log flow/sdf.tcl > /dev/null || { tail -20 $(OUT_LOGS)/sdf_$*.log; exit 1; }
+
+$(FINAL)/$(DESIGN_TOP).%.arrivals: $(FINAL)/$(DESIGN_TOP).%.sdf ;
+
 $(HANDOFF)/$(DESIGN_TOP).lef: $(OUT_STAMPS)/abstract.hash
 	@mkdir -p $(OUT_LOGS)
 	$(OUT_ENV) $(RUN_LAYOUT) -log $(OUT_LOGS)/abstract.log flow/abstract.tcl > /dev/null || { tail -20 $(OUT_LOGS)/abstract.log; exit 1; }
