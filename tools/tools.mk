@@ -25,3 +25,9 @@ PROVE_NETLISTS_EQUIVALENT = tools/equivalence_netlists.sh
 NOT_EQUIVALENT_STATUS := 1
 
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE_TOOL) --version; poppy --version; openroad -version
+
+# Bench test on a netlist with the delays and timing checks of an SDF:
+# tools/gate_sdf.sh run WORK_DIR NETLIST SDF ARRIVALS min|max TEST [PLUSARGS...],
+# and its probe of two cells with known delays and violations
+SIMULATE_GATES_SDF = tools/gate_sdf.sh run
+PROBE_GATES_SDF = tools/gate_sdf.sh probe
