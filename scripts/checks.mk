@@ -312,3 +312,68 @@ mutant-proofs-bad:
 	done; \
 	[ $$status -eq 0 ] && echo "PASS mutant-proofs-bad: every known-bad mutant ends in a counterexample"; \
 	exit $$status
+
+# Gate-level runs of bench tests on the final netlist, with the routed delays
+# of each corner and the timing checks of the kit's cell and SRAM models.
+# Every violation and bench error is then sorted, and a run passes only when
+# each one is of an expected kind. The probe comes first, because a run whose
+# simulator applies no delays or checks proves nothing.
+GATE_TESTS ?= reset_port reset_cfg reset_core
+GATE_PLUSARGS ?=
+GATE_RUNS := slow:max fast:min
+GATE_SDF := $(OUT)/gate_sdf
+
+.PHONY: gate-sdf gate-sdf-bad
+gate-sdf: $(SDF_FILES)
+	@mkdir -p $(GATE_SDF)
+	@$(PROBE_GATES_SDF) $(GATE_SDF)/probe > $(GATE_SDF)/probe.txt || { cat $(GATE_SDF)/probe.txt; exit 1; }
+	@tail -1 $(GATE_SDF)/probe.txt
+	@status=0; \
+	for test in $(GATE_TESTS); do \
+	    for run in $(GATE_RUNS); do \
+	        corner=$${run%%:*}; work=$(GATE_SDF)/$${test}_$$corner; start=$$(date +%s); \
+	        $(SIMULATE_GATES_SDF) $$work $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).$$corner.sdf \
+	            $(FINAL)/$(DESIGN_TOP).$$corner.arrivals $${run#*:} $$test $(GATE_PLUSARGS) || status=1; \
+	        echo "gate_sdf: $$test at the $$corner corner took $$(( $$(date +%s) - start )) s" | tee $$work/wall.txt; \
+	        python3 scripts/gate_violations.py $$work/events.txt --sdf $(FINAL)/$(DESIGN_TOP).$$corner.sdf \
+	            --netlist $(FINAL)/$(DESIGN_TOP).v --label "$$test, $$corner" > $$work/classes.txt || status=1; \
+	        tail -2 $$work/classes.txt; \
+	    done; \
+	done; \
+	exit $$status
+
+# The probe must fail with every check limit at zero. Its clock-gate violation
+# and the two cases must each make the classifier fail, the first with exactly
+# one fault, at the clock gate.
+GATE_BAD_CASES := gate_clock_gate gate_unparsed
+gate-sdf-bad:
+	@mkdir -p $(GATE_SDF)/bad
+	@status=0; \
+	if $(PROBE_GATES_SDF) $(GATE_SDF)/bad/probe_no_limits tests/cases/gate_probe_no_limits.sdf > $(GATE_SDF)/bad/probe_no_limits.txt; then \
+	    echo "FAIL gate-sdf-bad: the probe passed with no check limits"; status=1; \
+	else \
+	    tail -1 $(GATE_SDF)/bad/probe_no_limits.txt; \
+	fi; \
+	if $(PROBE_GATES_SDF) $(GATE_SDF)/probe > $(GATE_SDF)/probe.txt; then \
+	    tail -1 $(GATE_SDF)/probe.txt; \
+	else \
+	    cat $(GATE_SDF)/probe.txt; status=1; \
+	fi; \
+	if python3 scripts/gate_violations.py $(GATE_SDF)/probe/events.txt --sdf tests/cases/gate_cells.sdf --label probe \
+	    > $(GATE_SDF)/bad/probe.txt 2>&1; then \
+	    echo "FAIL gate-sdf-bad: the classifier passed the probe's clock-gate violation"; status=1; \
+	elif [ "$$(grep -c '^fault' $(GATE_SDF)/bad/probe.txt)" -ne 1 ] || ! grep -q '^fault .* sg13g2_slgcp_1 ' $(GATE_SDF)/bad/probe.txt; then \
+	    echo "FAIL gate-sdf-bad: the classifier did not find exactly the probe's clock-gate fault"; status=1; \
+	else \
+	    grep "^fault" $(GATE_SDF)/bad/probe.txt; tail -1 $(GATE_SDF)/bad/probe.txt; \
+	fi; \
+	for case in $(GATE_BAD_CASES); do \
+	    if python3 scripts/gate_violations.py tests/cases/$$case.txt --sdf tests/cases/gate_cells.sdf --label $$case \
+	        > $(GATE_SDF)/bad/$$case.txt 2>&1; then \
+	        echo "FAIL gate-sdf-bad: the classifier passed tests/cases/$$case.txt"; status=1; \
+	    else \
+	        grep -E "^(fault|unparsed)" $(GATE_SDF)/bad/$$case.txt; tail -1 $(GATE_SDF)/bad/$$case.txt; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS gate-sdf-bad: the probe fails without check limits and passes with them, and the classifier fails on a clock-gate fault and on an unparsed line"; \
+	exit $$status
