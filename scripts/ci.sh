@@ -34,6 +34,10 @@ step bench-1.0-fails make bench-1.0-fails
 # The FFT alone against the reference model, with its known-bad copy
 step fft-bench make fft-bench fft-bench-bad
 
+# The gate-level runs' probe and classifier on their known-bad inputs; the
+# runs themselves need a final layout
+step gate-sdf-bad make gate-sdf-bad
+
 # Every bench run on the RTL built with four and with five lanes
 step bench-lanes make bench-lanes
 
