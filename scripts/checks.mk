@@ -420,7 +420,7 @@ mutant-proofs-bad:
 # Every violation and bench error is then sorted, and a run passes only when
 # each one is of an expected kind. The probe comes first, because a run whose
 # simulator applies no delays or checks proves nothing.
-GATE_TESTS ?= reset_port reset_cfg reset_core
+GATE_TESTS ?= reset_port reset_cfg reset_core resets
 GATE_PLUSARGS ?=
 GATE_RUNS := slow:max fast:min
 GATE_SDF := $(OUT)/gate_sdf
