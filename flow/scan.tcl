@@ -16,6 +16,7 @@ if {$scan_enable eq "NULL"} {
 # its scan master, under its own name and on its own nets.
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[dict exists $scan_equivalents [[$inst getMaster] getName]]} {
         lappend flops $inst
     }

@@ -81,10 +81,11 @@ proc clock_port {net} {
 }
 
 # Flops and their clocks
+# Spare flops stay out of the chains, with their inputs on their ties.
 set flops {}
 set domain [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {$clock ni $scan_clock_ports} {
         error "scan_stitch: [$inst getName] is clocked from '$clock', not from one of $scan_clock_ports"
