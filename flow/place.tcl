@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn
+source [file join [file dirname [info script]] spares.tcl]
 
 # Keep-out margin
 # Global placement lets cells spill a few microns over a blockage's edge (one

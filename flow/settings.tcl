@@ -95,6 +95,32 @@ set topmetal1_spacing 5.0
 set sram_stripe_width 2.2
 set sram_stripe_pitch 20.0
 
+# Spare cells
+# One cluster per grid point over the standard-cell area. The mix follows
+# the cell use of the netlist, and a tie cell drives at most the library's
+# fanout limit of 8.
+set spare_pitch 180.0
+set spare_rows 4
+set spare_search 90.0
+set spare_cluster {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_slgcp_1 1
+    sg13g2_nand2_1 3
+    sg13g2_nor2_1 3
+    sg13g2_inv_1 2
+    sg13g2_a22oi_1 2
+    sg13g2_o21ai_1 2
+    sg13g2_a21oi_1 2
+    sg13g2_xnor2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_mux2_1 1
+    sg13g2_buf_2 1
+}
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+
 # Placement
 set place_density 0.62
 
