@@ -12,9 +12,9 @@ from run_power import (JUDGED, LOADS, PRINTED_MW, RUNS, SCOPE, SUM_TOLERANCE, Po
                        require_file, unit_label, unit_order)
 
 ROOT = Path(__file__).resolve().parents[2]
-COLUMNS = ("clock", "register", "logic", "sram")
-HEADINGS = {"clock": "clock", "register": "regs", "logic": "logic", "sram": "SRAM"}
-NAMES = {"clock": "clock tree", "register": "registers", "logic": "logic", "sram": "SRAM macros"}
+COLUMNS = ("clock", "register", "logic", "spare", "sram")
+HEADINGS = {"clock": "clock", "register": "regs", "logic": "logic", "spare": "spare", "sram": "SRAM"}
+NAMES = {"clock": "clock tree", "register": "registers", "logic": "logic", "spare": "spare cells", "sram": "SRAM macros"}
 MISSING_LIMIT = 0.005
 TOP_GROUPS = 25
 
@@ -44,15 +44,19 @@ class Flop:
 
 
 # Netlist
+# Spare flops have their clock tied low and stay out of the register figures.
 def read_netlist(path):
     instances = set()
     flops = []
     latches = {}
+    spares = {}
     unknown = set()
     for master, name, body in INSTANCE.findall(require_file(path).read_text()):
         name = name.lstrip("\\")
         instances.add(name)
-        if FLOP.match(master):
+        if name.startswith("spare_") and FLOP_LIKE.match(master):
+            spares[master] = spares.get(master, 0) + 1
+        elif FLOP.match(master):
             flops.append(Flop(name, master, dict(PIN.findall(body))))
         elif LATCH.match(master):
             latches[master] = latches.get(master, 0) + 1
@@ -62,7 +66,7 @@ def read_netlist(path):
         raise PowerError(f"{path} has flop masters of unknown pins: {', '.join(sorted(unknown))}")
     if not flops:
         raise PowerError(f"{path} has no flop")
-    return instances, flops, latches
+    return instances, flops, latches, spares
 
 
 def saif_name(net):
@@ -317,7 +321,7 @@ def activity_header(first, width, domains=False):
 def breakdown(arguments):
     design = json.loads(require_file(ROOT / "design.json").read_text())
     period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
-    netlist_instances, flops, latches = read_netlist(arguments.netlist)
+    netlist_instances, flops, latches, spares = read_netlist(arguments.netlist)
     folder = Path(arguments.power)
     corner = arguments.corner
 
@@ -373,6 +377,8 @@ def breakdown(arguments):
     counted = ", ".join(f"{count} {master}" for master, count in sorted(latches.items()))
     lines.append(f"{len(flops)} flops in the netlist ({', '.join(sorted({flop.master for flop in flops}))}),"
                  f" latches not counted: {counted or 'none'}.")
+    spare_flops = ", ".join(f"{count} {master}" for master, count in sorted(spares.items()))
+    lines.append(f"Spare flops, not counted: {spare_flops or 'none'}.")
     lines.append("Cycles are the SAIF DURATION over the core clock period of "
                  f"{period_ns} ns, and clock events are the toggles at the CLK pin's net over 2.")
     for run in RUNS:

@@ -315,6 +315,8 @@ foreach sta_inst [get_cells *] {
     set name [string map {\\ {}} [$inst getName]]
     if {[$master isBlock]} {
         set kind sram
+    } elseif {[string match spare_* $name]} {
+        set kind spare
     } elseif {[string match sg13g2_slgcp_* [$master getName]] || [info exists clock_tree($inst)]} {
         set kind clock
     } elseif {[info exists register($inst)]} {
@@ -322,7 +324,9 @@ foreach sta_inst [get_cells *] {
     } else {
         set kind logic
     }
-    if {[info exists design_cell($inst)]} {
+    if {$kind eq "spare"} {
+        set row [list rest/spare/none $kind layout]
+    } elseif {[info exists design_cell($inst)]} {
         set row [list [expr {[info exists unit($inst)] ? $unit($inst) : "rest/gate/nounit"}] $kind design]
     } else {
         set units [served_units $inst]

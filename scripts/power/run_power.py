@@ -39,6 +39,7 @@ KINDS = {
     "clock": "clock tree: buffers, inverters, gates",
     "register": "registers",
     "logic": "logic",
+    "spare": "spare cells",
 }
 # Lines of the cells that serve no single unit, by role and by where their
 # loads lie. A load of no unit is, for example, an output port fed straight
@@ -54,6 +55,7 @@ ROLES = {
     "antenna": "antenna diodes",
     "filler": "fill and decap cells",
     "gate": "synthesis gates",
+    "spare": "spare cells",
 }
 REACHES = {"several": "serving several units", "nounit": "serving no unit", "none": "without loads"}
 ORIGINS = ("design", "layout")
@@ -345,7 +347,7 @@ def unit_label(unit):
     if not unit.startswith("rest/"):
         return unit
     _, role, reach = unit.split("/")
-    if role in ("antenna", "filler") and reach == "none":
+    if role in ("antenna", "filler", "spare") and reach == "none":
         return ROLES[role]
     return f"{ROLES[role]} {REACHES[reach]}"
 
