@@ -3,8 +3,10 @@
 
 Usage: gated_flops.py NETLIST [MIN_PERCENT]
 A flop counts as gated when its clock net is driven by a clock gate's output,
-directly or through clock buffers and inverters. Exits 1 below MIN_PERCENT
-(default 90) and 2 when the netlist holds no flop or cannot be read.
+directly or through clock buffers and inverters. Spare flops (spare_*) hold
+their clock low and are listed beside the count, not in it. Exits 1 below
+MIN_PERCENT (default 90) and 2 when the netlist holds no functional flop or
+cannot be read.
 """
 
 import re
@@ -29,9 +31,12 @@ def main():
 
     driver = {}
     flops = []
+    spares = []
     for master, name, body in INSTANCE.findall(text):
         pins = dict(PIN.findall(body))
-        if FLOP.match(master):
+        if FLOP.match(master) and name.lstrip("\\").startswith("spare_"):
+            spares.append(name)
+        elif FLOP.match(master):
             flops.append((name, pins.get("CLK", "")))
         elif GATE.match(master):
             driver[pins.get("GCLK", "")] = ("gate", None)
@@ -60,6 +65,7 @@ def main():
         verdict, share, len(flops), limit, len(free)))
     for name in free[:40]:
         print("  free: " + name)
+    print("  spare flops, not counted: {} {}".format(len(spares), " ".join(name.lstrip("\\") for name in spares)))
     sys.exit(0 if verdict == "PASS" else 1)
 
 
