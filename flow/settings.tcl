@@ -102,6 +102,7 @@ set sram_stripe_pitch 20.0
 set spare_pitch 180.0
 set spare_rows 4
 set spare_search 90.0
+set spare_spread 120.0
 set spare_cluster {
     sg13g2_sdfrbpq_1 2
     sg13g2_slgcp_1 1
@@ -120,6 +121,8 @@ set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
+set spare_reach 140.0
+set spare_reach_closed 300.0
 
 # Placement
 set place_density 0.62

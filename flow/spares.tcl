@@ -10,7 +10,6 @@ set block [stage_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set pitch [db_units $spare_pitch]
-set reach [db_units $spare_search]
 
 # Areas no cluster may touch
 set closed {}
@@ -95,7 +94,7 @@ set low_pins 0
 set high_pins 0
 foreach cell $cells {
     foreach mterm [[lindex $cell 0] getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] in $spare_high_pins} {
             incr high_pins
         } else {
@@ -144,8 +143,8 @@ proc on_rows {x y} {
 }
 
 # Free places near a grid point, nearest first
-proc cluster_place {target_x target_y} {
-    global rows reach site_width row_height cluster_width cluster_height closed core
+proc cluster_place {target_x target_y reach} {
+    global rows site_width row_height cluster_width cluster_height closed core
     set candidates {}
     set low_y [expr {$target_y - $cluster_height / 2 - $reach}]
     set high_y [expr {$target_y - $cluster_height / 2 + $reach}]
@@ -173,82 +172,113 @@ proc cluster_place {target_x target_y} {
 
 # Clusters
 set report [open $report_dir/spares.rpt w]
-puts $report "# cluster x y (um, lower left) cells"
+puts $report "# cluster, x and y of the lower left corner (um), cells, centre to grid point (um)"
 set clusters 0
 set skipped {}
 set count 0
+set centres {}
+
+# Grid points
+# Points under a macro come last and may look a whole pitch away, which
+# finds the narrow strips beside the macros. Such a cluster is kept only
+# where no other lies within the spread, so that none doubles up.
+set open_points {}
+set covered_points {}
 for {set grid_y [expr {[$core yMin] + $pitch / 2}]} {$grid_y < [$core yMax]} {incr grid_y $pitch} {
     for {set grid_x [expr {[$core xMin] + $pitch / 2}]} {$grid_x < [$core xMax]} {incr grid_x $pitch} {
-        if {[inside $grid_x $grid_y $macros] || [inside $grid_x $grid_y $keepouts]} continue
-        set place [cluster_place $grid_x $grid_y]
-        if {$place eq ""} {
-            lappend skipped [format "%.0f,%.0f" [microns $grid_x] [microns $grid_y]]
-            continue
+        if {[inside $grid_x $grid_y $keepouts]} continue
+        if {[inside $grid_x $grid_y $macros]} {
+            lappend covered_points [list $grid_x $grid_y $pitch [db_units $spare_spread]]
+        } else {
+            lappend open_points [list $grid_x $grid_y [db_units $spare_search] 0]
         }
-        lassign $place x y
-        set name [format "spare_%02d" $clusters]
-        lappend closed [list [expr {$x - 2 * $site_width}] $y [expr {$x + $cluster_width + 2 * $site_width}] [expr {$y + $cluster_height}]]
-
-        # Cells row by row, each in its row's orientation
-        set placed {}
-        for {set row 0} {$row < $spare_rows} {incr row} {
-            set row_y [expr {$y + $row * $row_height}]
-            foreach segment [dict get $rows $row_y] {
-                lassign $segment left right orient
-                if {$x >= $left && $x + $cluster_width <= $right} break
-            }
-            set cell_x $x
-            foreach cell [lindex $layout $row] {
-                lassign $cell master kind width
-                set inst [odb::dbInst_create $block $master ${name}_$kind]
-                $inst setOrient $orient
-                $inst setLocation $cell_x $row_y
-                $inst setPlacementStatus FIRM
-                lappend placed $inst
-                incr cell_x $width
-                incr count
-            }
-        }
-
-        # Tie nets, each up to the fanout limit
-        set drivers [dict create low {} high {}]
-        foreach inst $placed {
-            set master_name [[$inst getMaster] getName]
-            if {$master_name eq [lindex $spare_tie_low 0]} {
-                dict lappend drivers low [$inst findITerm [lindex $spare_tie_low 1]]
-            } elseif {$master_name eq [lindex $spare_tie_high 0]} {
-                dict lappend drivers high [$inst findITerm [lindex $spare_tie_high 1]]
-            }
-        }
-        set loads [dict create low {} high {}]
-        foreach inst $placed {
-            foreach iterm [$inst getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-                dict lappend loads [expr {[$mterm getName] in $spare_high_pins ? "high" : "low"}] $iterm
-            }
-        }
-        foreach level {low high} {
-            set index 0
-            foreach driver [dict get $drivers $level] {
-                set net [odb::dbNet_create $block ${name}_${level}$index]
-                $driver connect $net
-                foreach iterm [lrange [dict get $loads $level] [expr {$index * $spare_tie_fanout}] \
-                        [expr {($index + 1) * $spare_tie_fanout - 1}]] {
-                    $iterm connect $net
-                }
-                $net setDoNotTouch 1
-                incr index
-            }
-        }
-
-        # Repair must leave the ties as they are, or it would buffer them
-        foreach inst $placed {
-            $inst setDoNotTouch 1
-        }
-        puts $report [format "%s %.2f %.2f %d" $name [microns $x] [microns $y] [llength $placed]]
-        incr clusters
     }
+}
+
+foreach point [concat $open_points $covered_points] {
+    lassign $point grid_x grid_y reach spread
+    set place [cluster_place $grid_x $grid_y $reach]
+    set crowded 0
+    if {$place ne ""} {
+        set centre_x [expr {[lindex $place 0] + $cluster_width / 2}]
+        set centre_y [expr {[lindex $place 1] + $cluster_height / 2}]
+        foreach centre $centres {
+            if {hypot($centre_x - [lindex $centre 0], $centre_y - [lindex $centre 1]) < $spread} {
+                set crowded 1
+            }
+        }
+    }
+    if {$place eq "" || $crowded} {
+        if {$spread == 0} {
+            lappend skipped [format "%.0f,%.0f" [microns $grid_x] [microns $grid_y]]
+        }
+        continue
+    }
+    lappend centres [list $centre_x $centre_y]
+    lassign $place x y
+    set name [format "spare_%02d" $clusters]
+    lappend closed [list [expr {$x - 2 * $site_width}] $y [expr {$x + $cluster_width + 2 * $site_width}] [expr {$y + $cluster_height}]]
+
+    # Cells row by row, each in its row's orientation
+    set placed {}
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        set row_y [expr {$y + $row * $row_height}]
+        foreach segment [dict get $rows $row_y] {
+            lassign $segment left right orient
+            if {$x >= $left && $x + $cluster_width <= $right} break
+        }
+        set cell_x $x
+        foreach cell [lindex $layout $row] {
+            lassign $cell master kind width
+            set inst [odb::dbInst_create $block $master ${name}_$kind]
+            $inst setOrient $orient
+            $inst setLocation $cell_x $row_y
+            $inst setPlacementStatus FIRM
+            lappend placed $inst
+            incr cell_x $width
+            incr count
+        }
+    }
+
+    # Tie nets, each up to the fanout limit
+    set drivers [dict create low {} high {}]
+    foreach inst $placed {
+        set master_name [[$inst getMaster] getName]
+        if {$master_name eq [lindex $spare_tie_low 0]} {
+            dict lappend drivers low [$inst findITerm [lindex $spare_tie_low 1]]
+        } elseif {$master_name eq [lindex $spare_tie_high 0]} {
+            dict lappend drivers high [$inst findITerm [lindex $spare_tie_high 1]]
+        }
+    }
+    set loads [dict create low {} high {}]
+    foreach inst $placed {
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+            dict lappend loads [expr {[$mterm getName] in $spare_high_pins ? "high" : "low"}] $iterm
+        }
+    }
+    foreach level {low high} {
+        set index 0
+        foreach driver [dict get $drivers $level] {
+            set net [odb::dbNet_create $block ${name}_${level}$index]
+            $driver connect $net
+            foreach iterm [lrange [dict get $loads $level] [expr {$index * $spare_tie_fanout}] \
+                    [expr {($index + 1) * $spare_tie_fanout - 1}]] {
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+            incr index
+        }
+    }
+
+    # Repair must leave the ties as they are, or it would buffer them
+    foreach inst $placed {
+        $inst setDoNotTouch 1
+    }
+    puts $report [format "%s %.2f %.2f %d %.1f" $name [microns $x] [microns $y] [llength $placed] \
+        [microns [expr {hypot($centre_x - $grid_x, $centre_y - $grid_y)}]]]
+    incr clusters
 }
 
 # Supplies
@@ -266,7 +296,6 @@ if {$unpowered > 0} {
     error "spares: $unpowered supply pins of spare cells are left unconnected"
 }
 
-set cluster_area [expr {[microns $cluster_width] * [microns $cluster_height]}]
 puts $report [format "clusters %d, cells %d, cluster %.2f x %.2f um" $clusters $count \
     [microns $cluster_width] [microns $cluster_height]]
 puts $report "grid points without room: $skipped"
