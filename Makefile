@@ -84,7 +84,7 @@ INPUTS_detail_place = $(BUILD)/repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 INPUTS_cts = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
 INPUTS_global_route = $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 INPUTS_detail_route = $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-INPUTS_finish = $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON)
+INPUTS_finish = $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl flow/spare_report.tcl $(FLOW_COMMON)
 INPUTS_gds = $(FINAL)/$(DESIGN_TOP).def flow/gds_merge.py flow/settings.tcl
 INPUTS_picture = $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl
 INPUTS_timing = $(BUILD)/detail_place.odb flow/timing.tcl $(FLOW_COMMON)
@@ -282,7 +282,7 @@ INPUTS_eco_netlist = $(ECO_START) $(ECO)/cones.tcl flow/eco_netlist.tcl $(FLOW_C
 INPUTS_eco_place = $(ECO)/eco_netlist.odb flow/eco_place.tcl $(FLOW_COMMON)
 INPUTS_eco_scan = $(ECO)/eco_place.odb $(REPORTS)/scan_chains.rpt flow/eco_scan.tcl $(FLOW_COMMON)
 INPUTS_eco_route = $(ECO)/eco_scan.odb flow/eco_route.tcl $(FLOW_COMMON)
-INPUTS_eco_finish = $(ECO)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(FLOW_COMMON)
+INPUTS_eco_finish = $(ECO)/detail_route.odb flow/finish.tcl flow/clock_report.tcl flow/spare_report.tcl $(FLOW_COMMON)
 ECO_STAMPED := eco_sources eco_synth eco_cones eco_netlist eco_place eco_scan eco_route eco_finish
 $(eval $(call hash_rule,$(ECO_STAMPS)))
 $(foreach stamp,$(ECO_STAMPED),$(eval $(ECO_STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] spare_report.tcl]
 
 set ::clock_tree_built 1
 load_stage detail_route {func shift}
@@ -25,3 +26,4 @@ check_antennas -report_file $report_dir/final_antennas.rpt
 extract_parasitics -ext_model_file $rc_rules -for_timing
 report_stage_timing $report_dir/final_timing.rpt
 report_clock_tree $report_dir/clocks_final.rpt
+report_spares $report_dir/final_spares.rpt
