@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -31,6 +32,17 @@ def describe(name, design):
         if name == suffix or name == design + suffix:
             return VIEWS[suffix]
     raise SystemExit(f"FAIL manifest: no description for {name}")
+
+
+def spare_line(netlist):
+    text = netlist.read_text()
+    if not re.search(r"^\s*module\b", text, re.M):
+        raise SystemExit(f"FAIL manifest: {netlist} holds no module")
+    names = re.findall(r"^\s*sg13g2_\w+\s+\\?(spare_\d+)_\w+\s*\(", text, re.M)
+    if not names:
+        return "Spare cells: none."
+    return (f"Spare cells: {len(names)} (spare_*) in {len(set(names))} clusters, inputs tied and outputs open;"
+            " the power report lists them apart.")
 
 
 def git(*arguments):
@@ -79,6 +91,7 @@ def main():
         f"{arguments.design}.sdc is read with SIGNOFF_MODE set to func or shift and needs the sign-off",
         f"command's SDC procedures. {arguments.design}.func.sdc and {arguments.design}.shift.sdc need neither.",
         "The power report marks the figures that rest on the SRAM models as estimates.",
+        spare_line(folder / f"{arguments.design}.v"),
         "",
         f"{'sha256':<66}{'file':<20}view",
         *rows,
