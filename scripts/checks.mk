@@ -8,12 +8,13 @@ ECO_CONFIG ?= acq-$(ECO_NAME)
 SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),acq)
 SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
-.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final power-breakdown
+.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final check-spares \
+	check-spares-bad power power-final power-breakdown
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
-	four-state reset-domains gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
+	four-state reset-domains gated-flops power-final power-targets clock-domains check-floorplan-final check-spares readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -145,6 +146,30 @@ check-floorplan-final:
 	status=$$?; \
 	grep -E "^(FAIL|PASS)" $(OUT_LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
 	exit $$status
+
+# Spare cells of the final DEF: the mix, ties, closed areas, chains and the
+# distance from every register to its nearest cluster
+check-spares:
+	@mkdir -p $(OUT_LOGS)
+	@CHECK_DEF=$(FINAL)/acq.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_spares.log scripts/check_spares.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS)" $(OUT_LOGS)/check_spares.log || { echo "FAIL spares: no verdict (see $(OUT_LOGS)/check_spares.log)"; status=1; }; \
+	exit $$status
+
+# The spare check must fail on a copy with a spare in the keep-out, an input
+# cut from its tie and an output on a port's net
+check-spares-bad:
+	@mkdir -p $(OUT)/tests $(OUT_LOGS)
+	CHECK_DEF=$(FINAL)/acq.def BAD_DEF=$(OUT)/tests/spare_damage.def \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/spare_damage.log tests/cases/spare_damage.tcl > /dev/null
+	@if CHECK_DEF=$(OUT)/tests/spare_damage.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_spares_bad.log scripts/check_spares.tcl > /dev/null; then \
+	    echo "FAIL check-spares-bad: the spare check passed a damaged copy"; exit 1; fi
+	@grep -E "^FAIL" $(OUT_LOGS)/check_spares_bad.log
+	@n=$$(grep -cE "^FAIL spare_(regions|ties|outputs):" $(OUT_LOGS)/check_spares_bad.log); \
+	if [ "$$n" -ne 3 ]; then echo "FAIL check-spares-bad: $$n of the three damages found"; exit 1; fi
+	@echo "PASS check-spares-bad: the spare check finds every damage"
 
 # Power at idle and partial load against full load, from the testbench runs,
 # judged at the slow corner. The placed netlist has parasitics estimated from
