@@ -1,10 +1,10 @@
 # Spare cell clusters, fixed before global placement
 #
 # A cluster is laid at each point of a square grid over the core, on the
-# nearest free rows outside the keep-out, the macros with their halos, the
-# register port band and the strips at the SRAMs' pin edges. Every input is
-# tied through the cluster's own tie cells and every output stays open, so a
-# metal-only change can take any of them over.
+# nearest free rows outside the keep-out, the macros with their halos and
+# the strips at the SRAMs' pin edges. Every input is tied through the
+# cluster's own tie cells and every output stays open, so a metal-only change
+# can take any of them over.
 
 set block [stage_block]
 set db [ord::get_db]
@@ -12,15 +12,16 @@ set core [$block getCoreArea]
 set pitch [db_units $spare_pitch]
 
 # Areas no cluster may touch
+# The register port band's density cap is no bar: a cluster there serves
+# the port's registers, which have no other cluster within 600 um.
 set closed {}
 set keepouts {}
 foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0} continue
     set box [$blockage getBBox]
-    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$blockage getMaxDensity] == 0.0} {
-        lappend keepouts [lindex $closed end]
-    }
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set closed $keepouts
 set halo_x [db_units $macro_halo]
 set halo_y [db_units $row_halo_y]
 set channel [db_units $buffer_channel]
