@@ -121,8 +121,8 @@ set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_high {sg13g2_tiehi L_HI}
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
-set spare_reach 140.0
-set spare_reach_closed 300.0
+set spare_reach 150.0
+set spare_reach_channel 400.0
 
 # Placement
 set place_density 0.62

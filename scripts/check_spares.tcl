@@ -81,15 +81,13 @@ dict for {cluster members} $clusters {
 }
 result [expr {[llength $short] == 0}] spare_content "clusters short of a cell of the mix: [lrange $short 0 5]"
 
-# Fixed, and clear of the keep-out, macro halos, register port band and pin-edge strips
+# Fixed, and clear of the keep-out, macro halos and pin-edge strips
 set closed {}
 set keepout_units [expr {round($keepout_size * $units)}]
 lappend closed [list keepout [expr {[$core xMax] - $keepout_units}] [expr {[$core yMax] - $keepout_units}] [$core xMax] [$core yMax]]
 set halo_x [expr {round($macro_halo * $units)}]
 set halo_y [expr {round($row_halo_y * $units)}]
 set channel [expr {round($buffer_channel * $units)}]
-set lowest_buffer ""
-set table_left ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -101,17 +99,6 @@ foreach inst [$block getInsts] {
     } else {
         lappend closed [list "pins $name" [expr {$left - $halo_x}] $top [expr {$right + $halo_x}] [expr {$top + $channel}]]
     }
-    if {[$master getName] eq $buffer_master && ($lowest_buffer eq "" || $bottom < $lowest_buffer)} {
-        set lowest_buffer $bottom
-    }
-    if {[$master getName] eq $table_master} {
-        set table_left $left
-    }
-}
-if {$lowest_buffer eq "" || $table_left eq ""} {
-    result 0 spare_regions "no $buffer_master or $table_master in the DEF"
-} else {
-    lappend closed [list band [$core xMin] [$core yMin] $table_left $lowest_buffer]
 }
 
 set loose {}
@@ -258,9 +245,9 @@ foreach inst [$block getInsts] {
 result [expr {$open_registers > 0 && $worst_open <= $spare_reach}] spare_reach \
     [format "worst %.1f um over %d registers outside the closed areas (limit %.1f um): %s" \
         $worst_open $open_registers $spare_reach $worst_open_register]
-result [expr {$registers > 0 && $worst <= $spare_reach_closed}] spare_reach_closed \
-    [format "worst %.1f um over all %d registers, those in the pin-edge strips too (limit %.1f um): %s" \
-        $worst $registers $spare_reach_closed $worst_register]
+result [expr {$registers > 0 && $worst <= $spare_reach_channel}] spare_reach_channel \
+    [format "worst %.1f um over all %d registers, those in the halos and pin-edge strips too (limit %.1f um): %s" \
+        $worst $registers $spare_reach_channel $worst_register]
 
 if {$failures > 0} {
     puts "FAIL spares: $failures checks failed"

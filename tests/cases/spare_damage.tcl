@@ -23,7 +23,9 @@ foreach inst [list $moved $cut $driving] {
     $inst setDoNotTouch 0
 }
 
+$moved setPlacementStatus PLACED
 $moved setLocation [expr {[$core xMax] - round($keepout_size / 2 * $units)}] [expr {[$core yMax] - round($keepout_size / 2 * $units)}]
+$moved setPlacementStatus FIRM
 [$cut findITerm RESET_B] disconnect
 [$driving findITerm Y] connect [[$block findBTerm chn_valid] getNet]
 puts "moved [$moved getName], cut [$cut getName]/RESET_B, tied [$driving getName]/Y to chn_valid"
