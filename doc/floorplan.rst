@@ -146,6 +146,173 @@ assumed to cross the block every 150 um, and the block is fed where they cross
 its TopMetal1 straps. Those crossings are the sign-off power sources, and the
 3% static drop limit is the block's own, from them to its cells.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells so that a later fix can be made
+in the metal layers alone (see the metal-only section of ``eco/README.rst``).
+Every spare is named ``spare_NN_KIND``, with ``NN`` the cluster, and is fixed
+before global placement, so the placer works around it. Each input is tied
+to a tie cell of its own cluster and each output is open. For the flops this
+means clock low and ``RESET_B`` high, and the scan steps pass over every
+``spare_*`` cell, so no spare joins a chain.
+
+Mix
+~~~
+
+The mix follows the cell use of the synthesized netlist. Its 29,396
+combinational cells fall into these families, and a cluster takes the
+families in roughly the same proportion, all at the smallest drive because
+most of the netlist uses ``_1`` cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - cells in the netlist
+     - share
+     - cells in a cluster
+   * - AND-OR (``a21oi``, ``a22oi``, ``a221oi``, ``a21o``)
+     - 6,993
+     - 24%
+     - 2 ``a22oi_1``, 2 ``a21oi_1``
+   * - NOR
+     - 5,559
+     - 19%
+     - 3 ``nor2_1``
+   * - NAND
+     - 5,094
+     - 17%
+     - 3 ``nand2_1``
+   * - OR-AND (``o21ai``)
+     - 3,309
+     - 11%
+     - 2 ``o21ai_1``
+   * - inverter
+     - 3,189
+     - 11%
+     - 2 ``inv_1``
+   * - XOR and XNOR
+     - 3,168
+     - 11%
+     - 1 ``xor2_1``, 1 ``xnor2_1``
+   * - AND and OR
+     - 1,168
+     - 4%
+     - none, a NAND or NOR with an inverter serves
+   * - buffer
+     - 913
+     - 3%
+     - 1 ``buf_2``
+   * - multiplexer
+     - 3
+     - 0%
+     - 1 ``mux2_1``
+
+The multiplexer is there although synthesis hardly uses it, because a
+changed select is the most common fix and would otherwise take three gates.
+The buffer is a ``buf_2`` so that it can drive a rerouted net of a few
+hundred microns. Every one of the 5,524 registers is a reset flop that scan
+insertion turns into ``sg13g2_sdfrbpq_1``, so a cluster has two of those,
+with ``SCE`` and ``SCD`` tied low. One ``sg13g2_slgcp_1``, the clock gate of
+the 237 gates in the netlist, lets a fix add a gated register bank.
+
+The 21 cells have 53 inputs to tie low and 2 to tie high. A tie cell drives
+at most the library's fanout limit of 8, which takes 7 ``sg13g2_tielo`` and
+1 ``sg13g2_tiehi``. The 29 cells are dealt to 4 rows, widest first, and the
+cluster is 25.92 by 15.12 um, with 384.7 um2 of cells (326.6 um2 of spares
+and 58.1 um2 of ties).
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The spare area is held to 1 to 2% of the logic's cell area. After repair
+and the clock tree the logic holds 690,138 um2, so the budget is 6,900 to
+13,800 um2, or 18 to 36 clusters. The clusters stand on a square grid over
+the core, and the standard-cell area (the core less the macros, their halos
+and the keep-out) is about 1.12 mm2, so a pitch ``p`` gives roughly
+``1.12 mm2 / p^2`` clusters. The finest pitch inside the budget is 180 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch (um)
+     - clusters (about)
+     - share of logic area
+     - farthest open point from a grid point (um)
+   * - 150
+     - 50
+     - 2.8%
+     - 106
+   * - 180
+     - 35
+     - 1.9%
+     - 127
+   * - 220
+     - 23
+     - 1.3%
+     - 156
+
+The grid has 9 by 7 points, starting half a pitch in from the core's lower
+left corner. ``flow/spares.tcl`` finds a place for each point by querying the
+rows: it takes the free spot on whole rows nearest the point, within 90 um,
+clear of the keep-out, every macro with its halo, the 60 um strips at the
+SRAMs' pin edges and cells already placed. A point that lies under a macro
+looks up to a full pitch away, which finds the register port band under the
+west column, and its cluster is kept only where no other lies within 120 um.
+In the final layout this gives 36 clusters with 1,044 cells:
+
+- 31 clusters within 2.2 um of their grid point,
+- 1 cluster 73 um east of the point at the east end of channel B, beside
+  buffers 2 and 3,
+- 4 clusters in the register port band, 45 um south of points under buffer
+  0,
+- no cluster for the 4 points in the keep-out, for the 3 other points in
+  channel B, which find no free rows within 90 um, and for the other 20
+  points under the macros, which find a cluster within 120 um or no room.
+
+Distance to registers
+~~~~~~~~~~~~~~~~~~~~~
+
+On a full square grid every point lies within ``p / sqrt(2)`` = 127 um of a
+grid point. The clusters off their grid points stretch this a little, and
+the worst register in the final layout is 141 um from the centre of its
+nearest cluster. The stated distance is therefore:
+
+- 150 um for every register outside the macro halos and pin-edge strips,
+- 400 um for a register in a pin-edge strip, where no cluster may go. The
+  worst of those, in channel B, is 388 um away, because its nearest cluster
+  lies beyond a 220 um SRAM.
+
+``make check-spares`` measures both on the final DEF.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The final stage writes ``final_spares.rpt``, which counts the spares apart
+from the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (um2)
+     - leakage at the slow corner (uW)
+   * - logic
+     - 40,960
+     - 690,138
+     - 38.85
+   * - spare
+     - 1,044
+     - 13,848
+     - 0.45
+
+The spares take 2.01% of the logic's cell area (1.70% without their tie
+cells) and 1.15% of the standard-cell leakage.
+Utilization, as placed cells and macros over the core, is 72.84% with the
+spares and 72.12% without them.
+
 Clocking
 --------
 
