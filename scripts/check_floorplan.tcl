@@ -329,8 +329,17 @@ proc reaches_port {net port} {
     }
     return 0
 }
+# Spare flops stay off the chains with their scan enable tied low, which
+# the spare check judges
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {$name in $scan_masters} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[dict exists $scan_equivalents $name]} {
         lappend plain [$inst getName]
     } elseif {$name in $scan_masters} {
@@ -341,7 +350,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result [expr {[llength $plain] == 0 && $flops > 0}] scan_flops "$flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+result [expr {[llength $plain] == 0 && $flops > 0}] scan_flops \
+    "$flops scan flops, [llength $plain] plain flops [lrange $plain 0 4], $spare_flops spare flops apart"
 result [expr {[llength $loose] == 0}] scan_enable "[llength $loose] scan flops not enabled from $scan_enable_port [lrange $loose 0 4]"
 
 # Scan chains
