@@ -104,14 +104,16 @@ reset-domains: $(OUT_NETLIST)
 
 # The check must fail on the synthesized copy of an RTL patch that lets the
 # raw acknowledge level reach the request level, naming that one crossing,
-# and on the list with an entry that matches nothing
+# on the list with an entry that matches nothing, and on the stitched netlist
+# with a spare's output read
 RDC_BAD := $(BUILD)/rdc-bad
 RDC_BAD_PATCH := tests/cases/rdc_unlisted_crossing.patch
 RDC_BAD_SUMMARY := FAIL reset-domains unlisted-crossing: 1 unlisted crossings (first: core u_cfg_port.ack_level -> cfg u_cfg_port.request_level D); see
 RDC_STALE_ENTRY := tests/cases/rdc_stale_entry.toml
 RDC_STALE_SUMMARY := FAIL reset-domains stale-entry: 1 entries match no crossing (first: u_cfg_port.cfg_ack -> u_cfg_port.u_request_sync.sync_stage1); see
+RDC_SPARE_SUMMARY := FAIL reset-domains spare-load: 1 errors (first: spare_00_sdfrbpq0: spare drives spare_00_q)
 
-reset-domains-bad: $(NETLIST)
+reset-domains-bad: $(NETLIST) $(BUILD)/scan_stitch.v
 	@rm -rf $(RDC_BAD)
 	@mkdir -p $(RDC_BAD)/synth
 	@cp -r rtl $(RDC_BAD)/
@@ -132,7 +134,14 @@ reset-domains-bad: $(NETLIST)
 	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed an entry that matches nothing"; exit 1; fi; \
 	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_STALE_SUMMARY)" $(RDC_BAD)/stale_entry.out; then \
 	    echo "FAIL reset-domains-bad: the check failed on the stale entry for another reason"; exit 1; fi
-	@echo "PASS reset-domains-bad: the check fails on an unlisted crossing and on an entry that matches nothing"
+	@python3 tests/cases/rdc_spare_load.py $(BUILD)/scan_stitch.v $(RDC_BAD)/spare_load.v
+	@$(RDC_CHECK) --crossings $(RDC_LIST) --netlist $(RDC_BAD)/spare_load.v --label spare-load \
+	    --report $(RDC_BAD)/spare_load.txt > $(RDC_BAD)/spare_load.out; \
+	status=$$?; cat $(RDC_BAD)/spare_load.out; \
+	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed a spare whose output is read"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_SPARE_SUMMARY)" $(RDC_BAD)/spare_load.out; then \
+	    echo "FAIL reset-domains-bad: the check failed on the spare load for another reason"; exit 1; fi
+	@echo "PASS reset-domains-bad: the check fails on an unlisted crossing, on an entry that matches nothing and on a spare whose output is read"
 
 # Share of flops behind clock gates in the final netlist
 gated-flops:

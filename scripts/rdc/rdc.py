@@ -19,6 +19,9 @@ def pattern(text):
     return re.compile("".join(".*" if char == "*" else re.escape(char) for char in text) + r"\Z")
 
 
+SPARE = re.compile(r"^\\?spare_[0-9]+_")
+
+
 def register_name(instance):
     return instance.split("$", 1)[0]
 
@@ -189,7 +192,16 @@ class Check:
         self.errors = []
         self.notes = []
         self.groups = list(config["resets"]) + ["none"]
+        self.spares = 0
         for index, (cell, pins) in enumerate(design.bound):
+            if cell.kind in ("ff", "latch", "gate") and SPARE.match(design.instances[index].name):
+                # A spare register or gate has its clock tied off, and is left
+                # out only while none of its outputs is read
+                self.spares += 1
+                for pin, net in pins.items():
+                    if cell.directions.get(pin) == "output" and design.loads.get(net):
+                        self.error("{}: spare drives {}".format(design.instances[index].name, net))
+                continue
             if cell.kind in ("ff", "latch", "gate", "macro"):
                 register = Register(index, design.instances[index], cell)
                 self.registers.append(register)
@@ -610,6 +622,8 @@ def write_report(path, label, netlist_path, check, rows, unlisted, stale, matche
         out.write("Registers by clock\n")
         for clock, count in sorted(clocks.items()):
             out.write("  {:18} {}\n".format(clock or "(none)", count))
+        if check.spares:
+            out.write("Spare registers and gates left out (spare_*, no output read): {}\n".format(check.spares))
         if check.excluded_ports:
             out.write("Outputs left out: {}\n".format(
                 ", ".join("{} ({} bits)".format(port, count) for port, count in sorted(check.excluded_ports.items()))))
