@@ -23,7 +23,9 @@ def fail(message):
 
 
 def scan_flops(netlist):
-    return {name for master, name in INSTANCE.findall(open(netlist).read()) if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains
+    return {name for master, name in INSTANCE.findall(open(netlist).read())
+            if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
 
 def chain_lengths(report, flops):
