@@ -30,7 +30,16 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [string trim [utl::redirectStringEnd]]
 set lines [lsearch -all -inline -not -exact [split $messages \n] ""]
-result [expr {[llength $lines] == 0}] constrained "[llength $lines] lines from check_setup [join [lrange $lines 0 6] {; }]"
+
+# Spare flops have their clock tied low, so they are unclocked on purpose.
+# Their pins leave the list, and so does the count line when it names
+# exactly those.
+set spare_clocks [lsearch -all -inline -regexp $lines {^\s*spare_[0-9]+_\w+/CLK$}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_[0-9]+_\w+/CLK$}]
+set lines [lsearch -all -inline -not -exact $lines \
+    "Warning: There are [llength $spare_clocks] unclocked register/latch pins."]
+result [expr {[llength $lines] == 0}] constrained \
+    "[llength $lines] lines from check_setup [join [lrange $lines 0 6] {; }], [llength $spare_clocks] spare clock pins tied low"
 
 # Every supply pin is on its net
 set loose {}
