@@ -8,12 +8,13 @@ ECO_CONFIG ?= acq-$(ECO_NAME)
 SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),acq)
 SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
-.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final power power-final power-breakdown
+.PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final check-spares \
+	check-spares-bad power power-final power-breakdown
 
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
-	four-state reset-domains reset-races gated-flops power-final power-targets clock-domains check-floorplan-final readback pin-access
+	four-state reset-domains reset-races gated-flops power-final power-targets clock-domains check-floorplan-final check-spares readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -134,14 +135,16 @@ reset-domains: $(OUT_NETLIST)
 
 # The check must fail on the synthesized copy of an RTL patch that lets the
 # raw acknowledge level reach the request level, naming that one crossing,
-# and on the list with an entry that matches nothing
+# on the list with an entry that matches nothing, and on the stitched netlist
+# with a spare's output read
 RDC_BAD := $(BUILD)/rdc-bad
 RDC_BAD_PATCH := tests/cases/rdc_unlisted_crossing.patch
 RDC_BAD_SUMMARY := FAIL reset-domains unlisted-crossing: 1 unlisted crossings (first: core u_cfg_port.ack_level -> cfg u_cfg_port.request_level D); see
 RDC_STALE_ENTRY := tests/cases/rdc_stale_entry.toml
 RDC_STALE_SUMMARY := FAIL reset-domains stale-entry: 1 entries match no crossing (first: u_cfg_port.cfg_ack -> u_cfg_port.u_request_sync.sync_stage1); see
+RDC_SPARE_SUMMARY := FAIL reset-domains spare-load: 1 errors (first: spare_00_sdfrbpq0: spare drives spare_00_q)
 
-reset-domains-bad: $(NETLIST)
+reset-domains-bad: $(NETLIST) $(BUILD)/scan_stitch.v
 	@rm -rf $(RDC_BAD)
 	@mkdir -p $(RDC_BAD)/synth
 	@cp -r rtl $(RDC_BAD)/
@@ -162,7 +165,14 @@ reset-domains-bad: $(NETLIST)
 	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed an entry that matches nothing"; exit 1; fi; \
 	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_STALE_SUMMARY)" $(RDC_BAD)/stale_entry.out; then \
 	    echo "FAIL reset-domains-bad: the check failed on the stale entry for another reason"; exit 1; fi
-	@echo "PASS reset-domains-bad: the check fails on an unlisted crossing and on an entry that matches nothing"
+	@python3 tests/cases/rdc_spare_load.py $(BUILD)/scan_stitch.v $(RDC_BAD)/spare_load.v
+	@$(RDC_CHECK) --crossings $(RDC_LIST) --netlist $(RDC_BAD)/spare_load.v --label spare-load \
+	    --report $(RDC_BAD)/spare_load.txt > $(RDC_BAD)/spare_load.out; \
+	status=$$?; cat $(RDC_BAD)/spare_load.out; \
+	if [ $$status -eq 0 ]; then echo "FAIL reset-domains-bad: the check passed a spare whose output is read"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -qF "$(RDC_SPARE_SUMMARY)" $(RDC_BAD)/spare_load.out; then \
+	    echo "FAIL reset-domains-bad: the check failed on the spare load for another reason"; exit 1; fi
+	@echo "PASS reset-domains-bad: the check fails on an unlisted crossing, on an entry that matches nothing and on a spare whose output is read"
 
 # Share of flops behind clock gates in the final netlist
 gated-flops:
@@ -176,6 +186,30 @@ check-floorplan-final:
 	status=$$?; \
 	grep -E "^(FAIL|PASS)" $(OUT_LOGS)/check_floorplan_final.log || echo "FAIL floorplan check: no verdict"; \
 	exit $$status
+
+# Spare cells of the final DEF: the mix, ties, closed areas, chains and the
+# distance from every register to its nearest cluster
+check-spares:
+	@mkdir -p $(OUT_LOGS)
+	@CHECK_DEF=$(FINAL)/acq.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_spares.log scripts/check_spares.tcl > /dev/null; \
+	status=$$?; \
+	grep -E "^(FAIL|PASS)" $(OUT_LOGS)/check_spares.log || { echo "FAIL spares: no verdict (see $(OUT_LOGS)/check_spares.log)"; status=1; }; \
+	exit $$status
+
+# The spare check must fail on a copy with a spare in the keep-out, an input
+# cut from its tie and an output on a port's net
+check-spares-bad:
+	@mkdir -p $(OUT)/tests $(OUT_LOGS)
+	CHECK_DEF=$(FINAL)/acq.def BAD_DEF=$(OUT)/tests/spare_damage.def \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/spare_damage.log tests/cases/spare_damage.tcl > /dev/null
+	@if CHECK_DEF=$(OUT)/tests/spare_damage.def SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_spares_bad.log scripts/check_spares.tcl > /dev/null; then \
+	    echo "FAIL check-spares-bad: the spare check passed a damaged copy"; exit 1; fi
+	@grep -E "^FAIL" $(OUT_LOGS)/check_spares_bad.log
+	@n=$$(grep -cE "^FAIL spare_(regions|ties|outputs):" $(OUT_LOGS)/check_spares_bad.log); \
+	if [ "$$n" -ne 3 ]; then echo "FAIL check-spares-bad: $$n of the three damages found"; exit 1; fi
+	@echo "PASS check-spares-bad: the spare check finds every damage"
 
 # Power at idle and partial load against full load, from the testbench runs,
 # judged at the slow corner. The placed netlist has parasitics estimated from
