@@ -163,7 +163,11 @@ set cts_max_skew 0.15
 # placement (0.057 ns wider in run cts-1, 0.036 ns narrower in run power-1).
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_lead 0.02
-set hold_margin 0.1
+# Repair meets hold on estimated wires, and routing and extraction took
+# 0.065 ns off the worst SRAM address path in sign-off (0.035 ns left for a
+# margin of 0.1 in release 1.4's first layout). A margin of 0.15 left
+# 0.101 ns but cost 900 hold buffers, so the margin is 0.13.
+set hold_margin 0.13
 set port_spread_share 0.03
 set port_spread_floor 0.5
 
