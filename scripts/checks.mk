@@ -14,7 +14,7 @@ SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --re
 # Every check runs even after one has failed, and the target fails at the end
 # if any did. The sign-off command prints its own verdict line.
 OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
-	four-state reset-domains reset-races gated-flops power-final power-targets clock-domains check-floorplan-final check-spares readback pin-access
+	four-state reset-domains reset-races gated-flops power-final release-targets release-targets-bad clock-domains check-floorplan-final check-spares readback pin-access
 
 signoff: final
 	@failed=""; \
@@ -249,9 +249,19 @@ $(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 
 # The release's own power targets on the same report. A target that three
 # attempts missed passes only while signoff/pending lists it with its figure.
-.PHONY: power-targets
-power-targets: $(POWER_FINAL)/power.pass
-	@scripts/power/release_targets.py $(POWER_FINAL)/power.rpt
+# The release's own targets, on the power report and the figures of the
+# sign-off run. The check must fail on figures that miss them.
+SIGNOFF_FIGURES = build/signoff/$(SIGNOFF_CONFIG)/report.json
+.PHONY: release-targets release-targets-bad
+release-targets: $(POWER_FINAL)/power.pass
+	@scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --signoff $(SIGNOFF_FIGURES)
+
+release-targets-bad: $(POWER_FINAL)/power.pass
+	@if scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --signoff tests/cases/release_targets_missed.json; then \
+	    echo "FAIL release-targets-bad: the check passed figures that miss the targets"; exit 1; \
+	else \
+	    echo "PASS release-targets-bad: the check fails on figures that miss the targets"; \
+	fi
 
 # Power of every load by unit, kind and clock-gate domain, and the register
 # activity of each bench run, from the activity and instance power that

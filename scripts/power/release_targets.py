@@ -1,19 +1,30 @@
 #!/usr/bin/env python3
-"""The release's own power targets on the power check's report, at the slow
-corner. A missed target passes only while signoff/pending lists it."""
+"""The release's own targets: power on the power check's report at the slow
+corner, and timing and clocks on the sign-off command's figures. A missed
+target passes only while signoff/pending lists it."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
-# Release 1.3: 62% on the bench's partial run, the specification's 65% with
-# channels 0 to 3, release 1.2's 22.23 mW and 1%, and idle at 3% of full load
+# Release 1.4: 62% on the bench's partial run, the specification's 65% with
+# channels 0 to 3, release 1.3's 22.43 mW and 1%, and idle at 3% of full load
 TARGETS = [
-    ("power-1.3-partial", "partial load of full load", "ratio", "partial", 0.62),
-    ("power-1.3-partial-low", "partial load with channels 0 to 3 of full load", "ratio", "partial_low", 0.65),
-    ("power-1.3-full", "full load", "mw", "workload", 22.45),
-    ("power-1.3-idle", "idle of full load", "ratio", "idle", 0.03),
+    ("power-1.4-partial", "partial load of full load", "ratio", "partial", 0.62),
+    ("power-1.4-partial-low", "partial load with channels 0 to 3 of full load", "ratio", "partial_low", 0.65),
+    ("power-1.4-full", "full load", "mw", "workload", 22.66),
+    ("power-1.4-idle", "idle of full load", "ratio", "idle", 0.03),
+]
+
+# No margin given away against release 1.0: (key, text, figure, at least or
+# at most, bound)
+TIMING_TARGETS = [
+    ("timing-1.4-setup", "setup slack, func, slow", "setup_slack_func_slow_1p08V_125C_ns", "min", 0.417, "ns"),
+    ("timing-1.4-hold", "hold slack", "hold_slack_ns", "min", 0.043, "ns"),
+    ("timing-1.4-slew", "clock slew", "clock_slew_ps", "max", 65.0, "ps"),
+    ("timing-1.4-skew", "clock skew", "clock_skew_ns", "max", 0.225, "ns"),
 ]
 LOADS = ("workload", "partial", "partial_low", "idle")
 CORNER = "slow"
@@ -43,13 +54,18 @@ def read_pending(path):
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("report", help="power.rpt of the power check")
+parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
 try:
     figures = read_report(args.report)
-except (OSError, ValueError) as error:
-    print(f"FAIL power targets could not run: {error}")
+    signoff_figures = json.loads(Path(args.signoff).read_text())["figures"]
+    missing = [figure for _, _, figure, _, _, _ in TIMING_TARGETS if figure not in signoff_figures]
+    if missing:
+        raise ValueError(f"{args.signoff} has no figure {', '.join(missing)}")
+except (OSError, ValueError, KeyError) as error:
+    print(f"FAIL release targets could not run: {error}")
     sys.exit(2)
 pending = read_pending(args.pending)
 
@@ -69,8 +85,21 @@ for key, text, kind, run, target in TARGETS:
         print(f"FAIL    {key}: {text} {shown}, target {limit}, and signoff/pending does not list it")
         failed.append(key)
 
+for key, text, figure, sense, target, unit in TIMING_TARGETS:
+    value = float(signoff_figures[figure])
+    shown = f"{value:.3f} {unit}" if unit == "ns" else f"{value:.1f} {unit}"
+    limit = f"{'at least' if sense == 'min' else 'at most'} {target} {unit}"
+    if (value >= target) if sense == "min" else (value <= target):
+        print(f"met     {key}: {text} {shown}, target {limit}")
+    elif key in pending:
+        print(f"PENDING {key}: {text} {shown}, target {limit}; signoff/pending: {pending[key]}")
+        listed.append(key)
+    else:
+        print(f"FAIL    {key}: {text} {shown}, target {limit}, and signoff/pending does not list it")
+        failed.append(key)
+count = len(TARGETS) + len(TIMING_TARGETS)
 if failed:
-    print(f"FAIL power targets: {len(failed)} missed and not listed as pending: {' '.join(failed)}")
+    print(f"FAIL release targets: {len(failed)} missed and not listed as pending: {' '.join(failed)}")
     sys.exit(1)
 note = f", {len(listed)} missed and listed as pending: {' '.join(listed)}" if listed else ""
-print(f"PASS power targets: {len(TARGETS) - len(listed)} of {len(TARGETS)} met at the {CORNER} corner{note}")
+print(f"PASS release targets: {count - len(listed)} of {count} met{note}")
