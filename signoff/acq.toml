@@ -1,4 +1,4 @@
-# Release 1.2, built from rtl/ and tb/
+# Release 1.4, built from rtl/ and tb/
 include = ["signoff/acq.limits.toml", "signoff/acq-common.toml"]
 name = "acq"
 design = "design.json"
