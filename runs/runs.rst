@@ -238,6 +238,42 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 690,506
+   * - layout-1.4 (L1)
+     - working copy of 9d32509
+     - GDS; sign-off slack, clocks and electrical; power
+     - +0.540
+     - 0.000
+     - +0.035
+     - 0
+     - 0
+     - not measured
+   * - layout-1.4 (L2)
+     - working copy of 9d32509, hold margin 0.15 ns
+     - GDS; sign-off slack, clocks and electrical; power
+     - +0.538
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - not measured
+   * - layout-1.4 (L3)
+     - working copy of a035439, as 98d6fa2
+     - GDS; sign-off slack, clocks and electrical; power
+     - +0.442
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - not measured
+   * - layout-1.4 (L6)
+     - working copy of c2f256a, tree bound 0.05 ns
+     - GDS; sign-off slack, clocks and electrical; power
+     - +0.525
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - not measured
 
 Records
 -------
@@ -282,3 +318,9 @@ run's name.
   clean clone, and the sign-off command's release run; the run of record,
   with the first candidate's failed read-back and the before-and-after table
   against release 1.2.
+- layout-1.4: the register port band kept through detailed placement, the
+  keep-out margin in global placement, the hold margin, the spare cells and
+  the trials on the clock tree's skew, with their figures.
+- release-1.4: ``make signoff`` of release 1.4's commit in one go from a
+  clean clone, the sign-off command's release run and the gate-level runs;
+  the run of record, with the before-and-after table against release 1.3.
