@@ -156,8 +156,11 @@ Spare cells
 
 The layout carries clusters of spare cells so that a later fix can be made
 in the metal layers alone (see the metal-only section of ``eco/README.rst``).
-Every spare is named ``spare_NN_KIND``, with ``NN`` the cluster, and is fixed
-before global placement, so the placer works around it. Each input is tied
+Every spare is named ``spare_NN_KIND``, with ``NN`` the cluster. The
+clusters are fixed into the placement once global placement has spread the
+logic, and legalization moves the logic's cells out of their way. Fixed
+before global placement, they moved the whole placement, and idle power
+rose over its target (run layout-1.4, L3 and L9). Each input is tied
 to a tie cell of its own cluster and each output is open. For the flops this
 means clock low and ``RESET_B`` high, and the scan steps pass over every
 ``spare_*`` cell, so no spare joins a chain.
@@ -262,7 +265,7 @@ The grid has 9 by 7 points, starting half a pitch in from the core's lower
 left corner. ``flow/spares.tcl`` finds a place for each point by querying the
 rows: it takes the free spot on whole rows nearest the point, within 90 um,
 clear of the keep-out, every macro with its halo, the 60 um strips at the
-SRAMs' pin edges and cells already placed. A point that lies under a macro
+SRAMs' pin edges and cells already fixed. A point that lies under a macro
 looks up to a full pitch away, which finds the register port band under the
 west column, and its cluster is kept only where no other lies within 120 um.
 In the final layout this gives 36 clusters with 1,044 cells:

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn
-source [file join [file dirname [info script]] spares.tcl]
 
 # Keep-out margin
 # Global placement lets cells spill a few microns over a blockage's edge (one
@@ -28,6 +27,11 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# Spare cells
+# The clusters go into the spread placement, fixed, and legalization makes
+# room for them, so that they move the logic's cells only locally.
+source [file join [file dirname [info script]] spares.tcl]
 
 write_verilog $build_dir/place.v
 save_stage place 1

@@ -1,4 +1,4 @@
-# Spare cell clusters, fixed before global placement
+# Spare cell clusters, fixed into the spread placement
 #
 # A cluster is laid at each point of a square grid over the core, on the
 # nearest free rows outside the keep-out, the macros with their halos and
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 }
 set closed [concat $closed $macros]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
     set box [$inst getBBox]
     lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
