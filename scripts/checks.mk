@@ -470,7 +470,8 @@ GATE_RUNS := slow:max fast:min
 GATE_SDF := $(OUT)/gate_sdf
 
 .PHONY: gate-sdf gate-sdf-bad
-gate-sdf: $(SDF_FILES)
+gate-sdf:
+	@$(MAKE) --no-print-directory sdf
 	@mkdir -p $(GATE_SDF)
 	@$(PROBE_GATES_SDF) $(GATE_SDF)/probe > $(GATE_SDF)/probe.txt || { cat $(GATE_SDF)/probe.txt; exit 1; }
 	@tail -1 $(GATE_SDF)/probe.txt
