@@ -83,6 +83,16 @@ def reset_sources(netlist_path, instances):
             if pin in OUTPUT_PINS and net:
                 drivers[net] = name
 
+    def is_port(net, port, depth=0, inverted=False):
+        if net == port:
+            return not inverted
+        if depth > 64 or net not in drivers:
+            return False
+        cell, pins = cells[drivers[net]]
+        if PASSING_CELLS.match(cell):
+            return is_port(pins.get("A", ""), port, depth + 1, inverted != cell.startswith("sg13g2_inv"))
+        return False
+
     def sources(net, depth=0, inverted=False):
         if net in RESET_PORTS and not inverted:
             return {RESET_PORTS[net]}
@@ -91,7 +101,8 @@ def reset_sources(netlist_path, instances):
         cell, pins = cells[drivers[net]]
         if PASSING_CELLS.match(cell):
             return sources(pins.get("A", ""), depth + 1, inverted != cell.startswith("sg13g2_inv"))
-        if cell.startswith("sg13g2_mux2") and pins.get("S") == "scan_mode":
+        # Repair may buffer scan_mode on its way to the multiplexer.
+        if cell.startswith("sg13g2_mux2") and is_port(pins.get("S", ""), "scan_mode"):
             return sources(pins.get("A0", ""), depth + 1, inverted)
         if REGISTER_CELLS.match(cell) and RESET_SECOND_STAGE.search(drivers[net]) and not inverted:
             return sources(pins.get("RESET_B", ""), depth + 1)
