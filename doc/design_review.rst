@@ -285,11 +285,24 @@ Gate-level simulation with delays and reset-domain analysis were not run.
        edge) can leave a runt pulse on a request or acknowledge level or a
        gated clock. Present in release 1.0 as well, and not added by the ECO.
      - risk
-     - None in this ECO. It limits the interface's statement that a cfg reset
-       lets the core write the whole access or nothing, and is listed as
-       open.
-     - not covered: needs gate-level simulation with delays or a
-       reset-domain check
+     - Harmless at the handshake since release 1.4, and no RTL change. A
+       runt on a level is either taken by the other side or not. Each reset
+       reaches its level's flop before the change that it starts in the
+       other registers of its domain can reach the holding registers' gate,
+       the register file's gate or the held read data, with 0.1 ns asked
+       and at least 0.141 ns found at the fast corner of release 1.4's
+       layout. A request or acknowledge that rises therefore always goes
+       with whole held data, and the core writes a whole access or nothing.
+       Away from the handshake, the gate-level runs find setup violations
+       at clock gates and at registers without reset just after the core
+       reset's assertion. They are left open (*OnshoreBreeze-ACQ*, Open
+       items).
+     - ``make reset-domains`` (every crossing listed, two of class
+       reset-race-timed), ``make reset-races`` on the final layout, the
+       testbench's ``resets`` run (each reset alone at every handshake
+       step, ``clk_cfg`` at 5, 20 and 50 MHz with its phase swept), and
+       ``make gate-sdf`` (the same runs with routed delays, run
+       release-1.4)
    * - E5
      - The list of what ``rst_cfg_n`` resets left out the request level's
        release count.

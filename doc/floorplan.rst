@@ -268,7 +268,7 @@ clear of the keep-out, every macro with its halo, the 60 um strips at the
 SRAMs' pin edges and cells already fixed. A point that lies under a macro
 looks up to a full pitch away, which finds the register port band under the
 west column, and its cluster is kept only where no other lies within 120 um.
-In the final layout this gives 36 clusters with 1,044 cells:
+In release 1.4's layout this gives 36 clusters with 1,044 cells:
 
 - 31 clusters within 2.2 um of their grid point,
 - 1 cluster 73 um east of the point at the east end of channel B, beside
@@ -284,12 +284,12 @@ Distance to registers
 
 On a full square grid every point lies within ``p / sqrt(2)`` = 127 um of a
 grid point. The clusters off their grid points stretch this a little, and
-the worst register in the final layout is 141 um from the centre of its
+the worst register in release 1.4's layout is 145 um from the centre of its
 nearest cluster. The stated distance is therefore:
 
 - 150 um for every register outside the macro halos and pin-edge strips,
 - 400 um for a register in a pin-edge strip, where no cluster may go. The
-  worst of those, in channel B, is 388 um away, because its nearest cluster
+  worst of those, in channel B, is 385 um away, because its nearest cluster
   lies beyond a 220 um SRAM.
 
 ``make check-spares`` measures both on the final DEF.
@@ -308,18 +308,18 @@ from the logic:
      - area (um2)
      - leakage at the slow corner (uW)
    * - logic
-     - 40,960
-     - 690,138
-     - 38.85
+     - 41,408
+     - 692,820
+     - 38.93
    * - spare
      - 1,044
      - 13,848
      - 0.45
 
-The spares take 2.01% of the logic's cell area (1.70% without their tie
-cells) and 1.15% of the standard-cell leakage.
-Utilization, as placed cells and macros over the core, is 72.84% with the
-spares and 72.12% without them.
+In release 1.4's layout (run release-1.4) the spares take 2.00% of the
+logic's cell area (1.70% without their tie cells) and 1.15% of the
+standard-cell leakage. Utilization, as placed cells and macros over the
+core, is 72.98% with the spares and 72.26% without them.
 
 Clocking
 --------

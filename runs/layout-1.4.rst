@@ -66,8 +66,18 @@ early. Four trials aimed at the skew:
   stopped before sign-off.
 
 L7 and L8 used the layout tool's own commands through a hook, and neither
-is in the flow. Release 1.4 is built as L3, and its skew and idle targets
-stand in the pending list.
+is in the flow.
+
+L9 goes back to L3's tree and moves the spares instead: the clusters are
+fixed into the placement after global placement, on the same grid and by
+the same query of free rows, and legalization moves the logic's cells out of
+their way. The logic then keeps the global placement of L1. Idle fell to
+2.96% of full load, full load to 22.376 mW and setup rose to +0.591 ns,
+while the skew widened to 0.273 ns and the clock slew rose to 64.5 ps, just
+under its target of 65 ps. The spare check passed, with every register
+outside the closed areas within 145 um of a cluster. Release 1.4 is built as
+L9, and its skew target stands in the pending list with the three attempts
+above (L4, L6 and L7).
 
 Figures
 -------
@@ -151,6 +161,16 @@ skew 0.262 ns.
      - 57.3%
      - 62.7%
      - 3.4%
+   * - L9
+     - L3 with the spares fixed after global placement
+     - +0.591
+     - +0.065
+     - 0.273
+     - 64.5
+     - 22.376
+     - 57.5%
+     - 63.1%
+     - 2.96%
    * - L7
      - tree repair on the global routes
      - +0.305

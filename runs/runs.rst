@@ -257,11 +257,20 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - not measured
    * - layout-1.4 (L3)
-     - working copy of a035439, as 98d6fa2
+     - working copy of a035439
      - GDS; sign-off slack, clocks and electrical; power
      - +0.442
      - 0.000
      - +0.091
+     - 0
+     - 0
+     - not measured
+   * - layout-1.4 (L9)
+     - working copy of 259a436, as 1856d08
+     - GDS; sign-off slack, clocks and electrical; power; spare check
+     - +0.591
+     - 0.000
+     - +0.065
      - 0
      - 0
      - not measured
@@ -274,6 +283,15 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - not measured
+   * - release-1.4
+     - 1856d08
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.591
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 706,673
 
 Records
 -------

@@ -1,18 +1,18 @@
 name,figure,value
 acq,bench_pass_cycles,138
-acq,cell_area_um2,690506
+acq,cell_area_um2,706673
 acq,core_area_um2,1.92165e+06
 acq,die_area_um2,1.94295e+06
 acq,excepted_endpoints,4302
 acq,exceptions,14
-acq,hold_slack_ns,0.056691
+acq,hold_slack_ns,0.064789
 acq,max_delays_ns,8
 acq,period_ns,8.333
-acq,power_mw,27.7253
-acq,setup_slack_ns,0.518379
+acq,power_mw,27.6283
+acq,setup_slack_ns,0.590872
 acq,synth_cells,35159
 acq,timed_endpoints,27380
-acq,wire_length_um,1.99277e+06
+acq,wire_length_um,1.97721e+06
 acq-eco1,bench_pass_cycles,138
 acq-eco1,cell_area_um2,672752
 acq-eco1,core_area_um2,1.92165e+06

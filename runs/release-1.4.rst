@@ -1,0 +1,232 @@
+release-1.4: reset-domain crossings, spare cells and the register port band
+===========================================================================
+
+``make signoff HANDOFF_RUN=release-1.4`` ran in one go from a clean clone of
+commit 1856d08 (the build folder empty, 55 minutes), then
+``signoff run signoff/acq.toml --release -j 8`` on that build, ``make
+gate-sdf`` (after ``make sdf``) and ``signoff lock``. Release 1.4 has
+release 1.3's RTL, laid out afresh with the flow of run layout-1.4 (its
+trial L9): the register port band keeps its cells, the spare clusters are
+fixed after global placement, and hold repair keeps 0.13 ns.
+
+Verdicts::
+
+  SIGNOFF PASS acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS reset-domains final: 5767 registers (core 2013, cfg 10, none 3744), 45044 crossings, all listed by 44 entries
+  PASS reset_races fast: 3 races, each with at least 0.1 ns
+  PASS spares: every check
+  met     power-1.4-idle: idle of full load 0.030, target 0.03
+  met     timing-1.4-hold: hold slack 0.065 ns, target at least 0.043 ns
+  met     timing-1.4-slew: clock slew 64.5 ps, target at most 65.0 ps
+  PENDING timing-1.4-skew: clock skew 0.273 ns, target at most 0.225 ns; signoff/pending: ...
+  PASS release targets: 7 of 8 met, 1 missed and listed as pending: timing-1.4-skew
+  PASS scan_lengths: lengths 691 690 691 690 691 690 691 690, spread 1 flops
+  PASS readback: pins, keep-out and port timing of the views agree with the final layout
+  PASS signoff: the sign-off command, every own check and the hand-off views
+  SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  (the release run, 15 minutes)
+  LOCK PASS
+
+The hand-off manifest names run release-1.4 and commit 1856d08 "with local
+changes", which are the rows that ``--record`` wrote into
+``runs/signoff.csv``. A first start of the same run was stopped after half
+an hour to take the spare placement of L9, and its sign-off process, left
+running, wrote a stale ``drc.traceback`` into the new build folder. The
+release run repeated every check of the sign-off command in a folder of its
+own and passed.
+
+Reset domains and E4
+--------------------
+
+The reset-domain check finds the same 45,044 crossings on the synthesized,
+stitched and final netlists, all under the 44 entries of the list. Release
+1.3's RTL, constraints and synthesis script are those of release 1.4, so its
+netlists hold the same crossings, but the check was not run on its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - crossings
+   * - reloaded before use
+     - 40,713
+   * - quiet source
+     - 2,168
+   * - gate over reset registers
+     - 1,336
+   * - gate closes in reset
+     - 415
+   * - reset race, timed
+     - 389
+   * - rewritten before read
+     - 20
+   * - synchronizer
+     - 3
+
+The reset races on the final layout, with 0.1 ns asked::
+
+  race fast: ack_level reset at 0.547 ns, read_data[26]/D changes at 0.688 ns, margin 0.141 ns
+  race fast: ack_level reset at 0.547 ns, u_regfile.u_root_gate GATE changes at 0.755 ns, margin 0.209 ns
+  race fast: request_level reset at 0.303 ns, u_hold_gate GATE changes at 0.574 ns, margin 0.270 ns
+  race slow: margins 0.365, 0.555 and 0.714 ns
+
+The testbench's ``resets`` run made 1,196 trials (each reset alone over the
+whole handshake, at 5 MHz in two phases, at 20 and 50 MHz in three), and
+none failed. At 20 MHz in phase 0, for example, 61 core resets left the
+acknowledge and 24 had the access made after the release, and 57 cfg resets
+landed the write and 22 lost it.
+
+The gate-level runs (tests ``reset_port``, ``reset_cfg``, ``reset_core`` and
+``resets`` at the slow and fast corners, 8 minutes in all) end in 82 faults,
+all setup violations 0.92 to 4.55 ns after ``rst_core_n`` fell, at the
+table's address register and at clock gates of the table, the pass control
+and the register port's settle count. None lies at the register port's
+holding registers, read data or the gates before them. The classifier was
+corrected during the run to follow a buffered ``scan_mode`` select, which
+took six violations at ``request_level`` and the acknowledge synchronizer's
+second stage from faults to reset assertions, and the counts here are those
+of the corrected classifier on the run's events. The testbench description
+lists them by run.
+
+Before and after
+----------------
+
+Release 1.3 is run release-1.3. Power is standard-cell power at the slow
+corner with extracted parasitics from the ``workload``, ``partial``,
+``partial_low`` and ``idle`` runs on each final netlist, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - full load
+     - 22.433
+     - 22.376
+   * - partial load, channels 2, 6, 10 and 14 (share of full)
+     - 12.739 (56.8%)
+     - 12.867 (57.5%)
+   * - partial load, channels 0 to 3 (share of full)
+     - 14.009 (62.4%)
+     - 14.113 (63.1%)
+   * - idle (share of full)
+     - 0.534 (2.4%)
+     - 0.663 (2.96%)
+   * - full load: clock tree / registers / logic / spares
+     - 4.40 / 9.41 / 8.62 / -
+     - 4.17 / 9.38 / 8.83 / 0.00
+   * - partial load: clock tree / registers / logic / spares
+     - 2.67 / 4.75 / 5.32 / -
+     - 2.67 / 4.71 / 5.49 / 0.00
+   * - channels 0 to 3: clock tree / registers / logic / spares
+     - 2.80 / 5.30 / 5.92 / -
+     - 2.76 / 5.26 / 6.09 / 0.00
+   * - idle: clock tree / registers / logic / spares
+     - 0.39 / 0.12 / 0.03 / -
+     - 0.52 / 0.12 / 0.02 / 0.00
+   * - polyphase filter (full / partial / channels 0 to 3 / idle)
+     - 4.56 / 4.34 / 4.34 / 0.01
+     - 4.64 / 4.42 / 4.42 / 0.01
+   * - FFT
+     - 4.34 / 2.29 / 3.66 / 0.01
+     - 4.22 / 2.24 / 3.58 / 0.01
+   * - reorder buffer
+     - 0.92 / 0.32 / 0.37 / 0.00
+     - 0.89 / 0.32 / 0.37 / 0.00
+   * - channelizer, other cells
+     - 0.72 / 0.47 / 0.46 / 0.02
+     - 0.65 / 0.43 / 0.42 / 0.03
+   * - lanes 0, 1 and 2
+     - 8.24 / 2.70 / 2.71 / 0.03
+     - 8.22 / 2.72 / 2.73 / 0.06
+   * - sample buffers (cells)
+     - 1.92 / 1.20 / 1.07 / 0.01
+     - 1.88 / 1.17 / 1.07 / 0.03
+   * - pass control and table
+     - 0.80 / 0.61 / 0.58 / 0.07
+     - 0.84 / 0.64 / 0.62 / 0.08
+   * - clock tree serving several units
+     - 0.51 / 0.50 / 0.50 / 0.29
+     - 0.60 / 0.59 / 0.59 / 0.35
+   * - the rest
+     - 0.43 / 0.32 / 0.33 / 0.09
+     - 0.43 / 0.33 / 0.33 / 0.11
+   * - spare cells: share of logic cell area / of leakage / of power
+     - none
+     - 2.00% / 1.15% / under 0.001 mW at every load
+   * - setup, ``func``, slow
+     - +0.518 ns
+     - +0.591 ns
+   * - hold, fast
+     - +0.057 ns
+     - +0.065 ns
+   * - clock slew (sign-off, typical corner)
+     - 60 ps
+     - 64.5 ps
+   * - clock skew (sign-off)
+     - 0.176 ns
+     - 0.273 ns (target 0.225 ns, pending)
+   * - cells placed (logic)
+     - 41,113 (34,244)
+     - 42,453 (34,244), 1,044 of them spares
+   * - cell area
+     - 690,506 um2
+     - 706,673 um2, 13,848 um2 of it spares
+   * - utilization
+     - 72.1%
+     - 72.98% with the spares, 72.26% without
+   * - flops behind clock gates
+     - 99.6% (20 free of 5,524)
+     - 99.6% (20 free of 5,524), 72 spare flops listed apart
+   * - reset-domain crossings
+     - not checked
+     - 45,044 in seven classes, as above
+   * - mutants with the testbench alone (release run)
+     - 93.3% and 90% (control)
+     - 96.7% and 95% (control)
+
+Full load fell by 0.06 mW: the clock tree draws 0.23 mW less and the logic
+0.21 mW more, and by unit the FFT fell by 0.12 mW while the polyphase filter
+rose by 0.08 mW. The spares draw leakage alone, 0.45 uW. Idle rose by
+0.13 mW, nearly all in the clock tree: the register port's cells now stay in
+their band, and the tree serving several units reaches them there (run
+layout-1.4, L1). Skew stays over release 1.0's 0.225 ns after three
+attempts on the tree (run layout-1.4), from ``u_pass_control.u_table.table_enable``
+(behind the table's root gate, 1.799 ns) to ``u_buffers.g_buffer[1].word[23]``
+(behind buffer 1's capture gate, 2.083 ns) in the project's clock report,
+0.284 ns there. Without either end domain it is still 0.257 or 0.263 ns, so
+no single domain sets it.
+
+Testbench
+---------
+
+``tb/`` against commit 6602410 (``git diff --stat 6602410 1856d08 -- tb/``)::
+
+  tb/README.rst       | 293 +++++++++++++++++++++++++++++++--
+  tb/acq_tb.sv        | 137 +++++++++++++---
+  tb/acq_tb_tests.svh | 454 ++++++++++++++++++++++++++++++++++++++++++++++++++++
+  3 files changed, 848 insertions(+), 36 deletions(-)
+
+The additions are the tests ``resets``, ``channel_sets`` and ``passes``, the
+clock phase shift, the noise and random gaps that the channel-set test uses,
+and the timing of the acknowledge's fall. The removed lines are the test
+dispatch and the watchdog choice, which now take a list of tests separated
+by commas, since the sign-off command allows twelve bench runs and the three
+new tests share the twelfth. Every earlier run keeps its name, its
+plusargs and every check it makes. The twelve runs took 15.1 s of simulator
+wall time together in the release run's bench, under the command's 40 s.
+
+What went unchecked
+-------------------
+
+- The power figures rest on zero-delay activity of the bench runs, so
+  glitches are not counted, and SRAM power is an estimate.
+- The gate-level runs do not model metastability, and their 82 faults stay
+  open (README, Open items).
+- The reset races are timed on this layout only; a layout that rebuilds the
+  reset tree must pass ``make reset-races`` again.
+- No base-layer XOR was made, since no metal-only change was made.
+- The sign-off command's rtl check rests 298 of 18,241 compare points on
+  random cycles; ``make equivalence`` decides every point through the
+  stitched netlist.
