@@ -70,6 +70,10 @@ The reset races on the final layout, with 0.1 ns asked::
   race fast: request_level reset at 0.303 ns, u_hold_gate GATE changes at 0.574 ns, margin 0.270 ns
   race slow: margins 0.365, 0.555 and 0.714 ns
 
+On the same build, ``make reset-races-bad``, ``make reset-domains-bad`` and
+``make check-spares-bad`` each failed their known-bad input, as they must.
+The first is not part of ``make signoff``.
+
 The testbench's ``resets`` run made 1,196 trials (each reset alone over the
 whole handshake, at 5 MHz in two phases, at 20 and 50 MHz in three), and
 none failed. At 20 MHz in phase 0, for example, 61 core resets left the
