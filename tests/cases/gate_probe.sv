@@ -38,6 +38,8 @@ module gate_probe;
   realtime clock_rise;
   realtime data_delay = -1.0;
   realtime gate_delay = -1.0;
+  logic    data_after;
+  logic    gate_after;
 
   gate_probe_cells dut (
     .clock       (clock),
@@ -57,6 +59,12 @@ module gate_probe;
   // First rise of each output, measured from the clock edge that caused it
   always @(posedge data_q) if (data_delay < 0.0) data_delay = $realtime - clock_rise;
   always @(posedge gated_clock) if (gate_delay < 0.0) gate_delay = $realtime - clock_rise;
+
+  // Outputs just after the setup violations at 45 and 95
+  initial begin
+    #46 data_after = data_q;
+    #50 gate_after = gated_clock;
+  end
 
   initial begin
     #1 rst_core_n = 1'b0;
@@ -80,6 +88,7 @@ module gate_probe;
 
     #20.22;
     $display("gate_probe: clock to Q %0.4f ns, clock to GCLK %0.4f ns", data_delay, gate_delay);
+    $display("gate_probe_after: Q %b after its setup violation, GCLK %b after its gate violation", data_after, gate_after);
     $display("BENCH PASS");
     $finish;
   end
