@@ -1,12 +1,13 @@
 #!/bin/sh
-# Usage: gate_sdf.sh run WORK_DIR NETLIST SDF ARRIVALS min|max TEST [PLUSARGS...]
-#        gate_sdf.sh probe WORK_DIR [SDF]
+# Usage: gate_sdf.sh run|run-x WORK_DIR NETLIST SDF ARRIVALS min|max TEST [PLUSARGS...]
+#        gate_sdf.sh probe|probe-x WORK_DIR [SDF]
+# The -x modes let every violation turn its flop, latch or SRAM word unknown.
 set -eu
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: tools/gate_sdf.sh run WORK_DIR NETLIST SDF ARRIVALS min|max TEST [PLUSARGS...]" >&2
-    echo "       tools/gate_sdf.sh probe WORK_DIR [SDF]" >&2
+    echo "usage: tools/gate_sdf.sh run|run-x WORK_DIR NETLIST SDF ARRIVALS min|max TEST [PLUSARGS...]" >&2
+    echo "       tools/gate_sdf.sh probe|probe-x WORK_DIR [SDF]" >&2
     exit 2
 }
 
@@ -60,7 +61,7 @@ check_annotation() {
         echo "FAIL gate_sdf: ${coverage:-no} partial, not and default-path counts where $1 0 $2 are the SRAMs' BIST paths"
         exit 1
     fi
-    if ! grep -qE "^\[tchk\] timing checks \(report-only, unit 1fs\): [0-9]+ violation" "$work/sim.log"; then
+    if ! grep -qE "^\[tchk\] timing checks \($notifier_mode, unit 1fs\): [0-9]+ violation" "$work/sim.log"; then
         echo "FAIL gate_sdf: no summary of the timing checks (see $work/sim.log)"
         exit 1
     fi
@@ -69,9 +70,14 @@ check_annotation() {
 mode=${1:-}
 [ $# -gt 0 ] && shift
 case $mode in
-    probe) [ $# -eq 1 ] || [ $# -eq 2 ] || usage ;;
-    run) [ $# -ge 6 ] || usage ;;
+    probe|probe-x) [ $# -eq 1 ] || [ $# -eq 2 ] || usage ;;
+    run|run-x) [ $# -ge 6 ] || usage ;;
     *) usage ;;
+esac
+notifiers=
+notifier_mode=report-only
+case $mode in
+    *-x) notifiers=-tchk_xgen; notifier_mode="notifier x-injection ON"; mode=${mode%-x} ;;
 esac
 work=$1
 mkdir -p "$work"
@@ -85,7 +91,7 @@ if [ "$mode" = probe ]; then
     sdf=${2:-tests/cases/gate_cells.sdf}
     status=0
     poppy sim "$udp" -v "$cells" tests/cases/gate_probe.sv --top gate_probe --threads 1 --build-threads 4 \
-        -sdf "max:gate_probe.dut=$sdf" +neg_tchk --violations warn \
+        -sdf "max:gate_probe.dut=$sdf" +neg_tchk --violations warn $notifiers \
         -tchk_report "$work/violations.txt" > "$work/sim.log" 2>&1 || status=$?
     write_events gate_probe.dut
     check_annotation 0 0
@@ -100,7 +106,21 @@ if [ "$mode" = probe ]; then
         echo "FAIL gate_sdf probe: $found violations reported where 3 are known (see $work/violations.txt)"
         exit 1
     fi
-    echo "PASS gate_sdf probe: clock to Q and to GCLK as annotated, and the 3 known violations reported"
+    # Quiet notifiers leave known values behind the violations, active ones an
+    # unknown flop. The kit's clock-gate latch ignores its notifier while it is
+    # closed, which it is at the edge that checks its setup.
+    after=$(grep -E "^gate_probe_after: " "$work/sim.log" || true)
+    echo "$after"
+    if [ -n "$notifiers" ]; then
+        expected="Q x after its setup violation, GCLK [01] after its gate violation"
+    else
+        expected="Q [01] after its setup violation, GCLK [01] after its gate violation"
+    fi
+    if ! echo "$after" | grep -qxE "gate_probe_after: $expected"; then
+        echo "FAIL gate_sdf probe: the values after the violations are not as the notifiers set them ($notifier_mode)"
+        exit 1
+    fi
+    echo "PASS gate_sdf probe: clock to Q and to GCLK as annotated, and the 3 known violations reported ($notifier_mode)"
     exit 0
 fi
 
@@ -248,7 +268,7 @@ bench=${GATE_BENCH_DIR:-tb}
 # Negative hold and removal limits act through the models' delayed pins.
 status=0
 poppy sim -f "$work/files.f" --top acq_tb --threads 4 --build-threads 4 \
-    -sdf "$delays:acq_tb.dut.routed=$sdf" -sdf_port_wires +neg_tchk --violations warn \
+    -sdf "$delays:acq_tb.dut.routed=$sdf" -sdf_port_wires +neg_tchk --violations warn $notifiers \
     -tchk_report "$work/violations.txt" \
     +test="$test_name" "$@" +period_ns=8.333 > "$work/sim.log" 2>&1 || status=$?
 echo "$status" > "$work/status.txt"

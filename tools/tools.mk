@@ -31,3 +31,7 @@ TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIVAL
 # and its probe of two cells with known delays and violations
 SIMULATE_GATES_SDF = tools/gate_sdf.sh run
 PROBE_GATES_SDF = tools/gate_sdf.sh probe
+# The same with the cell models' notifiers active, so that a violation leaves
+# its flop or SRAM word unknown
+SIMULATE_GATES_SDF_X = tools/gate_sdf.sh run-x
+PROBE_GATES_SDF_X = tools/gate_sdf.sh probe-x
