@@ -489,6 +489,35 @@ gate-sdf:
 	done; \
 	exit $$status
 
+# The same runs with the notifiers active, on an SDF without the checks of
+# synchronizer first stages and scan pins, so that every other violation
+# leaves its register unknown. A run passes when the bench still passes.
+GATE_SDF_X := $(OUT)/gate_sdf_x
+
+.PHONY: gate-sdf-x
+gate-sdf-x:
+	@$(MAKE) --no-print-directory sdf
+	@mkdir -p $(GATE_SDF_X)
+	@$(PROBE_GATES_SDF_X) $(GATE_SDF_X)/probe > $(GATE_SDF_X)/probe.txt || { cat $(GATE_SDF_X)/probe.txt; exit 1; }
+	@tail -1 $(GATE_SDF_X)/probe.txt
+	@status=0; \
+	for run in $(GATE_RUNS); do \
+	    corner=$${run%%:*}; \
+	    python3 scripts/sdf_drop_expected.py $(FINAL)/$(DESIGN_TOP).$$corner.sdf $(GATE_SDF_X)/$(DESIGN_TOP).$$corner.sdf || exit 1; \
+	done; \
+	for test in $(GATE_TESTS); do \
+	    for run in $(GATE_RUNS); do \
+	        corner=$${run%%:*}; work=$(GATE_SDF_X)/$${test}_$$corner; start=$$(date +%s); \
+	        $(SIMULATE_GATES_SDF_X) $$work $(FINAL)/$(DESIGN_TOP).v $(GATE_SDF_X)/$(DESIGN_TOP).$$corner.sdf \
+	            $(FINAL)/$(DESIGN_TOP).$$corner.arrivals $${run#*:} $$test $(GATE_PLUSARGS) || status=1; \
+	        echo "gate_sdf_x: $$test at the $$corner corner took $$(( $$(date +%s) - start )) s" | tee $$work/wall.txt; \
+	        python3 scripts/gate_violations.py $$work/events.txt --sdf $(GATE_SDF_X)/$(DESIGN_TOP).$$corner.sdf \
+	            --netlist $(FINAL)/$(DESIGN_TOP).v --label "$$test, $$corner, notifiers" --notifiers > $$work/classes.txt || status=1; \
+	        tail -2 $$work/classes.txt; \
+	    done; \
+	done; \
+	exit $$status
+
 # The probe must fail with every check limit at zero. Its clock-gate violation
 # and the two cases must each make the classifier fail, the first with exactly
 # one fault, at the clock gate.
@@ -514,6 +543,17 @@ gate-sdf-bad:
 	else \
 	    grep "^fault" $(GATE_SDF)/bad/probe.txt; tail -1 $(GATE_SDF)/bad/probe.txt; \
 	fi; \
+	if $(PROBE_GATES_SDF_X) $(GATE_SDF)/probe_x > $(GATE_SDF)/probe_x.txt; then \
+	    tail -1 $(GATE_SDF)/probe_x.txt; \
+	else \
+	    cat $(GATE_SDF)/probe_x.txt; status=1; \
+	fi; \
+	if python3 scripts/gate_violations.py $(GATE_SDF)/probe_x/events.txt --sdf tests/cases/gate_cells.sdf --label "probe, notifiers" \
+	    --notifiers > $(GATE_SDF)/bad/probe_x.txt 2>&1; then \
+	    echo "FAIL gate-sdf-bad: with notifiers the classifier passed the probe's synchronizer violations"; status=1; \
+	else \
+	    grep "synchronizer check acted" $(GATE_SDF)/bad/probe_x.txt; tail -1 $(GATE_SDF)/bad/probe_x.txt; \
+	fi; \
 	for case in $(GATE_BAD_CASES); do \
 	    if python3 scripts/gate_violations.py tests/cases/$$case.txt --sdf tests/cases/gate_cells.sdf --label $$case \
 	        > $(GATE_SDF)/bad/$$case.txt 2>&1; then \
@@ -522,5 +562,5 @@ gate-sdf-bad:
 	        grep -E "^(fault|unparsed)" $(GATE_SDF)/bad/$$case.txt; tail -1 $(GATE_SDF)/bad/$$case.txt; \
 	    fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "PASS gate-sdf-bad: the probe fails without check limits and passes with them, and the classifier fails on a clock-gate fault and on an unparsed line"; \
+	[ $$status -eq 0 ] && echo "PASS gate-sdf-bad: the probe fails without check limits and passes with them and its notifiers, and the classifier fails on a clock-gate fault, on an unparsed line and on a synchronizer check that acted with notifiers"; \
 	exit $$status

@@ -211,6 +211,10 @@ def main():
     parser.add_argument("--sdf", required=True, help="the SDF of the run, for the pin of each check")
     parser.add_argument("--netlist", help="the netlist of the run, for the reset that clears each register")
     parser.add_argument("--label", default="", help="name of the run in the verdict")
+    parser.add_argument("--notifiers", action="store_true",
+                        help="the run let every violation turn its register unknown, on an SDF without the "
+                             "synchronizer and scan pin checks; its faults then count as corrupted registers, "
+                             "and only the bench decides")
     arguments = parser.parse_args()
     label = f" ({arguments.label})" if arguments.label else ""
 
@@ -252,11 +256,15 @@ def main():
             problems.append(str(error))
 
     # Violations
-    counts = {"synchronizer": 0, "scan pin": 0, "reset assertion": 0, "fault": 0}
+    counts = {"synchronizer": 0, "scan pin": 0, "reset assertion": 0, "fault": 0, "corrupted": 0}
     for violation in sorted(violations):
         time, instance, cell, check, reference, event, limit, short_by = violation
         candidates = pins_of(violation, pins)
         kind = classify(violation, candidates, windows, cleared_by)
+        if arguments.notifiers and kind in ("synchronizer", "scan pin"):
+            problems.append(f"a {kind} check acted with notifiers on, at {instance} at {time:.4f} ns")
+        if arguments.notifiers and kind == "fault":
+            kind = "corrupted"
         counts[kind] += 1
         pin = "|".join(candidates) or "?"
         print(f"{kind:16s} {time:14.4f} ns  {check:9s} {pin:8s} {cell:32s} {instance}  "
@@ -280,13 +288,18 @@ def main():
     for problem in problems:
         print(f"unparsed or incomplete: {problem}")
     print(f"gate_violations{label}: {len(violations)} violations: {counts['synchronizer']} at a synchronizer, "
-          f"{counts['scan pin']} at a scan pin, {counts['reset assertion']} in a reset assertion, {counts['fault']} faults; "
+          f"{counts['scan pin']} at a scan pin, {counts['reset assertion']} in a reset assertion, {counts['fault']} faults"
+          f"{', %d corrupted' % counts['corrupted'] if arguments.notifiers else ''}; "
           f"bench {facts.get('bench', 'without verdict')} with {len(bench_errors)} errors: "
           f"{bench_counts['reset assertion']} in a reset assertion, {bench_counts['fault']} faults")
     failed = counts["fault"] + bench_counts["fault"] + len(problems)
     if failed:
         print(f"FAIL gate_violations{label}: {counts['fault'] + bench_counts['fault']} faults, {len(problems)} unparsed or missing")
         return 1
+    if arguments.notifiers:
+        print(f"PASS gate_violations{label}: the bench passed with {counts['corrupted']} violated registers "
+              f"and clock gates left to their notifiers, and every bench error is expected")
+        return 0
     print(f"PASS gate_violations{label}: every violation and bench error is expected")
     return 0
 
