@@ -33,6 +33,11 @@ else
   rtl_files=$(ls rtl/*_pkg.sv 2>/dev/null || true; ls rtl/*.sv | grep -v '_pkg\.sv$')
 fi
 bench_files="tb/acq_model_pkg.sv tb/acq_engine_pkg.sv tb/acq_tb.sv"
+# ACQ_BENCH_ARGS adds Verilator arguments (defines, include folders) and
+# ACQ_BENCH_FILES sources after the testbench's own, for optional bench parts
+extra_args=${ACQ_BENCH_ARGS:-}
+extra_files=${ACQ_BENCH_FILES:-}
+stamp="$lanes_define${extra_args:+ $extra_args}${extra_files:+ $extra_files}"
 cell_files="tb/models/sg13g2_slgcp_1.v
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -40,17 +45,17 @@ cell_files="tb/models/sg13g2_slgcp_1.v
 mkdir -p $build
 binary=$build/obj/Vacq_tb
 stale=1
-if [ -x $binary ] && [ "$(cat $build/lanes 2>/dev/null)" = "$lanes_define" ]; then
-  stale=$(find $rtl_files $bench_files tb/acq_tb_tests.svh tb/models -newer $binary | head -1)
+if [ -x $binary ] && [ "$(cat $build/lanes 2>/dev/null)" = "$stamp" ]; then
+  stale=$(find $rtl_files $bench_files $extra_files tb/acq_tb_tests.svh tb/models -newer $binary | head -1)
 fi
 if [ -n "$stale" ]; then
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module acq_tb -Mdir $build/obj +define+FUNCTIONAL $lanes_define +incdir+tb \
-    $cell_files $rtl_files $bench_files > $build/verilator.log 2>&1 || {
+    --top-module acq_tb -Mdir $build/obj +define+FUNCTIONAL $lanes_define $extra_args +incdir+tb \
+    $cell_files $rtl_files $bench_files $extra_files > $build/verilator.log 2>&1 || {
       tail -40 $build/verilator.log >&2
       exit 1
     }
-  echo "$lanes_define" > $build/lanes
+  echo "$stamp" > $build/lanes
 fi
 
 exec $binary +test=$test_name "$@" +period_ns=8.333
