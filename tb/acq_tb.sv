@@ -1075,6 +1075,10 @@ module acq_tb;
 
   `include "acq_tb_tests.svh"
 
+`ifdef ACQ_RESET_CORRUPT
+  acq_reset_corrupt reset_corrupt ();
+`endif
+
   // A run may name several tests, separated by commas. Each one after the
   // first starts from quiet inputs and then from its own reset.
   string test_list [$];
