@@ -425,6 +425,20 @@ channel-sets-bad:
 passes-bad:
 	@scripts/bench_bad.sh $(BENCH_BAD) passes tests/cases/pass_start_empty_slot.patch "passes started in the gap"
 
+# Core-reset tests with arbitrary values deposited, while rst_core_n is low,
+# into every register without reset of clk_core and every word of the table
+# SRAM. RESET_CORRUPT_PLUSARGS adds plusargs to every run, such as
+# +reset_corrupt_buffers or +reset_corrupt_gates.
+RESET_CORRUPT = $(BUILD)/reset-corrupt
+RESET_CORRUPT_PLUSARGS ?=
+.PHONY: reset-corrupt reset-corrupt-bad
+reset-corrupt:
+	@scripts/reset_corrupt/run.sh $(RESET_CORRUPT) good $(RESET_CORRUPT_PLUSARGS)
+
+# The same bench must fail when the table SRAM is written after the sweep
+reset-corrupt-bad:
+	@scripts/reset_corrupt/run.sh $(RESET_CORRUPT)-bad bad
+
 # Mutants that survive the bench, each proved to change no output of its unit
 # from reset (scripts/mutants). The invariants that two of them assume are
 # proved within their jobs.
