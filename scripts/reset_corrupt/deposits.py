@@ -31,7 +31,7 @@ def run_yosys(root, design, models, work):
     script = os.path.join(work, "flat.ys")
     with open(script, "w") as out:
         out.write(f"read_slang --top {design['top']} -DFUNCTIONAL {files} {' '.join(models)}\n")
-        out.write(f"hierarchy -top {design['top']}\nproc\nflatten\nopt_clean\n")
+        out.write(f"hierarchy -top {design['top']}\nproc\nflatten\n")
         out.write(f"write_json {netlist}\n")
     log = os.path.join(work, "yosys.log")
     with open(log, "w") as out:
