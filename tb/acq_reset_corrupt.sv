@@ -7,6 +7,7 @@ package acq_reset_corrupt_pkg;
 
   // 0 random, 1 all ones, 2 all zeros
   int pattern;
+  bit unguarded;
   longint unsigned state;
   longint bits;
 
@@ -57,6 +58,7 @@ module acq_reset_corrupt;
     with_buffers = $test$plusargs("reset_corrupt_buffers");
     with_gates = $test$plusargs("reset_corrupt_gates");
     trace = $test$plusargs("reset_corrupt_trace");
+    unguarded = $test$plusargs("reset_corrupt_unguarded");
     if (!$value$plusargs("reset_corrupt_late=%d", late_cycles)) late_cycles = 0;
     // the shortest core reset of the bench is 2.9 ns
     if (!$value$plusargs("reset_corrupt_first_ns=%f", first_ns)) first_ns = 2.5;
@@ -138,8 +140,8 @@ module acq_reset_corrupt;
 
   final begin
     if (armed || late_cycles > 0)
-      $display("RESET CORRUPTION: %0d of %0d core resets corrupted, %0d deposits, %0d bits, %0d late writes",
-               corrupted, resets, count, bits, late_count);
+      $display("RESET CORRUPTION: %0d of %0d core resets corrupted, %0d deposits, %0d bits, %0d late writes, %0d spared behind closed gates",
+               corrupted, resets, count, bits, late_count, deposits.spared);
   end
 
 endmodule

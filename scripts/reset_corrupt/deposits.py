@@ -59,8 +59,9 @@ def bit_drivers(module):
     return drivers, ports
 
 
-def clock_domain(bit, drivers, ports, latch_outputs, where):
-    """Follow a clock bit through clock gates and inverters to a port."""
+def clock_domain(bit, drivers, ports, latch_outputs, where, gates=None):
+    """Follow a clock bit through clock gates and inverters to a port. The
+    latches of the gates passed are added to gates."""
     for _ in range(64):
         if bit in ports:
             if ports[bit] not in DOMAINS:
@@ -75,12 +76,56 @@ def clock_domain(bit, drivers, ports, latch_outputs, where):
             rest = [b for b in inputs if b not in latch_outputs]
             if len(rest) != 1:
                 raise Failure(f"{where}: clock passes an AND that is no clock gate")
+            if gates is not None:
+                gates.extend(drivers[b][1] for b in inputs if b in latch_outputs)
             bit = rest[0]
         elif kind in ("$not", "$buf", "$pos"):
             bit = cell["connections"]["A"][index]
         else:
             raise Failure(f"{where}: clock passes a {kind} cell")
     raise Failure(f"{where}: clock path too long")
+
+
+def through_buffers(bit, drivers):
+    for _ in range(16):
+        if bit not in drivers or drivers[bit][1]["type"] not in ("$buf", "$pos"):
+            return bit
+        _, cell, _, index = drivers[bit]
+        bit = cell["connections"]["A"][index]
+    return bit
+
+
+def enable_flop(latch, drivers, ports):
+    """The flop with reset whose output is the gate's enable, with no logic
+    between them, as (variable, bit, width, reset value), or None."""
+    bit = latch["connections"]["D"][0]
+    for _ in range(8):
+        if bit in ports or bit not in drivers:
+            return None
+        name, cell, _, index = drivers[bit]
+        kind = cell["type"]
+        if kind == "$mux" and all(b == "x" for b in cell["connections"]["B"]):
+            bit = cell["connections"]["A"][index]
+        elif kind == "$or":
+            inputs = [cell["connections"]["A"][index], cell["connections"]["B"][index]]
+            rest = [b for b in inputs if ports.get(through_buffers(b, drivers)) != "scan_en"]
+            if len(rest) != 1:
+                return None
+            bit = rest[0]
+        elif kind in ("$buf", "$pos"):
+            bit = cell["connections"]["A"][index]
+        elif kind in ("$adff", "$adffe") and name.startswith("$driver$"):
+            value = cell["parameters"]["ARST_VALUE"]
+            width = len(cell["connections"]["Q"])
+            return name[len("$driver$"):], index, width, int(value[len(value) - 1 - index])
+        elif kind in ("$aldff", "$aldffe") and name.startswith("$driver$"):
+            value = cell["connections"]["AD"][index]
+            if value not in ("0", "1"):
+                return None
+            return name[len("$driver$"):], index, len(cell["connections"]["Q"]), int(value)
+        else:
+            return None
+    return None
 
 
 def declaration(source, name):
@@ -124,9 +169,18 @@ def registers(module, root):
             clock = cell["connections"]["CLK"][0]
             src = cell["attributes"].get("src", "")
             where = path
-            domain = clock_domain(clock, drivers, ports, latch_outputs, where)
+            gates = []
+            domain = clock_domain(clock, drivers, ports, latch_outputs, where, gates)
             if domain != "core":
                 continue
+            # A gate whose enable is a flop that rests at its reset value 0
+            # stays closed through the reset's assertion, so the register
+            # behind it is neither clocked nor upset then.
+            closers = []
+            for latch in gates:
+                flop = enable_flop(latch, drivers, ports)
+                if flop and flop[3] == 0:
+                    closers.append(flop[:3])
             source_file = src.split(":")[0]
             if not source_file or not os.path.exists(os.path.join(root, source_file)):
                 raise Failure(f"{path}: no source for the always_ff block ({src})")
@@ -137,7 +191,8 @@ def registers(module, root):
             dimensions = declaration(sources[source_file], variable)
             if dimensions is None:
                 raise Failure(f"{path}: no declaration of {variable} in {source_file}")
-            found.append({"kind": "flop", "path": path, "width": width, "dimensions": dimensions})
+            found.append({"kind": "flop", "path": path, "width": width, "dimensions": dimensions,
+                          "closers": closers})
         elif kind in LATCHES:
             q = cell["connections"]["Q"]
             names = [n for n, w in module["netnames"].items()
@@ -147,7 +202,10 @@ def registers(module, root):
             enable = cell["connections"]["EN"][0]
             domain = clock_domain(enable, drivers, ports, latch_outputs, names[0])
             if domain == "core":
-                found.append({"kind": "latch", "path": names[0], "width": len(q), "dimensions": 0})
+                flop = enable_flop(cell, drivers, ports)
+                closers = [flop[:3]] if flop and flop[3] == 0 else []
+                found.append({"kind": "latch", "path": names[0], "width": len(q), "dimensions": 0,
+                              "closers": closers})
 
     # several flops of one variable (one per element or bit slice) give one deposit
     reset_paths = {name[len("$driver$"):] for name, cell in module["cells"].items()
@@ -158,6 +216,8 @@ def registers(module, root):
             raise Failure(f"{entry['path']}: part of the variable has a reset and part has none")
         if entry["path"] in merged:
             merged[entry["path"]]["width"] += entry["width"]
+            if entry.get("closers") != merged[entry["path"]].get("closers"):
+                raise Failure(f"{entry['path']}: parts of the variable sit behind different clock gates")
         else:
             merged[entry["path"]] = dict(entry)
     return list(merged.values()), drivers, ports, latch_outputs
@@ -238,24 +298,50 @@ def write_module(out, top, regs, table, buffers):
     emit(f"  localparam int FLOP_BITS = {sum(r['width'] for r in flops)};")
     emit(f"  localparam int LATCHES = {len(latches)};")
     emit(f"  localparam int WIDEST = {widest};")
+    emit(f"  localparam int GUARDED = {sum(1 for r in flops if r.get('closers'))};")
+    emit("  longint spared = 0;")
     emit("")
 
-    def deposit(entry):
+    # Enables that close a register's clock, as they stood before the reset fell
+    closers = sorted({closer for entry in regs for closer in entry.get("closers", [])})
+    names = {}
+    if closers:
+        emit("  // Enables before the reset fell, and registers left alone since")
+        for number, (variable, bit, width) in enumerate(closers):
+            names[(variable, bit, width)] = f"enable_{number}"
+            signal = f"{top}.{variable}" + (f"[{bit}]" if width > 1 else "")
+            emit(f"  logic enable_{number} = 1'b1;")
+            emit(f"  always @({signal} or posedge acq_tb.rst_core_n) if (acq_tb.rst_core_n === 1'b1) enable_{number} = {signal};")
+        emit("")
+
+    def deposit(entry, indent="    "):
         path = f"{top}.{entry['path']}"
         if entry["dimensions"] == 0:
-            emit(f"    {path} = fill({entry['width']});")
+            emit(f"{indent}{path} = fill({entry['width']});")
         else:
             indices = ", ".join(f"i{n}" for n in range(entry["dimensions"]))
-            emit(f"    foreach ({path}[{indices}]) {path}[{indices}] = fill($bits({path}[{indices}]));")
+            emit(f"{indent}foreach ({path}[{indices}]) {path}[{indices}] = fill($bits({path}[{indices}]));")
+
+    def guarded(entry):
+        if entry.get("closers"):
+            closed = " || ".join(f"!{names[closer]}" for closer in entry["closers"])
+            emit(f"    // {entry['path']}: clock closed by " + ", ".join(c[0] + (f"[{c[1]}]" if c[2] > 1 else "")
+                                                                   for c in entry["closers"]))
+            emit(f"    if (!unguarded && ({closed})) spared++;")
+            emit("    else begin")
+            deposit(entry, "      ")
+            emit("    end")
+        else:
+            deposit(entry)
 
     emit("  task automatic flops();")
     for entry in flops:
-        deposit(entry)
+        guarded(entry)
     emit("  endtask")
     emit("")
     emit("  task automatic latches();")
     for entry in latches:
-        deposit(entry)
+        guarded(entry)
     emit("  endtask")
 
     for label, group in (("table_sram", table), ("buffer_srams", buffers)):
@@ -314,7 +400,8 @@ def main():
     if args.list:
         with open(args.list, "w") as out:
             for r in regs:
-                out.write(f"{r['kind']:6} {r['width']:5} {r['dimensions']} {r['path']}\n")
+                guard = " closed by " + ", ".join(c[0] for c in r["closers"]) if r.get("closers") else ""
+                out.write(f"{r['kind']:6} {r['width']:5} {r['dimensions']} {r['path']}{guard}\n")
             for m in table + buffers:
                 words, width = macro_size(m["kind"])
                 out.write(f"sram   {words}x{width} {m['path']} {' '.join(m['arrays'] + m['outputs'])}\n")
@@ -323,7 +410,8 @@ def main():
     latches = [r for r in regs if r["kind"] == "latch"]
     table_bits = sum(macro_size(m["kind"])[0] * macro_size(m["kind"])[1] for m in table)
     buffer_bits = sum(macro_size(m["kind"])[0] * macro_size(m["kind"])[1] for m in buffers)
-    print(f"reset deposits: {len(flops)} registers without reset in clk_core, {sum(r['width'] for r in flops)} bits; "
+    print(f"reset deposits: {len(flops)} registers without reset in clk_core, {sum(r['width'] for r in flops)} bits, "
+          f"{sum(1 for r in flops if r.get('closers'))} of them behind a gate whose enable is a flop with reset value 0; "
           f"{len(latches)} clock-gate latches; table SRAM {table_bits} bits; {len(buffers)} buffer SRAMs {buffer_bits} bits")
     return 0
 
