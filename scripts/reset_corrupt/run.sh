@@ -38,7 +38,7 @@ if [ "$mode" = bad ]; then
   start=$(date +%s)
   tb/run.sh reset_core +reset_corrupt_late=$late_cycles "$@" +verilator+error+limit+1000 > "$log" 2>&1
   seconds=$(( $(date +%s) - start ))
-  writes=$(sed -n 's/^RESET CORRUPTION: .* \([0-9]*\) late writes$/\1/p' "$log")
+  writes=$(sed -n 's/^RESET CORRUPTION: .* \([0-9]*\) late writes,.*/\1/p' "$log")
   if grep -q "^BENCH PASS" "$log"; then
     echo "FAIL reset-corrupt-bad: reset_core passes with the table SRAM written $late_cycles cycles after every release (log $log)"
     exit 1
@@ -55,7 +55,23 @@ if [ "$mode" = bad ]; then
   fi
   echo "reset_core: $writes late writes, $(grep -c "Assertion failed in acq_tb.fail: rpt_" "$log") report errors in $seconds s, the first:"
   grep -m 1 "Assertion failed in acq_tb.fail: rpt_" "$log"
-  echo "PASS reset-corrupt-bad: the bench fails when the table SRAM is written $late_cycles cycles after every core release"
+
+  # The held read data behind a gate that the reset cannot open, corrupted
+  # all the same, must reach cfg_rdata with the acknowledge that outlives it
+  log=$root/logs/reset_port_unguarded.log
+  tb/run.sh reset_port +reset_corrupt=random +reset_corrupt_unguarded "$@" +verilator+error+limit+1000 > "$log" 2>&1
+  if grep -q "^BENCH PASS" "$log"; then
+    echo "FAIL reset-corrupt-bad: reset_port passes with every register corrupted whether its gate can open or not (log $log)"
+    exit 1
+  fi
+  if ! grep -q "Assertion failed in acq_tb.fail: S4: .*: cfg_ack brings" "$log"; then
+    tail -3 "$log"
+    echo "FAIL reset-corrupt-bad: reset_port fails for another reason than the read data (log $log)"
+    exit 1
+  fi
+  echo "reset_port unguarded: $(grep -c "cfg_ack brings" "$log") wrong read data, the first:"
+  grep -m 1 "cfg_ack brings" "$log"
+  echo "PASS reset-corrupt-bad: the bench fails when the table SRAM is written $late_cycles cycles after every core release, and when the held read data is corrupted behind its closed gate"
   exit 0
 fi
 
