@@ -34,6 +34,10 @@ step bench-1.0-fails make bench-1.0-fails
 # The testbench's reset, channel-set and gap tests on faulty copies of the RTL
 step bench-bad make resets-bad channel-sets-bad passes-bad
 
+# Core resets with the storage without reset corrupted, and the two runs
+# that must fail
+step reset-corrupt make reset-corrupt reset-corrupt-bad
+
 # The FFT alone against the reference model, with its known-bad copy
 step fft-bench make fft-bench fft-bench-bad
 
