@@ -297,8 +297,8 @@ def main():
         print(f"FAIL gate_violations{label}: {counts['fault'] + bench_counts['fault']} faults, {len(problems)} unparsed or missing")
         return 1
     if arguments.notifiers:
-        print(f"PASS gate_violations{label}: the bench passed with {counts['corrupted']} violated registers "
-              f"and clock gates left to their notifiers, and every bench error is expected")
+        print(f"PASS gate_violations{label}: {counts['corrupted']} violations outside the reset assertions acted "
+              f"through their notifiers, and every bench error is expected")
         return 0
     print(f"PASS gate_violations{label}: every violation and bench error is expected")
     return 0
