@@ -295,14 +295,21 @@ Gate-level simulation with delays and reset-domain analysis were not run.
        with whole held data, and the core writes a whole access or nothing.
        Away from the handshake, the gate-level runs find setup violations
        at clock gates and at registers without reset just after the core
-       reset's assertion. They are left open (*OnshoreBreeze-ACQ*, Open
-       items).
+       reset's assertion. They are harmless too: every register without
+       reset that a core reset can upset, and every word of the table
+       SRAM, is loaded again before it is read. The held read data is the
+       one register read without a load after a core reset, and its gate
+       opens on ``access`` alone, so a reset can pulse it only in the
+       access cycle, whose acknowledge the reset then takes away.
      - ``make reset-domains`` (every crossing listed, two of class
        reset-race-timed), ``make reset-races`` on the final layout, the
        testbench's ``resets`` run (each reset alone at every handshake
        step, ``clk_cfg`` at 5, 20 and 50 MHz with its phase swept), and
        ``make gate-sdf`` (the same runs with routed delays, run
-       release-1.4)
+       release-1.4), ``make reset-corrupt`` (arbitrary values deposited in
+       every core reset, with its two known-bad runs) and ``make
+       gate-sdf-x`` (the gate-level runs with notifiers, on release 1.4's
+       layout)
    * - E5
      - The list of what ``rst_cfg_n`` resets left out the request level's
        release count.

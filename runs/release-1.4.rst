@@ -221,13 +221,58 @@ new tests share the twelfth. Every earlier run keeps its name, its
 plusargs and every check it makes. The twelve runs took 15.1 s of simulator
 wall time together in the release run's bench, under the command's 40 s.
 
+After the release run
+---------------------
+
+The gate-level faults were then shown harmless on the same RTL and layout,
+without a change to either. The layout was rebuilt with ``make final`` from
+commit 734723c in a build of its own, and ``make gate-sdf`` on it found the
+same 82 faults. Two kinds of run were added.
+
+- ``make reset-corrupt`` (commit da93b9b) deposits arbitrary values, in
+  every core reset of the ``reset_core``, ``reset_port`` and ``resets``
+  tests, into each of the 211 registers without reset of ``clk_core`` that
+  the reset can reach and into every word of the table SRAM. A register is
+  spared only while its clock passes a gate that stays closed through the
+  assertion (96 of them, the held read data among them). All 12 runs pass
+  (random at two seeds, all ones and all zeros, 918 core resets for each), also
+  with the sample-buffer SRAMs and the clock-gate latches corrupted. Its
+  known-bad runs fail as they must: the table written after the sweep gives
+  179 report errors, and the held read data corrupted behind its closed gate
+  gives 167 wrong ``cfg_rdata``. A first version without the closed-gate
+  condition failed on that read data, which is how we found that it is the
+  one register read after a core reset without a load in between.
+- ``make gate-sdf-x`` runs the eight gate-level runs with the notifiers
+  active on an SDF without the synchronizer and scan pin checks. Every run
+  passes, with 57 table address bits turned to X and 34 clock gates hit, and
+  no bench error beyond the reset assertions::
+
+    PASS gate_violations (resets, slow, notifiers): 47 violations outside the reset assertions acted through their notifiers, and every bench error is expected
+    PASS gate_violations (resets, fast, notifiers): 16 violations outside the reset assertions acted through their notifiers, and every bench error is expected
+
+The testbench description gives both in full. ``tb/`` then changed by
+additions only (``git diff --stat 1856d08 dc200fa -- tb/``)::
+
+  tb/README.rst           | 394 ++++++++++++++++++++++++++++++++++++++++++++++++
+  tb/acq_reset_corrupt.sv | 147 ++++++++++++++++++
+  tb/acq_tb.sv            |   4 +
+  tb/run.sh               |  15 +-
+  4 files changed, 555 insertions(+), 5 deletions(-)
+
+The four lines in ``tb/acq_tb.sv`` instantiate the deposits only under the
+define ``ACQ_RESET_CORRUPT``, and ``tb/run.sh`` passes extra arguments only
+when ``ACQ_BENCH_ARGS`` or ``ACQ_BENCH_FILES`` is set, so the sign-off
+command's bench and every earlier run are built as before.
+
 What went unchecked
 -------------------
 
 - The power figures rest on zero-delay activity of the bench runs, so
   glitches are not counted, and SRAM power is an estimate.
-- The gate-level runs do not model metastability, and their 82 faults stay
-  open (README, Open items).
+- The gate-level runs do not model metastability. Their 82 faults are
+  shown harmless by the runs above, on this layout and on the RTL, but the
+  notifier runs never corrupt a clock gate (the kit's latch ignores its
+  notifier while closed), so the gates' runt pulses rest on the RTL runs.
 - The reset races are timed on this layout only; a layout that rebuilds the
   reset tree must pass ``make reset-races`` again.
 - No base-layer XOR was made, since no metal-only change was made.
