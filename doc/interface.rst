@@ -400,7 +400,12 @@ port this happens only on the gates of the holding registers and of
 ``cfg_rdata`` (a cfg reset), and on those of the captured access and of the
 register file (a core reset). Every register behind such a gate is either
 held by the same reset or loaded whole again before it is read, as the table
-shows.
+shows. The register file's gate opens in the access cycle alone, so a core
+reset can pulse it only in that cycle, whose acknowledge it then takes away,
+and the held read data of an acknowledge that outlives a core reset is never
+touched. Elsewhere in the core, every register without reset that a core
+reset can upset, and every word of the table SRAM, is loaded again before
+it is read after the release.
 
 A reset asserted just after the edge that raises the request level or the
 core's acknowledge level leaves a runt on that level, which the other side
