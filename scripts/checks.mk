@@ -211,6 +211,21 @@ check-spares-bad:
 	if [ "$$n" -ne 3 ]; then echo "FAIL check-spares-bad: $$n of the three damages found"; exit 1; fi
 	@echo "PASS check-spares-bad: the spare check finds every damage"
 
+# The constraint check must still see a functional flop without a clock
+# among the spare flops, whose clocks are tied low on purpose
+.PHONY: check-place-bad
+check-place-bad: $(BUILD)/scan_stitch.odb
+	@mkdir -p $(OUT)/tests/check_place $(OUT_LOGS)
+	$(LAYOUT_ENV) BAD_DIR=$(OUT)/tests/check_place $(RUN_LAYOUT) -log $(OUT_LOGS)/unclocked_flop.log \
+	    tests/cases/unclocked_flop.tcl > /dev/null
+	@if FLOW_BUILD_DIR=$(OUT)/tests/check_place DESIGN_TOP=$(DESIGN_TOP) SDC_FILE=$(SDC) CHECK_STAGE=scan_stitch CHECK_MODE=func \
+	    $(RUN_LAYOUT) -log $(OUT_LOGS)/check_place_bad.log scripts/check_place.tcl > /dev/null; then \
+	    echo "FAIL check-place-bad: the constraint check passed a flop without a clock"; exit 1; fi
+	@grep -E "^FAIL" $(OUT_LOGS)/check_place_bad.log
+	@grep -qE "^FAIL constrained \(func\): .*unclocked register/latch pins" $(OUT_LOGS)/check_place_bad.log \
+	    || { echo "FAIL check-place-bad: the check failed, but not on the unclocked flop"; exit 1; }
+	@echo "PASS check-place-bad: the constraint check finds a functional flop without a clock beside the spares"
+
 # Power at idle and partial load against full load, from the testbench runs,
 # judged at the slow corner. The placed netlist has parasitics estimated from
 # placement.

@@ -55,7 +55,7 @@ step mutant-proofs make mutant-proofs mutant-proofs-bad
 # Flow through global placement, constraint and supply checks, the floorplan
 # check on the legalized placement, and the stitched netlist proved equal to
 # the RTL
-step flow make ci-flow
+step flow make ci-flow check-place-bad
 
 # Every crossing between the resets in the synthesized and stitched
 # netlists against the list, with its known-bad copies
