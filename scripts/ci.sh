@@ -53,7 +53,8 @@ step bench-lanes make bench-lanes
 step mutant-proofs make mutant-proofs mutant-proofs-bad
 
 # Flow through global placement, constraint and supply checks, the floorplan
-# check on the legalized placement, and the stitched netlist proved equal to
+# check on the legalized placement, the constraint check on its known-bad
+# copy, and the stitched netlist proved equal to
 # the RTL
 step flow make ci-flow check-place-bad
 
