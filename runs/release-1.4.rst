@@ -264,6 +264,20 @@ define ``ACQ_RESET_CORRUPT``, and ``tb/run.sh`` passes extra arguments only
 when ``ACQ_BENCH_ARGS`` or ``ACQ_BENCH_FILES`` is set, so the sign-off
 command's bench and every earlier run are built as before.
 
+To show that the later commits leave the sign-off as it was, ``make signoff``
+ran again from a clean clone of commit 6a75fa8 (54 minutes), followed by the
+release run on that build (17 minutes) and ``signoff lock``::
+
+  SIGNOFF PASS acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS release targets: 7 of 8 met, 1 missed and listed as pending: timing-1.4-skew
+  PASS signoff: the sign-off command, every own check and the hand-off views
+  SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  LOCK PASS
+
+Every figure of the release targets came out as in run release-1.4 (setup
++0.591 ns, hold +0.065 ns, slew 64.5 ps, skew 0.273 ns, full load
+22.376 mW), since the layout is rebuilt exactly.
+
 What went unchecked
 -------------------
 
