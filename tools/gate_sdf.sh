@@ -270,7 +270,7 @@ status=0
 poppy sim -f "$work/files.f" --top acq_tb --threads 4 --build-threads 4 \
     -sdf "$delays:acq_tb.dut.routed=$sdf" -sdf_port_wires +neg_tchk --violations warn $notifiers \
     -tchk_report "$work/violations.txt" \
-    +test="$test_name" "$@" +period_ns=8.333 > "$work/sim.log" 2>&1 || status=$?
+    +test="$test_name" "$@" +period_ns="${ACQ_CORE_PERIOD:?ACQ_CORE_PERIOD is not set}" > "$work/sim.log" 2>&1 || status=$?
 echo "$status" > "$work/status.txt"
 
 write_events acq_tb.dut.routed
