@@ -1,7 +1,19 @@
 # Acquisition engine build
 
-DESIGN_JSON ?= design.json
-BUILD := build/acq
+# Speed grade: the level acq (clk_core at 120 MHz) or acq140 (140 MHz). Both
+# are built from the same RTL, each from its own design description into its
+# own folder; the constraints take the grade's clk_core period from
+# ACQ_CORE_PERIOD, and the flow settings take the grade from ACQ_LEVEL.
+LEVEL ?= acq
+LEVELS := acq acq140
+ifeq ($(LEVEL),acq)
+DESIGN_JSON := design.json
+else ifeq ($(LEVEL),acq140)
+DESIGN_JSON := design-acq140.json
+else
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+BUILD := build/$(LEVEL)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -37,6 +49,12 @@ include scripts/checks.mk
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call read_design,top)
 DESIGN_FILES := $(call read_design,files)
+ACQ_CORE_PERIOD := $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(DESIGN_JSON))
+ifeq ($(ACQ_CORE_PERIOD),)
+$(error no clk_core period in $(DESIGN_JSON))
+endif
+ACQ_LEVEL := $(LEVEL)
+export ACQ_CORE_PERIOD ACQ_LEVEL DESIGN_JSON
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds final picture equivalence timing check-floorplan check-floorplan-bad ci-flow \
@@ -171,6 +189,28 @@ $(OUT_REPORTS)/layout.png: $(OUT_STAMPS)/picture.hash
 	@mkdir -p $(OUT_LOGS) $(OUT_REPORTS)
 	FLOW_BUILD_DIR=$(OUT) DESIGN_TOP=$(DESIGN_TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    -log $(OUT_LOGS)/picture.log flow/picture.tcl > /dev/null
+
+# Endpoints of a routed layout under GAP_LIMIT at this grade's period, timed
+# with the parasitics that the sign-off command extracted from that layout,
+# one mode and corner a session, then sorted by unit and cause
+GAP_DB ?= $(FINAL)/$(DESIGN_TOP).odb
+GAP_SIGNOFF ?= build/signoff/$(LEVEL)
+GAP_OUT ?= $(OUT)/gap
+GAP_LIMIT ?= 0.1
+.PHONY: gap-report
+gap-report:
+	@mkdir -p $(GAP_OUT)
+	@for run in func:slow func:fast shift:slow shift:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    spef=$$(ls $(GAP_SIGNOFF)/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
+	    [ -n "$$spef" ] || { echo "FAIL gap-report: no $$corner parasitics in $(GAP_SIGNOFF)"; exit 1; }; \
+	    SDC_FILE=$(SDC) GAP_DB=$(GAP_DB) GAP_SPEF=$$spef GAP_CORNER=$$corner GAP_MODE=$$mode GAP_SLACK_LIMIT=$(GAP_LIMIT) \
+	        GAP_OUT=$(GAP_OUT)/$$mode.$$corner.tsv $(RUN_LAYOUT) -log $(GAP_OUT)/$$mode.$$corner.log flow/gap_report.tcl > /dev/null \
+	        || { tail -5 $(GAP_OUT)/$$mode.$$corner.log; exit 1; }; \
+	    grep "^gap_report:" $(GAP_OUT)/$$mode.$$corner.log; \
+	done
+	@python3 scripts/gap_table.py $(GAP_OUT)/*.tsv | tee $(GAP_OUT)/failing.txt
+	@python3 scripts/gap_table.py --limit $(GAP_LIMIT) $(GAP_OUT)/*.tsv > $(GAP_OUT)/near.txt
 
 # The floorplan document's picture of the units and the data flow
 .PHONY: unit-picture

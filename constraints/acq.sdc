@@ -12,11 +12,29 @@ if {$mode ni {func shift}} {
     error "acq.sdc: unknown mode $mode"
 }
 
+# Speed grade
+# clk_core's period in func is the grade's: 8.333 ns for acq (120 MHz) and
+# 7.142 ns for acq140 (140 MHz). It is the one variable that the grades'
+# constraints differ by, and it comes from ::ACQ_CORE_PERIOD (sign-off's mode
+# variables) or the environment (the flow, from the grade's design
+# description).
+if {[info exists ::ACQ_CORE_PERIOD]} {
+    set grade_period $::ACQ_CORE_PERIOD
+} elseif {[info exists ::env(ACQ_CORE_PERIOD)]} {
+    set grade_period $::env(ACQ_CORE_PERIOD)
+} else {
+    error "acq.sdc: ACQ_CORE_PERIOD is not set (8.333 or 7.142)"
+}
+if {![string is double -strict $grade_period] || $grade_period < 7.0 || $grade_period > 8.333} {
+    error "acq.sdc: ACQ_CORE_PERIOD $grade_period is not a grade's period"
+}
+
 # Periods and port budgets
 # In shift the tester drives both clocks at 40 ns in phase, and every port has
-# half of that period.
+# half of that period. The port budgets in func are the same nanoseconds in
+# both grades.
 if {$mode eq "func"} {
-    set core_period 8.333
+    set core_period $grade_period
     set cfg_period 20.0
     set sample_budget 3.3
     set channel_budget 3.8
@@ -93,7 +111,9 @@ set_output_delay {*}$cfg_clock -max $register_budget $register_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $register_outputs
 
 # Crossings between clk_cfg and clk_core
-set crossing_bound 8.0
+# The bound is the whole nanoseconds under the grade's core period: 8.0 ns for
+# acq and 7.0 ns for acq140, as each grade's specification limits give it.
+set crossing_bound [expr {floor($grade_period)}]
 set resets [get_ports {rst_core_n rst_cfg_n}]
 
 # The reset ports are asynchronous to both clocks. Their assertion path is bounded so that

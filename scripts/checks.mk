@@ -5,26 +5,48 @@ FOUR_STATE := tools/four_state.sh
 SIGNOFF_JOBS ?= 8
 # An ECO has a configuration of its own, with a [frozen] table and its goals
 ECO_CONFIG ?= acq-$(ECO_NAME)
-SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),acq)
+SIGNOFF_CONFIG := $(if $(ECO_PATCH),$(ECO_CONFIG),$(LEVEL))
 SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 .PHONY: signoff scan-flush scan-flush-bad four-state four-state-bad feed-points gated-flops check-floorplan-final check-spares \
 	check-spares-bad power power-final power-breakdown
 
 # Every check runs even after one has failed, and the target fails at the end
-# if any did. The sign-off command prints its own verdict line.
-OWN_CHECKS := equivalence equivalence-bad lane-range cfg-port fft-bench bench-lanes mutant-proofs feed-points scan-flush \
+# if any did. The sign-off command prints its own verdict line. The checks of
+# the RTL alone run with the 120 MHz grade, and the bench at four and five
+# lanes with both, at each grade's period.
+RTL_CHECKS := lane-range cfg-port fft-bench mutant-proofs
+OWN_CHECKS := equivalence equivalence-bad $(if $(filter acq,$(LEVEL)),$(RTL_CHECKS)) bench-lanes feed-points scan-flush \
 	four-state reset-domains reset-races gated-flops power-final release-targets release-targets-bad clock-domains check-floorplan-final check-spares readback pin-access
 
-signoff: final
+# Both grades side by side, each with its own build folder and log. The two
+# sign-off runs take turns, since each one uses most of the machine.
+.PHONY: signoff-level
+signoff:
+	@mkdir -p build
+	@for level in $(LEVELS); do \
+	    { $(MAKE) --no-print-directory LEVEL=$$level signoff-level > build/signoff-$$level.log 2>&1; \
+	      echo $$? > build/signoff-$$level.status; } & \
+	done; \
+	wait
 	@failed=""; \
-	$(SIGNOFF_RUN) || failed="$$failed signoff"; \
+	for level in $(LEVELS); do \
+	    echo "== $$level (build/signoff-$$level.log)"; \
+	    grep -E "^SIGNOFF |^(PASS|FAIL) signoff" build/signoff-$$level.log || echo "FAIL signoff: $$level has no verdict"; \
+	    [ "$$(cat build/signoff-$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
+	echo "PASS signoff: both grades"
+
+signoff-level: final
+	@failed=""; \
+	flock build/signoff.lock $(SIGNOFF_RUN) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff: failed:$$failed"; exit 1; fi; \
-	echo "PASS signoff: the sign-off command, every own check and the hand-off views"
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $(LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "PASS signoff: $(LEVEL), the sign-off command, every own check and the hand-off views"
 
 # Supply feed points of the final DEF against the configuration
 feed-points:
@@ -231,7 +253,7 @@ check-place-bad: $(BUILD)/scan_stitch.odb
 # placement.
 power: $(BUILD)/detail_place.v $(BUILD)/detail_place.def
 	scripts/power/run_power.py --netlist $(BUILD)/detail_place.v --layout $(BUILD)/detail_place.def \
-	    --build build/power --threads $(THREADS)
+	    --design $(DESIGN_JSON) --build $(BUILD)/power --threads $(THREADS)
 
 # The same after a later stage, such as the clock tree, to judge a change
 # before routing (make power-stage STAGE=cts)
@@ -241,7 +263,7 @@ power-stage: $(BUILD)/$(STAGE).odb
 	$(LAYOUT_ENV) EXPORT_STAGE=$(STAGE) $(RUN_LAYOUT) -log $(LOGS)/export_$(STAGE).log flow/export_stage.tcl > /dev/null \
 	    || { tail -20 $(LOGS)/export_$(STAGE).log; exit 1; }
 	scripts/power/run_power.py --netlist $(BUILD)/views/$(STAGE).v --layout $(BUILD)/views/$(STAGE).def \
-	    --build $(BUILD)/power-$(STAGE) --threads $(THREADS)
+	    --design $(DESIGN_JSON) --build $(BUILD)/power-$(STAGE) --threads $(THREADS)
 
 # The same on the final netlist and layout, with extracted parasitics. It
 # also writes the readable report of the three loads for the hand-off, and
@@ -249,7 +271,7 @@ power-stage: $(BUILD)/$(STAGE).odb
 POWER_FINAL := $(OUT)/power-final
 INPUTS_power_final = $(FINAL)/acq.v $(FINAL)/acq.def $(FINAL)/acq.slow.spef $(FINAL)/acq.typical.spef \
 	$(wildcard scripts/power/*.py scripts/power/*.tcl scripts/power/*.sv scripts/power/*.vlt) \
-	$(wildcard tb/*.sv tb/*.svh tb/models/*.v tests/cases/vectors/*) design.json flow/settings.tcl constraints/acq.sdc
+	$(wildcard tb/*.sv tb/*.svh tb/models/*.v tests/cases/vectors/*) $(DESIGN_JSON) flow/settings.tcl constraints/acq.sdc
 $(OUT_STAMPS)/power_final.hash: $(filter build/%,$(INPUTS_power_final))
 
 power-final: $(POWER_FINAL)/power.pass
@@ -259,7 +281,7 @@ $(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 	@rm -f $@
 	scripts/power/run_power.py --netlist $(FINAL)/acq.v --layout $(FINAL)/acq.def \
 	    --spef slow=$(FINAL)/acq.slow.spef --spef typical=$(FINAL)/acq.typical.spef \
-	    --build $(POWER_FINAL) --threads $(THREADS)
+	    --design $(DESIGN_JSON) --build $(POWER_FINAL) --threads $(THREADS)
 	@touch $@
 
 # The release's own power targets on the same report. A target that three
@@ -269,10 +291,10 @@ $(POWER_FINAL)/power.pass: $(OUT_STAMPS)/power_final.hash
 SIGNOFF_FIGURES = build/signoff/$(SIGNOFF_CONFIG)/report.json
 .PHONY: release-targets release-targets-bad
 release-targets: $(POWER_FINAL)/power.pass
-	@scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --signoff $(SIGNOFF_FIGURES)
+	@scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --grade $(LEVEL) --signoff $(SIGNOFF_FIGURES)
 
 release-targets-bad: $(POWER_FINAL)/power.pass
-	@if scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --signoff tests/cases/release_targets_missed.json; then \
+	@if scripts/power/release_targets.py $(POWER_FINAL)/power.rpt --grade $(LEVEL) --signoff tests/cases/release_targets_missed.json; then \
 	    echo "FAIL release-targets-bad: the check passed figures that miss the targets"; exit 1; \
 	else \
 	    echo "PASS release-targets-bad: the check fails on figures that miss the targets"; \
@@ -282,7 +304,7 @@ release-targets-bad: $(POWER_FINAL)/power.pass
 # activity of each bench run, from the activity and instance power that
 # power-final wrote. It simulates nothing, so run power-final first.
 power-breakdown:
-	@scripts/power/breakdown.py --power $(POWER_FINAL) --netlist $(FINAL)/acq.v --out $(POWER_FINAL)/breakdown.txt
+	@scripts/power/breakdown.py --design $(DESIGN_JSON) --power $(POWER_FINAL) --netlist $(FINAL)/acq.v --out $(POWER_FINAL)/breakdown.txt
 
 # The README's layout picture, a reduced copy of the final layout picture
 .PHONY: doc-picture

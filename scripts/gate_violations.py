@@ -2,13 +2,16 @@
 """Sort the timing-check violations and bench errors of a gate-level run."""
 
 import argparse
+import math
+import os
 import re
 import sys
 
-# The constraints bound every reset assertion to 8 ns from the port, and what
-# it changes is captured by the next core edge at the latest.
-ASSERTION_BOUND = 8.0
-CORE_PERIOD = 8.333
+# The constraints bound every reset assertion to the whole nanoseconds under
+# the grade's core period (8 ns at 120 MHz, 7 ns at 140 MHz), and what it
+# changes is captured by the next core edge at the latest.
+CORE_PERIOD = float(os.environ.get("ACQ_CORE_PERIOD", "8.333"))
+ASSERTION_BOUND = float(math.floor(CORE_PERIOD))
 ASSERTION_WINDOW = ASSERTION_BOUND + CORE_PERIOD
 
 FIRST_STAGE = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.(sync|reset)_stage1(\$|$)")

@@ -1,20 +1,10 @@
-# Parts of the configuration that the release and an ECO of it share
+# Parts of the configuration that both grades, and an ECO of either, share
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acq.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
 
 # Register port handshake
 [[crossing]]

@@ -1,4 +1,4 @@
-# Release 1.4, built from rtl/ and tb/
+# 120 MHz grade, built from rtl/ and tb/
 include = ["signoff/acq.limits.toml", "signoff/acq-common.toml"]
 name = "acq"
 design = "design.json"
@@ -14,3 +14,14 @@ gds = "build/acq/final/acq.gds"
 top = "acq_sets_tb"
 files = ["tb/acq_model_pkg.sv", "tests/channel_sets/acq_sets_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+test=passes"]
+
+# Modes, at this grade's clk_core period
+[[mode]]
+name = "func"
+sdc = ["constraints/acq.sdc"]
+vars = { SIGNOFF_MODE = "func", ACQ_CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq.sdc"]
+vars = { SIGNOFF_MODE = "shift", ACQ_CORE_PERIOD = "8.333" }

@@ -58,4 +58,5 @@ if [ -n "$stale" ]; then
   echo "$stamp" > $build/lanes
 fi
 
-exec $binary +test=$test_name "$@" +period_ns=8.333
+# clk_core at the grade's period, the 120 MHz grade unless ACQ_CORE_PERIOD says otherwise
+exec $binary +test=$test_name "$@" +period_ns=${ACQ_CORE_PERIOD:-8.333}

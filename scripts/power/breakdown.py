@@ -319,7 +319,7 @@ def activity_header(first, width, domains=False):
 
 # Report
 def breakdown(arguments):
-    design = json.loads(require_file(ROOT / "design.json").read_text())
+    design = json.loads(require_file(ROOT / arguments.design).read_text())
     period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
     netlist_instances, flops, latches, spares = read_netlist(arguments.netlist)
     folder = Path(arguments.power)
@@ -421,6 +421,7 @@ def breakdown(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json", help="the grade's design description")
     parser.add_argument("--power", required=True, help="build folder of the power check")
     parser.add_argument("--netlist", required=True, help="netlist that the power check simulated")
     parser.add_argument("--out", required=True)

@@ -27,7 +27,7 @@ verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 # The run must pass, or its activity is not that of the workload
 rm -f $out
-$build/obj/Vacq_port_activity +test=workload +period_ns=8.333 +activity=$out > $build/workload.log 2>&1 || true
+$build/obj/Vacq_port_activity +test=workload +period_ns=${ACQ_CORE_PERIOD:?ACQ_CORE_PERIOD is not set} +activity=$out > $build/workload.log 2>&1 || true
 if ! grep -q "^BENCH PASS" $build/workload.log; then
   tail -5 $build/workload.log >&2
   echo "port_activity: the workload run did not pass" >&2

@@ -596,6 +596,7 @@ def report(results, verdicts, extra_misses):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json", help="the grade's design description")
     parser.add_argument("--netlist", default="build/acq/detail_place.v")
     parser.add_argument("--layout", default="build/acq/detail_place.def")
     parser.add_argument("--build", default="build/power")
@@ -628,7 +629,7 @@ def main():
     for name in ("power.rpt", "power_report.txt"):
         (build / name).unlink(missing_ok=True)
     try:
-        design = json.loads(require_file("design.json").read_text())
+        design = json.loads(require_file(arguments.design).read_text())
         period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core")
         simulated = [run for run in RUNS if run not in activities]
         verdicts = {}

@@ -41,7 +41,7 @@ fi
 
 # The run passes only on a clean exit whose last line of its own is BENCH PASS
 log="$build/seed$seed.log"
-"$build/obj/Vacq_sets_tb" +seed="$seed" "$@" +period_ns=8.333 > "$log" 2>&1
+"$build/obj/Vacq_sets_tb" +seed="$seed" "$@" +period_ns=${ACQ_CORE_PERIOD:-8.333} > "$log" 2>&1
 status=$?
 cat "$log"
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
