@@ -30,10 +30,11 @@ foreach port $scan_clock_ports {
 }
 
 # SRAM clock pins
-# The 2P read leaves about 0.7 ns at the slow corner, so an SRAM clock that
-# lags the registers capturing its data takes that time off the read. Such a
-# pin, or the clock gate that feeds it alone, moves up the tree past an even
-# number of inverters, to the first net that is early enough and has room.
+# The 2P read leaves about 0.7 ns at the slow corner at 120 MHz, so an SRAM
+# clock that lags the registers capturing its data takes that time off the
+# read. Such a pin, or the clock gate that feeds it alone, moves up the tree
+# past an even number of inverters, to the first net that is early enough
+# and has room, or else to the earliest such net below the next clock gate.
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -75,7 +76,8 @@ foreach lead [sram_clock_leads] {
 set block [stage_block]
 dict for {pin_name entry} $worst {
     lassign $entry corner ahead
-    if {$ahead >= $sram_clock_lead} continue
+    set lead [sram_clock_lead_of $pin_name]
+    if {$ahead >= $lead} continue
     set pin [get_pins $pin_name]
     set moving [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_name $pin]]
     set gate [[driver_of [$moving getNet]] getInst]
@@ -84,9 +86,11 @@ dict for {pin_name entry} $worst {
     }
     set arrivals [clock_arrivals [pin_of $moving]]
     set clock [lindex [dict keys $arrivals] 0]
-    set target [expr {[dict get $arrivals $clock $corner] - ($sram_clock_lead - $ahead)}]
+    set target [expr {[dict get $arrivals $clock $corner] - ($lead - $ahead)}]
     set net [$moving getNet]
     set inversions 0
+    set best_net ""
+    set best_time [dict get $arrivals $clock $corner]
     while {[set driver [driver_of $net]] ne "NULL"} {
         set repeater [$driver getInst]
         set master [[$repeater getMaster] getName]
@@ -96,14 +100,21 @@ dict for {pin_name entry} $worst {
         set upstream [driver_of $net]
         if {$inversions % 2 || $upstream eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} continue
         set times [clock_arrivals [pin_of $upstream]]
-        if {[dict exists $times $clock $corner] && [dict get $times $clock $corner] <= $target} {
-            set old_net [$moving getNet]
-            $moving disconnect
-            $moving connect $net
-            remove_unloaded $old_net
-            puts [format "%s: %+.3f ns at %s, moved up to %s" $pin_name $ahead $corner [$net getName]]
-            break
+        if {![dict exists $times $clock $corner]} continue
+        set time [dict get $times $clock $corner]
+        if {$time < $best_time} {
+            set best_net $net
+            set best_time $time
         }
+        if {$time <= $target} break
+    }
+    if {$best_net ne ""} {
+        set old_net [$moving getNet]
+        $moving disconnect
+        $moving connect $best_net
+        remove_unloaded $old_net
+        puts [format "%s: %+.3f ns at %s, moved up to %s (%.3f ns, target %.3f ns)" $pin_name $ahead $corner \
+            [$best_net getName] $best_time $target]
     }
 }
 

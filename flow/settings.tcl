@@ -162,7 +162,29 @@ set cts_max_skew 0.15
 # idle after the tree. The skew it leaves on the routed layout moved with the
 # placement (0.057 ns wider in run cts-1, 0.036 ns narrower in run power-1).
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set sram_clock_lead 0.02
+# SRAM clock leads by clock pin, the first pattern that matches. At 140 MHz
+# the buffer SRAMs' read access (up to 7.04 ns derated at the slow corner)
+# does not fit the period, so their read clocks are built early against the
+# capture registers. A nominal lead of 0.7 ns leaves about 0.1 ns of slack
+# once sign-off derates the two branches apart below the read side's root
+# gate. The table's read needs no lead in either grade.
+if {![info exists ::env(ACQ_LEVEL)] || $::env(ACQ_LEVEL) ni {acq acq140}} {
+    error "ACQ_LEVEL is not set to a grade (acq or acq140)"
+}
+set grade $::env(ACQ_LEVEL)
+if {$grade eq "acq140"} {
+    set sram_lead_by_pin {*/B_CLK 0.7 * 0.02}
+} else {
+    set sram_lead_by_pin {* 0.02}
+}
+proc sram_clock_lead_of {pin_name} {
+    foreach {pattern lead} $::sram_lead_by_pin {
+        if {[string match $pattern $pin_name]} {
+            return $lead
+        }
+    }
+    error "no SRAM clock lead for $pin_name"
+}
 # Repair meets hold on estimated wires, and routing and extraction took
 # 0.065 ns off the worst SRAM address path in sign-off (0.035 ns left for a
 # margin of 0.1 in release 1.4's first layout). A margin of 0.15 left
