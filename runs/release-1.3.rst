@@ -167,7 +167,151 @@ What went unchecked
 - The power figures rest on zero-delay activity of the bench runs, so
   glitches are not counted, and SRAM power is an estimate.
 - The rule of taking the set at a block's first element was not simulated.
-- No gate-level simulation with delays and no reset-domain check ran (E4 of
-  the review of ECO 1 stays open).
+- No gate-level simulation with delays ran in this run (they came later, see
+  below), and no reset-domain check ran (E4 of the review of ECO 1 stays
+  open).
 - Full load stands 0.02 mW under its target, and between layouts of this
   function it moved by 0.5 mW; skew moved by 0.08 ns (run power-2).
+
+Gate-level runs after the release
+---------------------------------
+
+``make gate-sdf`` joined the project after this run. Its first runs used the
+release 1.3 layout, built with ``make final`` from the commit that records
+release 1.3, on one machine with four threads for the simulator. The whole
+of ``make gate-sdf`` ran twice with the same counts, and the table gives both
+wall times of each run, which include reading the netlist and the SDF. The
+thin shell in front of the netlist delayed the synchronous inputs by the mean
+clock arrivals of this layout: 1.98 ns for ``clk_core`` and 1.34 ns for
+``clk_cfg`` at the slow corner, and 0.78 ns and 0.52 ns at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - corner
+     - wall time
+     - synchronizer
+     - scan pin
+     - reset assertion
+     - fault
+     - bench
+   * - ``reset_port``
+     - slow
+     - 23 s, 22 s
+     - 47
+     - 20
+     - 35
+     - 22
+     - 1 error, reset assertion
+   * - ``reset_port``
+     - fast
+     - 18 s, 12 s
+     - 13
+     - 6
+     - 21
+     - 2
+     - pass
+   * - ``reset_cfg``
+     - slow
+     - 49 s, 60 s
+     - 6
+     - 0
+     - 4
+     - 0
+     - 3 errors, reset assertion
+   * - ``reset_cfg``
+     - fast
+     - 47 s, 48 s
+     - 4
+     - 0
+     - 0
+     - 0
+     - pass
+   * - ``reset_core``
+     - slow
+     - 311 s, 258 s
+     - 9
+     - 10
+     - 7
+     - 10
+     - 2 errors, reset assertion
+   * - ``reset_core``
+     - fast
+     - 246 s, 219 s
+     - 5
+     - 10
+     - 2
+     - 7
+     - pass
+
+Every violation was a setup check except four recoveries, all at the core
+reset synchronizer in ``reset_port`` at the slow corner (two at
+``reset_stage1`` and two at ``reset_stage2``). Most synchronizer violations
+fall at the first stages of ``u_cfg_port.u_request_sync`` and
+``u_cfg_port.u_tick_sync`` (37 each) and ``u_cfg_port.u_ack_sync`` (6). The
+reset assertions are mostly at the table's ``clear_addr`` (27), the core
+reset synchronizer's second stage (12) and the second stage of the request
+synchronizer (8). The bench errors were ``rpt_valid`` unknown 3.2 ns into the
+first core reset, while the reset was still on its way to the flops,
+``cfg_ack`` still at 1 1.2 ns after ``rst_cfg_n`` fell (twice) and
+``chn_valid`` still at 1 4.2 ns after ``rst_core_n`` fell.
+
+``make gate-sdf`` fails on this layout with 41 faults. Each of them is a
+setup violation 1.8 to 7.5 ns after ``rst_core_n`` fell, at a register
+without reset or at a clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - violations
+   * - ``u_pass_control.u_table.table_addr[*]``
+     - 16
+   * - ``u_channelizer.u_polyphase.pair0_*``, ``pair1_*``
+     - 13
+   * - ``u_buffers.bcast_word[10]``
+     - 1
+   * - clock gates ``u_pass_control.u_root_gate``,
+       ``u_pass_control.u_table.u_root_gate``, ``u_issue_gate`` and
+       ``u_data_gate``
+     - 8
+   * - clock gates ``u_cfg_port.u_settle_gate``, ``u_capture_gate`` and
+       ``u_channelizer.u_step_gate``
+     - 3
+
+The core reset is asserted without regard to ``clk_core``. As it spreads
+through the tree, the registers it clears change their outputs anywhere in
+the cycle, and the logic behind them reaches the enables of the clock gates
+and the data inputs of registers without reset inside the next edge's setup
+window. A register without reset then holds an unknown value until it is
+loaded again, and a clock gate that is hit may pass a short pulse to its
+registers. The bench found no wrong output after any of these resets, but
+with the notifiers quiet it could not have seen one from a corrupted flop.
+We leave them as faults. Showing them harmless needs every register without
+reset behind them, and every register behind the hit clock gates, to be
+loaded before it is read after the release, which we have not checked. To
+remove them, the design would have to hold the clock-gate enables while the
+core reset is asserted, or assert that reset in step with ``clk_core``.
+
+What these runs left out:
+
+- The ``resets`` test, which asserts each reset alone at every step of the
+  register handshake at 5, 20 and 50 MHz with the phase swept, joined the
+  default list after these runs. A draft of it ran once on this layout, in
+  68 s at the slow corner and 58 s at the fast one. It gave 338 and 131
+  violations, with 43 and 19 faults of the kind above (0.9 to 7.5 ns after
+  ``rst_core_n`` fell, at ``table_addr`` and at clock gates of the table,
+  the pass control, the register file and the port's settle count), and ten
+  recoveries at the core reset synchronizer's two stages at the slow corner.
+  Its bench errors were all of the reset assertion kind.
+- The typical corner was not run, and neither was any test without a reset.
+- Metastability is not modelled, since a violation never turns a flop to X.
+- The simulator reports 5 negative-limit windows that it could not honour,
+  without naming them. Their checks may act with other limits than the SDF
+  gives.
+- The SRAMs' BIST clock paths keep the models' 1 ns, which matters only in
+  BIST.
+
+The gate-level runs on release 1.4's layout, and the runs that showed these
+faults harmless, are in run release-1.4.

@@ -89,8 +89,126 @@ holding registers, read data or the gates before them. The classifier was
 corrected during the run to follow a buffered ``scan_mode`` select, which
 took six violations at ``request_level`` and the acknowledge synchronizer's
 second stage from faults to reset assertions, and the counts here are those
-of the corrected classifier on the run's events. The testbench description
+of the corrected classifier on the run's events. Section Gate-level runs
 lists them by run.
+
+Gate-level runs
+---------------
+
+``make gate-sdf`` ran on release 1.4's layout in the build of this run, with
+the default list and the classifier that follows a buffered ``scan_mode``
+select to the reset port (six violations at the slow corner of
+``reset_cfg`` were faults before that).
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - corner
+     - wall time
+     - synchronizer
+     - scan pin
+     - reset assertion
+     - fault
+     - bench
+   * - ``reset_port``
+     - slow
+     - 13 s
+     - 52
+     - 11
+     - 30
+     - 18
+     - 1 error, reset assertion
+   * - ``reset_port``
+     - fast
+     - 11 s
+     - 23
+     - 3
+     - 8
+     - 5
+     - pass
+   * - ``reset_cfg``
+     - slow
+     - 47 s
+     - 11
+     - 3
+     - 6
+     - 0
+     - 3 errors, reset assertion
+   * - ``reset_cfg``
+     - fast
+     - 43 s
+     - 3
+     - 0
+     - 0
+     - 0
+     - pass
+   * - ``reset_core``
+     - slow
+     - 191 s
+     - 7
+     - 6
+     - 0
+     - 0
+     - 1 error, reset assertion
+   * - ``reset_core``
+     - fast
+     - 133 s
+     - 3
+     - 1
+     - 0
+     - 0
+     - pass
+   * - ``resets``
+     - slow
+     - 37 s
+     - 178
+     - 33
+     - 84
+     - 45
+     - 4 errors, reset assertion
+   * - ``resets``
+     - fast
+     - 31 s
+     - 61
+     - 13
+     - 24
+     - 14
+     - 3 errors, reset assertion
+
+``make gate-sdf`` fails on this layout with 82 faults, every one a setup
+violation 0.92 to 4.55 ns after ``rst_core_n`` fell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - violations
+   * - ``u_pass_control.u_table.table_addr[*]``
+     - 53
+   * - clock gates ``u_pass_control.u_table.u_data_gate``, ``u_sram_gate``,
+       ``u_root_gate`` and ``u_issue_gate``
+     - 19
+   * - clock gate ``u_pass_control.u_root_gate``
+     - 4
+   * - clock gate ``u_cfg_port.u_settle_gate``
+     - 6
+
+
+None is at the register port's holding registers, its read data or the
+gates in front of them, which the reset-race check covers. The table's
+address register has no reset and is loaded again by the sweep that clears
+the table after the release, and the registers behind the hit gates are
+either held by the same reset or loaded again before use, as the reset-domain
+list gives for each. The classifier still counts them as faults, because a
+run with quiet notifiers cannot show a corrupted value being ignored. The
+notifier runs and the corruption runs on the RTL, both below, show that it
+is.
+
+These runs leave out the typical corner and every test without a reset.
+They do not model metastability, and the SRAMs' BIST clock paths keep the
+models' 1 ns, which matters only in BIST. The first runs, on release 1.3's
+layout, are in run release-1.3.
 
 Before and after
 ----------------
@@ -250,7 +368,7 @@ same 82 faults. Two kinds of run were added.
     PASS gate_violations (resets, slow, notifiers): 47 violations outside the reset assertions acted through their notifiers, and every bench error is expected
     PASS gate_violations (resets, fast, notifiers): 16 violations outside the reset assertions acted through their notifiers, and every bench error is expected
 
-The testbench description gives both in full. ``tb/`` then changed by
+The two sections below give both in full. ``tb/`` then changed by
 additions only (``git diff --stat 1856d08 dc200fa -- tb/``)::
 
   tb/README.rst           | 394 ++++++++++++++++++++++++++++++++++++++++++++++++
@@ -277,6 +395,160 @@ release run on that build (17 minutes) and ``signoff lock``::
 Every figure of the release targets came out as in run release-1.4 (setup
 +0.591 ns, hold +0.065 ns, slew 64.5 ps, skew 0.273 ns, full load
 22.376 mW), since the layout is rebuilt exactly.
+
+Gate-level runs with notifiers
+------------------------------
+
+``make gate-sdf-x`` ran on the layout of this run, rebuilt by ``make final``
+from commit 734723c (the same flow as the release, and ``make gate-sdf`` on
+it gave the same 82 faults), with 4 threads for the simulator. Taking the
+synchronizer and scan pin checks out of release 1.4's SDF dropped 74
+synchronizer and about 22,360 scan pin checks and kept 81,426.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - corner
+     - wall time
+     - reset assertion
+     - corrupted flops
+     - clock gates hit
+     - bench
+   * - ``reset_port``
+     - slow
+     - 19 s
+     - 21
+     - 17
+     - 6
+     - 1 error, reset assertion
+   * - ``reset_port``
+     - fast
+     - 14 s
+     - 7
+     - 1
+     - 4
+     - pass
+   * - ``reset_cfg``
+     - slow
+     - 42 s
+     - 4
+     - 0
+     - 0
+     - 3 errors, reset assertion
+   * - ``reset_cfg``
+     - fast
+     - 32 s
+     - 0
+     - 0
+     - 0
+     - pass
+   * - ``reset_core``
+     - slow
+     - 189 s
+     - 0
+     - 0
+     - 0
+     - 1 error, reset assertion
+   * - ``reset_core``
+     - fast
+     - 159 s
+     - 0
+     - 0
+     - 0
+     - pass
+   * - ``resets``
+     - slow
+     - 47 s
+     - 69
+     - 29
+     - 18
+     - 4 errors, reset assertion
+   * - ``resets``
+     - fast
+     - 38 s
+     - 29
+     - 10
+     - 6
+     - 3 errors, reset assertion
+
+Every run passes. The 57 corrupted flops are all bits of
+``u_pass_control.u_table.table_addr``, which the sweep after the release
+loads before the table is used, and no X reached a checked output. The
+gates hit are those of the table (22), the register port's settle count
+(8), the pass control's root (3) and, once, the register file's root gate,
+2.18 ns after ``rst_core_n`` fell in ``resets`` at the slow corner. That
+gate opens on ``access`` alone, so the reset fell in an access cycle, whose
+acknowledge the reset takes away, and the bench found the access made whole
+and once.
+
+Corruption during the core reset
+--------------------------------
+
+``make reset-corrupt`` on commit da93b9b passes its 12 runs in 76 s,
+including the bench build, and 1 to 9 s each. Every core reset of every run
+was corrupted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - core resets corrupted
+     - deposits (random, seed 1)
+     - bits (random, seed 1)
+     - deposits spared (random, seed 1)
+     - bench
+   * - ``reset_core``
+     - 27 of 27
+     - 419
+     - 8,155,948
+     - 12,710
+     - pass, each pattern
+   * - ``reset_port``
+     - 292 of 292
+     - 819
+     - 15,057,181
+     - 78,577
+     - pass, each pattern
+   * - ``resets``
+     - 599 of 599
+     - 3,027
+     - 55,647,869
+     - 290,513
+     - pass, each pattern
+
+With ``RESET_CORRUPT_PLUSARGS="+reset_corrupt_gates +reset_corrupt_buffers"``
+all 12 runs pass as well (``resets`` at seed 1: 251,640,456 bits), so the
+sample-buffer SRAMs may be left with any contents. This agrees with the
+*OnshoreBreeze-ACQ specification* (section Visits and passes): a channel is
+eligible only after 128 of its samples have been shown since its enable took
+effect, and the core reset clears ``CHANNEL_ENABLE``, so a window holds only
+samples written after the release.
+
+``make reset-corrupt-bad`` on the same commit passes in 63 s including its
+own build. Ten late writes of the table give 179 report errors, the first
+``rpt_valid is 1 at cycle 2415, expected 0``. Without the condition,
+``reset_port`` gives 167 errors, the first "a core reset of 3 ns released
+425.0 ns after the request of a write of RATE[7] at 5 MHz: cfg_ack brings
+f60fb070".
+
+The first version of these runs, on commit abd8094, corrupted every register
+whatever its gate, and failed on that read data alone in all 12 runs. It
+showed that ``u_cfg_port.u_regfile.read_data`` is the one register that is
+read after a core reset without a load in between, and the condition above
+is why a reset cannot upset it then.
+
+These runs leave out the following:
+
+- A runt pulse on a register with reset, which the reset holds.
+- Metastable values at a synchronizer's first stage, and X values, which the
+  simulator does not keep.
+- Deposits after ``rst_core_n`` has risen, while the reset synchronizer
+  still holds the core for two cycles.
+- The ``clk_cfg`` registers and the cfg reset.
+- Other lane counts, since the list is derived from the default build.
+- The moment of a runt pulse: a deposit leaves the value, but the bench sees
+  it at once instead of at the next clock edge.
 
 What went unchecked
 -------------------
