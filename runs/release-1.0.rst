@@ -143,3 +143,80 @@ configuration freezes no start database), ``rebuilt`` (no view is
 committed), ``levels`` (the block has no hardened sub-block) and ``faults``
 (no fault of the project's own is listed). The record check passed against
 the committed ``runs/signoff.csv``.
+
+Surviving mutants
+-----------------
+
+The mutant check lists survivors 4, 31 and 105, and ``make mutant-proofs``
+proves that none of them changes an output from reset (the three PASS lines
+above). Release 1.2's draw has the same numbers. Release 1.3's draw calls
+the first 3 and the last 106, and no longer holds 31 (run release-1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - mutant
+     - job
+     - why no output changes
+   * - 4: ``swap`` stuck at 0 in ``swap || !nco_after[16]`` of lane 1
+     - ``operand-swap``
+     - The term only matters when a broadcast sample arrives in the swap
+       cycle. A swap comes at step 137 or between passes, and the window
+       holds steps 3 to 130.
+   * - 31: ``visit_channel`` never reset
+     - ``visit-channel``
+     - Every use waits for a selection, which writes it. The newest-block
+       registers that it steers before then are written at the selection
+       too.
+   * - 105: ``filter_valid`` of lane 1 never reset
+     - ``filter-valid``
+     - It acts only at the lane's first clock edge after reset, which is
+       always a swap. The integrator then loads from staging, and the
+       correction it may have changed is reloaded at the pass start before
+       it is read.
+
+A plain miter of the two copies of a unit did not close when the proofs
+were written: PDR ran more than half an hour on mutant 31 without an answer.
+Each register of the mutated copy is therefore merged with its twin in the
+original, and its next value is checked in every cycle. Only the mutated
+register and the few it can disturb stay apart, so a pass still proves the
+full miter. Mutants 4 and 105 also lean on an invariant of the original
+core, which the same job proves first with the same reset and power-up rules
+and which the miter then assumes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - invariant
+     - checker
+     - statement
+   * - ``swap-window``
+     - ``swap_window.sv``
+     - A swap never meets a broadcast sample. It comes at step 137 or
+       between passes, and the window holds ticks 0 to 127 in steps 3 to
+       130. Proved with the lanes and the arbiter cut, so for any hold.
+   * - ``first-edge``
+     - ``first_edge.sv``
+     - The first clock edge of lane 1 after reset is a swap.
+
+Without them PDR gave no answer for mutant 4 in 17 minutes, and for mutant
+105 it took 3 minutes in one run and gave none in 40 in another. With them,
+``make mutant-proofs`` takes about 1.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - result
+     - PDR time
+   * - ``swap-window``, then ``operand-swap``
+     - proved
+     - 3 s, then 12 s
+   * - ``visit-channel``
+     - proved
+     - 6 s
+   * - ``first-edge``, then ``filter-valid``
+     - proved
+     - 15 to 70 s, then 14 s

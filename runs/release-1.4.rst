@@ -194,7 +194,6 @@ violation 0.92 to 4.55 ns after ``rst_core_n`` fell:
    * - clock gate ``u_cfg_port.u_settle_gate``
      - 6
 
-
 None is at the register port's holding registers, its read data or the
 gates in front of them, which the reset-race check covers. The table's
 address register has no reset and is loaded again by the sweep that clears
