@@ -6,7 +6,7 @@ it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported faults they could show. The plan was fixed as
 below, and no requirement was eased. The last column names the testbench run
 or flow step that covers each finding. A run that is listed here but does not
-pass yet is listed as a miss in the README.
+pass yet is listed as open in *OnshoreBreeze-ACQ*, section Closed and open.
 
 .. list-table::
    :header-rows: 1

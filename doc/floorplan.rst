@@ -155,7 +155,7 @@ Spare cells
 -----------
 
 The layout carries clusters of spare cells so that a later fix can be made
-in the metal layers alone (see the metal-only section of ``eco/README.rst``).
+in the metal layers alone (*Functional ECO*, section Metal-only ECO).
 Every spare is named ``spare_NN_KIND``, with ``NN`` the cluster. The
 clusters are fixed into the placement once global placement has spread the
 logic, and legalization moves the logic's cells out of their way. Fixed

@@ -29,5 +29,5 @@ The figures equal those of route-4, except mutants: 93.3% caught of all
 logic. The lock check was not applicable, because the clone had no lock
 folder beside it. ``signoff lock`` in the working checkout passed at the same
 commit. The three survivors were judged unable to change an output, by
-reading the RTL and with probes in a copy of it, and no proof was run
-(``tb/README.rst``).
+reading the RTL and with probes in a copy of it, and no proof was run. The
+proofs that followed are in run release-1.0, section Surviving mutants.

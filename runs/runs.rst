@@ -297,7 +297,7 @@ Records
 -------
 
 Each run that decided something has a record beside this table, under the
-run's name.
+run's name. *Releases* names the run of record of every release.
 
 - trial-1: first full-size synthesis, the choice of ``LANES`` and the
   first placement.
@@ -315,7 +315,8 @@ run's name.
 - equivalence-1: the final netlist proved equal to the RTL through the
   stitched netlist, with every point decided.
 - release-1.0: ``make signoff`` of the release commit in one go from a clean
-  clone, and the sign-off command's release run; the run of record.
+  clone, and the sign-off command's release run; the run of record, with
+  the proofs that the surviving mutants change no output.
 - eco-1: release 1.1, the register port ECO on the routed 1.0 database,
   with the fault it removes, its stages and figures, ``make signoff`` of the
   release commit from a clean clone and the release run; the run of record.
@@ -334,11 +335,14 @@ run's name.
   and the power of four loads with the FFT by stage.
 - release-1.3: ``make signoff`` of release 1.3's commit in one go from a
   clean clone, and the sign-off command's release run; the run of record,
-  with the first candidate's failed read-back and the before-and-after table
-  against release 1.2.
+  with the first candidate's failed read-back, the before-and-after table
+  against release 1.2 and the first gate-level runs, made on its layout
+  after the release.
 - layout-1.4: the register port band kept through detailed placement, the
   keep-out margin in global placement, the hold margin, the spare cells and
   the trials on the clock tree's skew, with their figures.
 - release-1.4: ``make signoff`` of release 1.4's commit in one go from a
   clean clone, the sign-off command's release run and the gate-level runs;
-  the run of record, with the before-and-after table against release 1.3.
+  the run of record, with the before-and-after table against release 1.3,
+  and the notifier and corruption runs that showed the gate-level faults
+  harmless.
