@@ -187,7 +187,10 @@ pins after the tree (run power-2). A second bench of the whole block
 (``tests/channel_sets``) holds 236 channel sets for the sign-off command's
 mutant and coverage checks, after a mutant that breaks channel 13 whenever
 channel 5 is off survived the testbench, and a unit bench of the FFT
-(``make fft-bench``) runs in CI. Release 1.3 closed:
+(``make fft-bench``) runs in CI. The gate-level runs, added after the
+release, found 41 faults on its layout just after the core reset's
+assertion (run release-1.3, section Gate-level runs after the release).
+Release 1.3 closed:
 
 - The FFT computes only what each block's channel set needs, with the set
   taken at the block's last element (*OnshoreBreeze-ACQ specification*,
