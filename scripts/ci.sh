@@ -23,6 +23,9 @@ step() {
 # coverage (from RTL freeze on) and the mutants
 step function signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# The 140 MHz grade's design description and every bench run at its period
+step function-140 signoff run signoff/acq140.toml --only lock,design,bench --out build/signoff/ci-function-140
+
 # Own function checks: the reference model's word positions at the ends of
 # the rate range, and the register port alone under random resets, each with
 # its known-bad copy. The port runs from 5 to 50 MHz, and both benches must
@@ -62,8 +65,11 @@ step flow make ci-flow check-place-bad
 # netlists against the list, with its known-bad copies
 step reset-domains make reset-domains reset-domains-bad
 
-# Constraints of both modes on the placed design
+# Constraints of both modes and both grades on the placed design. CI lays out
+# only the 120 MHz grade, so the 140 MHz grade's constraints are read on its
+# placement, which has the same registers, ports and clock gates.
 step early signoff run signoff/acq.toml --early build/acq/scan_stitch.def --out build/signoff/ci-early
+step early-140 signoff run signoff/acq140.toml --early build/acq/scan_stitch.def --out build/signoff/ci-early-140
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
