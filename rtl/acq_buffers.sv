@@ -188,9 +188,13 @@ module acq_buffers (
       .gclk    (sram_write_clk)
     );
 
+    // The read port's gate hangs on the core clock above the read side's
+    // root gate, with that gate's enable in its own, so that the layout can
+    // clock the macro well ahead of its capture registers. The 2P read does
+    // not fit a 140 MHz cycle otherwise.
     acq_clock_gate u_read_port_gate (
-      .clk     (read_clk),
-      .enable  (read_enable[b]),
+      .clk     (clk),
+      .enable  (read_awake & read_enable[b]),
       .scan_en (scan_en),
       .gclk    (sram_read_clk)
     );
