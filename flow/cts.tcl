@@ -66,17 +66,19 @@ proc remove_unloaded {net} {
 }
 
 estimate_parasitics -placement
+# Each pin moves for the corner that it misses by most.
 set worst [dict create]
-foreach lead [sram_clock_leads] {
-    lassign $lead pin_name corner arrival ahead
-    if {![dict exists $worst $pin_name] || $ahead < [lindex [dict get $worst $pin_name] 1]} {
-        dict set worst $pin_name [list $corner $ahead]
+foreach entry [sram_clock_leads] {
+    lassign $entry pin_name corner arrival ahead
+    set lead [sram_clock_lead_of $pin_name $corner]
+    set short [expr {$lead - $ahead}]
+    if {![dict exists $worst $pin_name] || $short > [lindex [dict get $worst $pin_name] 3]} {
+        dict set worst $pin_name [list $corner $ahead $lead $short]
     }
 }
 set block [stage_block]
 dict for {pin_name entry} $worst {
-    lassign $entry corner ahead
-    set lead [sram_clock_lead_of $pin_name]
+    lassign $entry corner ahead lead
     if {$ahead >= $lead} continue
     set pin [get_pins $pin_name]
     set moving [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_name $pin]]

@@ -162,25 +162,30 @@ set cts_max_skew 0.15
 # idle after the tree. The skew it leaves on the routed layout moved with the
 # placement (0.057 ns wider in run cts-1, 0.036 ns narrower in run power-1).
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-# SRAM clock leads by clock pin, the first pattern that matches. At 140 MHz
-# the buffer SRAMs' read access (up to 7.04 ns derated at the slow corner)
-# does not fit the period, so their read clocks are built early against the
+# SRAM clock leads at the slow corner by clock pin, the first pattern that
+# matches, and at least sram_clock_lead_floor at every corner. At 140 MHz the
+# buffer SRAMs' read access (up to 7.04 ns derated at the slow corner) does
+# not fit the period, so their read clocks are built early against the
 # capture registers. A nominal lead of 0.7 ns leaves about 0.1 ns of slack
-# once sign-off derates the two branches apart below the read side's root
-# gate. The table's read needs no lead in either grade.
+# once sign-off derates the two branches apart below their common point. The
+# table's read needs no lead in either grade.
 if {![info exists ::env(ACQ_LEVEL)] || $::env(ACQ_LEVEL) ni {acq acq140}} {
     error "ACQ_LEVEL is not set to a grade (acq or acq140)"
 }
 set grade $::env(ACQ_LEVEL)
+set sram_clock_lead_floor 0.02
 if {$grade eq "acq140"} {
     set sram_lead_by_pin {*/B_CLK 0.7 * 0.02}
 } else {
     set sram_lead_by_pin {* 0.02}
 }
-proc sram_clock_lead_of {pin_name} {
+proc sram_clock_lead_of {pin_name corner} {
+    if {$corner ne "slow"} {
+        return $::sram_clock_lead_floor
+    }
     foreach {pattern lead} $::sram_lead_by_pin {
         if {[string match $pattern $pin_name]} {
-            return $lead
+            return [expr {max($lead, $::sram_clock_lead_floor)}]
         }
     }
     error "no SRAM clock lead for $pin_name"
