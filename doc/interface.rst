@@ -21,7 +21,8 @@ Ports
      - 1
      -
      - west
-     - core clock, 120 MHz, equal to the sample rate
+     - core clock, equal to the sample rate: 120 MHz (``acq``) or 140 MHz
+       (``acq140``)
    * - ``clk_cfg``
      - in
      - 1

@@ -10,6 +10,15 @@ correlator to look for the 32-symbol unique word in its last 32 decisions, and
 a hit leaves the block as a 64-bit report. The block is one flat level named
 ``acq``.
 
+The block comes in two speed grades from the same RTL. Level ``acq`` runs
+``clk_core`` at 120 MHz (8.333 ns) behind a 120 Msps decimator, and level
+``acq140`` at 140 MHz (7.142 ns) behind a 140 Msps decimator, whose carriers
+are 8.75 Msps wide. Everything below is stated in cycles and holds for both
+grades, cycle for cycle at the ports. The port delays are the same
+nanoseconds in both grades (*Interface of the acquisition engine*), and
+``clk_cfg`` runs at up to 50 MHz in both. The sample rates and carrier
+spacings given below are the 120 MHz grade's.
+
 This document is the plan made exact. The reference model in
 ``model/acq_model.py`` implements the arithmetic below and is the judge of
 every figure the block produces. Ports, registers, the register handshake and
@@ -497,8 +506,13 @@ write side, buffer read side, pass control, table, register file and report
 queue. Register banks below the roots have their own gates: each word of the
 polyphase delay line, of the FFT feedback buffers and of the reorder buffer,
 and each lane's pipeline stages. The SRAM clocks are gated with their port
-enables. Flops that run free are the synchronizers, the enable registers of
-the root gates and the input registers at the pins.
+enables. The four buffer SRAMs' read ports are the one exception to the
+hierarchy: their gates take ``clk_core`` above the read side's root gate and
+have the root's enable ANDed into the port enable, which gives the same
+pulses as a gate below the root. The layout can then clock each macro's read
+port ahead of its capture registers, which the 140 MHz grade needs (Main
+sizes and margins). Flops that run free are the synchronizers, the enable
+registers of the root gates and the input registers at the pins.
 
 The targets are on standard-cell power at the slow corner (1.08 V, 125 C),
 with extracted parasitics once the block is routed and with parasitics
@@ -555,13 +569,20 @@ Main sizes and margins
   ``k + 4`` is 8 cycles, the most the model's gains assume.
 - Stage budget at the slow corner: 8.333 ns less 0.25 ns of uncertainty, 0.36 ns
   of scan-flop clock-to-output, 0.33 ns of setup and 5% derate leaves about 6.9
-  ns of logic and wire, 6.8 ns between units.
+  ns of logic and wire, 6.8 ns between units. At 7.142 ns (``acq140``) it
+  leaves about 5.7 ns, 5.6 ns between units.
 - SRAM read path: 6.56 ns of access (2P) leaves about 0.7 ns to the capture
   register at the pins, so the SRAM clock must not lag the capture registers.
+  At 140 MHz the access is up to 7.04 ns derated, about 7.6 ns with setup and
+  uncertainty, so each buffer SRAM's read clock leads its capture registers.
+  The lead is set for at least 0.1 ns of slack from ``B_DOUT`` to the capture
+  registers at the slow corner, about 0.7 ns nominal, and costs as much on
+  the macro's input setup paths.
 - SRAM input hold: up to 1.0 ns at the slow corner, so about 0.8 ns of hold
   delay is budgeted beside every SRAM input.
 - ``rpt_ready``: 8.333 - 4.5 - 0.25 = 3.58 ns inside the block for a buffer tree,
   a 2:1 multiplexer and setup (about 1.2 ns), so the queue sits at the east pins.
+  At 140 MHz 7.142 - 4.5 - 0.25 = 2.39 ns remain.
 - Write and read rates: a channel is written once every 16 cycles at most and
   read 16 times faster, and a hold adds at most ``LANES - 1`` cycles for every
   two reads, so the reader always stays ahead of the writer.

@@ -188,10 +188,11 @@ module acq_buffers (
       .gclk    (sram_write_clk)
     );
 
-    // The read port's gate hangs on the core clock above the read side's
-    // root gate, with that gate's enable in its own, so that the layout can
-    // clock the macro well ahead of its capture registers. The 2P read does
-    // not fit a 140 MHz cycle otherwise.
+    // The read port's gate takes the core clock above the read side's root
+    // gate, with the root's enable in its own, which gives the same pulses
+    // since (a | s) & (e | s) = (a & e) | s for s = scan_en. The layout hangs
+    // it early in the tree (the SRAM clock leads of the flow settings), so
+    // that the two-port macro's read fits a 140 MHz cycle.
     acq_clock_gate u_read_port_gate (
       .clk     (clk),
       .enable  (read_awake & read_enable[b]),
