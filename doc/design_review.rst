@@ -448,3 +448,63 @@ findings on the text and comments were taken up before release 1.3.
      - remark
      - The interface says from its next slot at the output stage.
      - testbench ``enables``
+
+Review of the read port gates of release 1.5
+--------------------------------------------
+
+The 140 MHz grade needs each buffer SRAM's read clock about 0.7 ns ahead of
+its capture registers, so the read port gates of ``acq_buffers`` now take
+``clk_core`` above the read side's root gate, with the root's enable ANDed
+into their own. One reviewer who had no part in the change was given only
+the specification's sections on the sample buffers and on clocking, gating
+and power, the change itself and the clock gate's cell model. The reviewer
+proved with SymbiYosys (PDR and a bounded check to depth 40) that the old
+pair of gates and the new gate give the same pulses for any enables and
+``scan_en`` in either clock phase, proved the same on the two whole modules
+side by side from reset and from any state, saw two wrong enables fail both
+proofs, and compared the two modules in 2.8 million random checks in
+Verilator with no difference. Static timing, power and four-state
+simulation were not looked at by the reviewer. No fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The specification put every SRAM clock below its unit's root gate,
+       which the read ports no longer are.
+     - remark
+     - The specification's clocking section names the read ports as the one
+       exception and says why the pulses are the same.
+     - none needed
+   * - R2
+     - While the read side sleeps the four gates now see the free clock in
+       every cycle, which may raise idle power.
+     - risk
+     - Idle, partial and full load are measured on both grades' layouts.
+     - ``make power-final``, ``make release-targets``
+   * - R3
+     - The early read clock costs as much setup on the macro's inputs and on
+       the new gates' enables, and tightens hold from ``B_DOUT`` to the
+       capture registers.
+     - risk
+     - None in the RTL. Both grades are timed at every corner and mode.
+     - sign-off ``slack`` of ``acq`` and ``acq140``
+   * - R4
+     - The RTL alone makes no lead; the clock tree would balance the gates
+       like any sink.
+     - remark
+     - The flow settings give the read clock pins their lead by grade, and
+       the clock report of each stage shows it.
+     - ``clocks_final.rpt`` of each grade
+   * - R5
+     - The comment gave no reason why the pulses are unchanged and no place
+       where the lead is set.
+     - remark
+     - The comment says both.
+     - none needed
