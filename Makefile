@@ -102,7 +102,8 @@ INPUTS_detail_place = $(BUILD)/repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 INPUTS_cts = $(BUILD)/detail_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
 INPUTS_global_route = $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON)
 INPUTS_detail_route = $(BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-INPUTS_finish = $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl flow/spare_report.tcl $(FLOW_COMMON)
+INPUTS_route_repair = $(BUILD)/detail_route.odb flow/route_repair.tcl $(FLOW_COMMON)
+INPUTS_finish = $(BUILD)/route_repair.odb flow/finish.tcl flow/clock_report.tcl flow/spare_report.tcl $(FLOW_COMMON)
 INPUTS_gds = $(FINAL)/$(DESIGN_TOP).def flow/gds_merge.py flow/settings.tcl
 INPUTS_picture = $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl flow/settings.tcl
 INPUTS_timing = $(BUILD)/detail_place.odb flow/timing.tcl $(FLOW_COMMON)
@@ -128,7 +129,7 @@ $(eval $(call hash_rule,$(OUT_STAMPS)))
 endif
 
 # Inputs that the build makes are also prerequisites of their hash
-STAMPED := activity synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route finish \
+STAMPED := activity synth floorplan scan pdn place scan_stitch repair detail_place cts global_route detail_route route_repair finish \
 	timing check_floorplan_detail_place check_floorplan_scan_stitch check_place_func check_place_shift \
 	equivalence_scan_stitch equivalence_final
 $(foreach stamp,$(STAMPED),$(eval $(STAMPS)/$(stamp).hash: $(filter build/%,$(INPUTS_$(stamp)))))
@@ -161,13 +162,14 @@ $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
 $(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def $(REPORTS)/scan_chains.rpt: $(BUILD)/scan_stitch.odb ;
 $(BUILD)/detail_place.v $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb ;
 
-# Detailed routing is the one stage that takes more threads
-$(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+# Detailed routing is the one stage that takes more threads, and the repair
+# on the routed layout routes again
+$(BUILD)/detail_route.odb $(BUILD)/route_repair.odb: private THREADS = $(ROUTE_THREADS)
 
 # Hand-off database, DEF and netlist, with the extracted timing and clock reports
 $(BUILD)/final/$(DESIGN_TOP).odb: $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS) $(@D)
-	$(LAYOUT_ENV) $(RUN_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/finish.log; exit 1; }
+	$(LAYOUT_ENV) FINISH_STAGE=route_repair $(RUN_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@head -4 $(REPORTS)/final_timing.rpt
 
 $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).v: $(BUILD)/final/$(DESIGN_TOP).odb ;
@@ -380,7 +382,7 @@ $(ECO)/detail_route.odb: $(ECO_STAMPS)/eco_route.hash
 # The release's final stage writes the hand-off database, DEF and netlist
 $(ECO)/final/$(DESIGN_TOP).odb: $(ECO_STAMPS)/eco_finish.hash
 	@mkdir -p $(@D)
-	$(ECO_ENV) $(RUN_LAYOUT) -log $(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+	$(ECO_ENV) FINISH_STAGE=detail_route $(RUN_LAYOUT) -log $(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
 	@head -4 $(ECO)/reports/final_timing.rpt
 
 $(ECO)/final/$(DESIGN_TOP).def $(ECO)/final/$(DESIGN_TOP).v: $(ECO)/final/$(DESIGN_TOP).odb ;

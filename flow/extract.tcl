@@ -20,25 +20,7 @@ write_spef $nominal
 
 # Corner copies
 # The kit's rules are nominal only. Sign-off takes 1.12 times their
-# capacitance at the slow corner and 0.88 times at the fast one, so each
-# corner's file differs from the nominal one in its capacitance unit alone.
+# capacitance at the slow corner and 0.88 times at the fast one.
 foreach {corner scale} {slow 1.12 fast 0.88} {
-    set source [open $nominal r]
-    set target [open $final_dir/$design.$corner.spef w]
-    set scaled 0
-    while {[gets $source line] >= 0} {
-        if {$line eq "*C_UNIT 1 PF"} {
-            puts $target "*C_UNIT $scale PF"
-            set scaled 1
-            break
-        }
-        puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
-    if {!$scaled} {
-        file delete $final_dir/$design.$corner.spef
-        error "$nominal has no line *C_UNIT 1 PF to scale"
-    }
+    scale_spef $nominal $final_dir/$design.$corner.spef $scale
 }

@@ -5,7 +5,11 @@ source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] spare_report.tcl]
 
 set ::clock_tree_built 1
-load_stage detail_route {func shift}
+# The release finishes the repaired routes, an ECO its own routes
+if {![info exists ::env(FINISH_STAGE)] || $::env(FINISH_STAGE) ni {route_repair detail_route}} {
+    error "FINISH_STAGE is not set to route_repair or detail_route"
+}
+load_stage $::env(FINISH_STAGE) {func shift}
 
 # Hand-off views
 # The database and DEF are written ahead of extraction, which drops the

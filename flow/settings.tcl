@@ -26,6 +26,29 @@ set corners [dict create \
 set site CoreSite
 set rc_script $platform_dir/setRC.tcl
 set rc_rules $platform_dir/rcx_patterns.rules
+
+# A corner's copy of a SPEF written with the nominal rules, which differs in
+# its capacitance unit alone
+proc scale_spef {nominal corner_spef scale} {
+    set source [open $nominal r]
+    set target [open $corner_spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            puts $target "*C_UNIT $scale PF"
+            set scaled 1
+            break
+        }
+        puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+        file delete $corner_spef
+        error "$nominal has no line *C_UNIT 1 PF to scale"
+    }
+}
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set sram_gds [lmap master $sram_masters { kit_view gds $master.gds }]
 set layout_tech $platform_dir/sg13g2.lyt
@@ -197,6 +220,14 @@ proc sram_clock_lead_of {pin_name corner} {
 set hold_margin 0.13
 set port_spread_share 0.03
 set port_spread_floor 0.5
+
+# Repair on the routed layout
+# Setup is repaired on extracted wires to the grade's margin over its target:
+# release 1.4's +0.417 ns less the flow's reading within 0.05 ns of sign-off
+# at 120 MHz, and met with 0.1 ns in hand at 140 MHz. Hold is mended only
+# where the new cells took it under its target.
+set route_setup_margin [dict get {acq 0.5 acq140 0.1} $grade]
+set route_hold_margin 0.05
 
 # Routing
 # Global routing keeps a share of each layer's tracks free for the detailed
