@@ -346,3 +346,38 @@ names the earliest and latest sinks of every domain).
 ``clk_cfg`` feeds only the port's input registers, the request level, the
 acknowledge synchronizer, ``cfg_ack`` and the read-data holding register,
 placed in the band under the south buffer pair.
+
+Speed grade at 140 MHz
+----------------------
+
+The 140 MHz grade (level ``acq140``) keeps this floorplan as it is: the
+outline, the keep-out, the pin sides, the five SRAMs and their places, the
+spare cells and the register port band. Timed at 7.142 ns, release 1.4's
+layout failed at 166 endpoints (run grade-140, section The gap at 7.142 ns),
+and each cause is met where it lies:
+
+- Buffer SRAM reads. The read access does not fit the period, so each
+  buffer SRAM's read clock leads its capture registers. The read port's gate
+  takes ``clk_core`` above the read side's root gate, and the clock tree
+  stage hangs it on the first tree net that is 0.7 ns early at the slow
+  corner (``sram_lead_by_pin`` in the flow settings). Sign-off derates the
+  two branches apart below their common point, so 0.7 ns nominal leaves
+  about 0.1 ns of slack or more from ``B_DOUT`` to the capture registers.
+  The capture registers keep their place in the tree, since delaying them
+  would count in the skew and cost hold on the scan hops into them. The lead
+  costs as much on the macros' address and enable inputs, which have several
+  nanoseconds to spare, and gives the same back on their hold.
+- Polyphase products, FFT twiddle products, the lane loop's multiplies and
+  the pass control's fan-out to the lanes. These are logic that synthesis
+  and repair sized for 8.333 ns, and both now work at 7.142 ns. What routing
+  takes back on long nets behind weak drivers is repaired on the routed
+  layout with extracted wires (flow stage ``route_repair``).
+- ``rpt_ready``. The report queue already sits at the east pins, and the
+  one failing endpoint missed by 0.015 ns at the old sizing.
+- The broadcast to the lanes, the grant's fan-out to the lanes' gates and
+  the clock-gate enables in front of the lane multiplies had over 1 ns to
+  spare at 7.142 ns, so the lane cluster stays where it is.
+
+The 120 MHz grade is laid out by the same flow with a lead of 0.02 ns, as in
+release 1.4, and its read port gates hang wherever the tree builder puts
+them.
