@@ -77,6 +77,14 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# clk_core: buffer SRAM read clocks
+# The read access (up to 7.04 ns derated at the slow corner) does not fit the
+# 140 MHz period, so the layout clocks each buffer SRAM's read port ahead of
+# its capture registers: 0.7 ns nominal at the slow corner at 140 MHz, which
+# leaves at least 0.1 ns from B_DOUT to the capture registers once the two
+# branches are derated apart, and 0.02 ns at 120 MHz. The lead is built in
+# the tree and timed on propagated clocks, so no constraint sets it here.
+
 # clk_core: sample input on the west
 set core_clock [at_mean_arrival clk_core]
 set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
