@@ -14,6 +14,21 @@ proc clock_arrivals {pin} {
     return $found
 }
 
+# Clock pins of the registers that capture an SRAM port's read data
+proc capture_clock_pins {macro side} {
+    set captures {}
+    set outputs [get_pins -quiet $macro/${side}_DOUT*]
+    if {![llength $outputs]} {
+        return {}
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+        if {[get_name $pin] eq "D"} {
+            lappend captures [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+        }
+    }
+    return $captures
+}
+
 # SRAM clock pins against the registers that capture their read data, as
 # {pin corner arrival lead captures}
 proc sram_clock_leads {} {
@@ -24,14 +39,7 @@ proc sram_clock_leads {} {
         set name [$inst getName]
         foreach clock_pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
             if {![regexp {^(\w)_CLK$} [get_name $clock_pin] -> side]} continue
-            set outputs [get_pins -quiet $name/${side}_DOUT*]
-            if {![llength $outputs]} continue
-            set captures {}
-            foreach pin [get_fanout -from $outputs -endpoints_only] {
-                if {[get_name $pin] eq "D"} {
-                    lappend captures [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
-                }
-            }
+            set captures [capture_clock_pins $name $side]
             if {![llength $captures]} continue
             set capture_arrivals [lmap capture $captures { clock_arrivals $capture }]
             dict for {clock times} [clock_arrivals $clock_pin] {

@@ -5,6 +5,24 @@ source [file join [file dirname [info script]] clock_report.tcl]
 
 load_stage detail_place
 
+# Buffer SRAM read ports
+# Their gates take the core clock above the read side's root gate. The tree
+# builder would give each a branch of its own from the root, which runs free
+# at idle (0.10 mW more idle power in the first layouts of release 1.5), so
+# they stay out of the tree and hang on a tree net near them afterwards.
+set block [stage_block]
+set read_port_gates {}
+foreach inst [$block getInsts] {
+    if {[string match $read_port_gate_pattern [$inst getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        lappend read_port_gates [list $inst [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+}
+if {[llength $read_port_gates] != $read_port_count} {
+    error "found [llength $read_port_gates] read port gates, not $read_port_count"
+}
+
 # Trees
 # Liberty's fanout limit of 8 binds the clock nets too, at the root and at
 # the leaves. The tree builder takes the root clock gates of the units as
@@ -63,6 +81,71 @@ proc remove_unloaded {net} {
         odb::dbNet_destroy $net
         set net $upstream
     }
+}
+
+# Read port gates on the tree
+# Each gate hangs on the nearest net of the upper tree that has room and is
+# early enough for its lead at the slow corner, counting the gate's own
+# delay, so the gate adds one input to a net that runs anyway.
+proc upper_tree_nets {port_net} {
+    set found {}
+    set waiting [list $port_net]
+    while {[llength $waiting]} {
+        set net [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            lappend found $output
+            lappend waiting $output
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set port_net [[$block findBTerm clk_core] getNet]
+set tree_nets [upper_tree_nets $port_net]
+foreach entry $read_port_gates {
+    lassign $entry inst clock_net
+    set gate_box [$inst getBBox]
+    set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+    set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+    set macro_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {![regexp {^(.*)/(\w)_CLK$} $macro_pin -> macro side]} {
+        error "[$inst getName] clocks no SRAM port"
+    }
+    set captures [capture_clock_pins $macro $side]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $captures { dict get [clock_arrivals $pin] clk_core slow }]]
+    set target [expr {$earliest - [sram_clock_lead_of $macro_pin slow] - $clock_gate_delay}]
+    set chosen ""
+    foreach net $tree_nets {
+        if {[llength [$net getITerms]] > $cts_cluster_size} continue
+        set driver [driver_of $net]
+        set times [clock_arrivals [pin_of $driver]]
+        if {![dict exists $times clk_core slow] || [dict get $times clk_core slow] > $target} continue
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $gate_x)
+            + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $gate_y)}]
+        if {$chosen eq "" || $distance < [lindex $chosen 1]} {
+            set chosen [list $net $distance [dict get $times clk_core slow]]
+        }
+    }
+    if {$chosen eq ""} {
+        error "no tree net is early enough for [$inst getName] (target [format %.3f $target] ns)"
+    }
+    lassign $chosen net distance arrival
+    [$inst findITerm CLK] connect $net
+    puts [format "%s: hung on %s, %.3f ns at the slow corner for a target of %.3f ns, %.1f um away" \
+        [$inst getName] [$net getName] $arrival $target [microns $distance]]
 }
 
 estimate_parasitics -placement

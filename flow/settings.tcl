@@ -197,6 +197,11 @@ if {![info exists ::env(ACQ_LEVEL)] || $::env(ACQ_LEVEL) ni {acq acq140}} {
 }
 set grade $::env(ACQ_LEVEL)
 set sram_clock_lead_floor 0.02
+# Buffer SRAM read port gates, hung on the tree after it is built, and the
+# clock-to-output of the kit's gate at the slow corner
+set read_port_gate_pattern {u_buffers.g_buffer*.u_read_port_gate.u_cell}
+set read_port_count 4
+set clock_gate_delay 0.2
 if {$grade eq "acq140"} {
     set sram_lead_by_pin {*/B_CLK 0.7 * 0.02}
 } else {
