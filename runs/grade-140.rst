@@ -80,3 +80,99 @@ What is done for each cause is in *Floorplan and clocking*, section Speed
 grade at 140 MHz: the read clocks lead their capture registers, and the
 logic paths are left to synthesis and repair at the new period, with a
 repair on the routed layout for what routing takes back.
+
+Trials
+------
+
+Each trial below changed one thing against the one before it. Figures are
+from the sign-off command's timing checks on the final layout (slack with
+its own extraction), and power from ``make power-final``.
+
+A1, the read ports below the root gate (flow only). The clock tree stage
+asked the buffer SRAMs' read clocks for 0.7 ns of lead, and the only net
+early enough above each read port's gate, below the read side's root gate,
+was the root gate's own output. All four gates moved there. That net is
+driven by the gate cell itself and now reached all four macros, about
+1,000 um apart, so every register of the read side came late: insertion
+went up to 3.196 ns and the register skew to 1.356 ns in the flow's own
+report, with -0.130 ns of setup. Not taken further.
+
+A2, the read port gates above the root gate (RTL change, reviewed, see
+*Design review*, section Review of the read port gates of release 1.5).
+The gates now take ``clk_core`` with the root's enable in their own, and the
+lead is asked at the slow corner only. The gates moved to a level-3 net of
+the upper tree (0.97 ns), the macros' read clocks led their captures by 0.71
+to 0.74 ns in the flow, and in sign-off every read-capture endpoint had at
+least +0.278 ns. One endpoint failed by 0.011 ns, a lane loop multiply
+(``g_lane[0].detector_sum[17]`` from ``mid_q[2]``) behind a ``nor2_1`` that
+drove 49 fF. The 120 MHz grade from the same RTL read only +0.134 ns,
+against +0.417 ns, on a polyphase path whose ``or2_1`` drove 0.17 pF with
+0.87 ns of slew: repair on the global routes had seen 0.13 pF and +0.506 ns
+and left it.
+
+A3, repair on the routed layout (flow stage ``route_repair``). The stage
+extracts the routed wires, scales the capacitance as sign-off does, repairs
+setup to the grade's margin (0.1 ns at 140 MHz, 0.5 ns at 120 MHz) and hold
+where new cells took it under 0.05 ns, and routes again only the nets on
+new, resized or moved cells (151 and 163 nets). Sign-off then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - grade
+     - setup (ns)
+     - hold (ns)
+     - skew (ns)
+     - clock slew (ps)
+     - full (mW)
+     - partial
+     - channels 0 to 3
+     - idle
+   * - A2
+     - ``acq140``
+     - -0.011
+     - +0.094
+     - 0.299
+     - 55.5
+     -
+     -
+     -
+     -
+   * - A2
+     - ``acq``
+     - +0.134
+     - +0.064
+     - 0.312
+     - 57.2
+     -
+     -
+     -
+     -
+   * - A3
+     - ``acq140``
+     - +0.177
+     - +0.109
+     - 0.297
+     - 55.5
+     - 25.997
+     - 56.3%
+     - 61.9%
+     - 3.06%
+   * - A3
+     - ``acq``
+     - +0.577
+     - +0.092
+     - 0.314
+     - 57.3
+     - 22.417
+     - 57.5%
+     - 63.0%
+     - 3.44%
+
+Idle missed its 3% in both grades. ``make power-breakdown`` put the cause in
+the free-running upper tree of ``clk_core``: 102 buffers and 0.522 mW at idle
+in ``acq``, against 50 buffers and 0.416 mW in release 1.4, and 0.087 mW of
+idle in ``u_buffers`` against 0.033 mW. The tree builder had given the read
+port gates, now sinks of the upper tree, branches of their own from the
+root.
