@@ -84,9 +84,10 @@ proc remove_unloaded {net} {
 }
 
 # Read port gates on the tree
-# Each gate hangs on the nearest net of the upper tree that has room and is
-# early enough for its lead at the slow corner, counting the gate's own
-# delay, so the gate adds one input to a net that runs anyway.
+# Each gate hangs on the upper-tree net with room that passes nearest to it,
+# through its driver or a load, among those early enough for its lead at the
+# slow corner, counting the gate's own delay. The gate then adds one input
+# and a short wire to a net that runs anyway.
 proc upper_tree_nets {port_net} {
     set found {}
     set waiting [list $port_net]
@@ -132,9 +133,14 @@ foreach entry $read_port_gates {
         set driver [driver_of $net]
         set times [clock_arrivals [pin_of $driver]]
         if {![dict exists $times clk_core slow] || [dict get $times clk_core slow] > $target} continue
-        set driver_box [[$driver getInst] getBBox]
-        set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $gate_x)
-            + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $gate_y)}]
+        set distance ""
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
+            if {$distance eq "" || $reach < $distance} {
+                set distance $reach
+            }
+        }
         if {$chosen eq "" || $distance < [lindex $chosen 1]} {
             set chosen [list $net $distance [dict get $times clk_core slow]]
         }

@@ -1,5 +1,11 @@
 # Flow settings of the acquisition engine, by stage
 
+# Speed grade, acq (120 MHz) or acq140 (140 MHz)
+if {![info exists ::env(ACQ_LEVEL)] || $::env(ACQ_LEVEL) ni {acq acq140}} {
+    error "ACQ_LEVEL is not set to a grade (acq or acq140)"
+}
+set grade $::env(ACQ_LEVEL)
+
 # Kit
 # The same views as sign-off reads: the flow platform's copies where it has
 # them, the PDK's otherwise.
@@ -157,8 +163,10 @@ set test_ports {scan_en scan_mode}
 # The flow times with the kit's nominal RC rules at every corner, while
 # sign-off takes 1.12 times their capacitance at the slow corner. That read
 # 0.37 ns worse on the polyphase filter's worst path in run route-1, so the
-# setup margin covers it.
-set setup_margin 0.5
+# setup margin covers it at 120 MHz. At 140 MHz a margin of 0.5 ns repairs to
+# about 150 MHz and costs power, and the repair on the routed layout takes
+# over what routing takes back (run grade-140, A5).
+set setup_margin [dict get {acq 0.5 acq140 0.3} $grade]
 set max_utilization 80
 # Sign-off's slow corner takes 1.12 times the nominal capacitance, so design
 # repair keeps that much off the capacitance and slew limits, and a little
@@ -192,10 +200,6 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # capture registers. A nominal lead of 0.7 ns leaves about 0.1 ns of slack
 # once sign-off derates the two branches apart below their common point. The
 # table's read needs no lead in either grade.
-if {![info exists ::env(ACQ_LEVEL)] || $::env(ACQ_LEVEL) ni {acq acq140}} {
-    error "ACQ_LEVEL is not set to a grade (acq or acq140)"
-}
-set grade $::env(ACQ_LEVEL)
 set sram_clock_lead_floor 0.02
 # Buffer SRAM read port gates, hung on the tree after it is built, and the
 # clock-to-output of the kit's gate at the slow corner
