@@ -13,8 +13,10 @@ Views
 The hand-off views are the GDS, the abstract LEF, the netlist, the SPEF of
 each corner, a Liberty timing view for each corner (slow, typical, fast), the
 SDC of both modes and the power report of the four loads. ``make handoff``
-builds all of them from the final layout into ``build/acq/handoff/``
-(``build/eco/handoff/`` when an ECO is laid out, as in release 1.1), with a
+builds all of them from the final layout into ``build/acq/handoff/`` for
+the 120 MHz grade and ``build/acq140/handoff/`` for the 140 MHz grade
+(``make LEVEL=acq140 handoff``), or into ``build/eco/handoff/`` when an ECO
+is laid out, as in release 1.1, with a
 manifest that gives the run, the commit and the SHA-256 of every file. The
 run is named by ``HANDOFF_RUN`` (``make handoff HANDOFF_RUN=route-4``, for
 example) and is called "local build" otherwise, and a commit with edits not
@@ -99,7 +101,8 @@ Clocks
      - frequency
      - feeds
    * - ``clk_core``
-     - 120 MHz, the decimator's sample clock
+     - the decimator's sample clock, 120 MHz for ``acq`` and 140 MHz for
+       ``acq140``, each grade's views timed at its own period
      - every register but the ``clk_cfg`` side of the register port
    * - ``clk_cfg``
      - 50 MHz, timed at 20 ns; any lower frequency
