@@ -92,9 +92,11 @@ pending = read_pending(args.pending)
 failed = []
 listed = []
 for key, text, kind, run, target in TARGETS:
-    cells_mw, ratio = figures[run]
+    # Ratios from the loads themselves, since the report rounds them to 0.001
+    cells_mw = figures[run][0]
+    ratio = cells_mw / figures["workload"][0]
     value = ratio if kind == "ratio" else cells_mw
-    shown = f"{value:.3f}" if kind == "ratio" else f"{value:.3f} mW"
+    shown = f"{value:.4f}" if kind == "ratio" else f"{value:.3f} mW"
     limit = f"{target:.2f}" if kind == "ratio" else f"{target} mW"
     if value <= target:
         print(f"met     {key}: {text} {shown}, target {limit}")
