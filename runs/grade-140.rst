@@ -176,3 +176,23 @@ in ``acq``, against 50 buffers and 0.416 mW in release 1.4, and 0.087 mW of
 idle in ``u_buffers`` against 0.033 mW. The tree builder had given the read
 port gates, now sinks of the upper tree, branches of their own from the
 root.
+
+A4, the read port gates kept out of the tree. The gates' clock pins are
+left unconnected while the tree is built, and each then hangs on the
+nearest upper-tree net that is early enough for its lead. Idle fell to
+2.73% in ``acq`` (0.621 mW), but full load rose to 22.720 mW in ``acq``
+and 27.123 mW in ``acq140``, mostly in the polyphase filter, which repair
+after the tree sized again for the new clock arrivals (8,204 and 8,983
+cells, against 7,904 in A3). The gates hung 280 to 480 um away from the nets'
+drivers, and ``acq140``'s upper tree held 66 buffers, 29 of them
+``sg13g2_buf_1`` in delay chains.
+
+A5, the nets chosen by the nearest driver or load, and the 140 MHz grade
+repaired to 0.3 ns before routing instead of 0.5 ns. A margin of 0.5 ns
+repairs the 140 MHz grade to about 150 MHz, and the repair on the routed
+layout now takes over what routing takes back. Every target of both grades
+was met but ``acq140``'s idle, 0.792 of 26.276 mW. The power report rounds
+the ratio to 0.030, which the release-target check had taken as met; it now
+divides the loads itself and reads 3.014%. The upper tree then held 82
+buffers, 46 of them ``sg13g2_buf_1``, in chains that the tree builder put
+in front of gates with small domains to balance them, so they run at idle.
