@@ -38,7 +38,9 @@ report_cts -out_file $report_dir/cts.rpt
 # front of its clock pin, which runs whether the gate is open or not. Such a
 # chain moves below the gate, where it carries the same delay but stops with
 # the gate (82 buffers and 0.40 mW of the 140 MHz grade's idle ran in the
-# upper tree of trial A5).
+# upper tree of trial A5). The gate takes the chain's place at its head, so
+# that no wire runs there and back (left in place, trial A6, the skew rose to
+# 0.8 ns).
 proc single_load_driver {net} {
     set iterms [$net getITerms]
     if {[llength $iterms] != 2} {
@@ -82,6 +84,8 @@ foreach gate [$block getInsts] {
         }
     }
     [$first findITerm A] connect $gated_net
+    lassign [$first getLocation] x y
+    $gate setLocation $x $y
     incr moved_chains
     incr moved_buffers [llength $chain]
 }
