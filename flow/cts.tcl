@@ -39,8 +39,7 @@ report_cts -out_file $report_dir/cts.rpt
 # chain moves below the gate, where it carries the same delay but stops with
 # the gate (82 buffers and 0.40 mW of the 140 MHz grade's idle ran in the
 # upper tree of trial A5). The gate takes the chain's place at its head, so
-# that no wire runs there and back (left in place, trial A6, the skew rose to
-# 0.8 ns).
+# that no wire runs there and back.
 proc single_load_driver {net} {
     set iterms [$net getITerms]
     if {[llength $iterms] != 2} {
@@ -57,39 +56,41 @@ proc single_load_driver {net} {
     return NULL
 }
 
-set moved_chains 0
-set moved_buffers 0
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ni $clock_gate_cells} continue
-    set clock_pin [$gate findITerm CLK]
-    set gated_pin [$gate findITerm GCLK]
-    if {[$clock_pin getNet] eq "NULL" || [$gated_pin getNet] eq "NULL"} continue
-    set chain {}
-    set net [$clock_pin getNet]
-    while {[set buffer [single_load_driver $net]] ne "NULL"} {
-        set chain [linsert $chain 0 $buffer]
-        set net [[$buffer findITerm A] getNet]
-    }
-    if {![llength $chain]} continue
-    set first [lindex $chain 0]
-    set last_net [[[lindex $chain end] findITerm X] getNet]
-    set gated_net [$gated_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$first findITerm A] disconnect
-    foreach iterm [$gated_net getITerms] {
-        if {$iterm ne $gated_pin} {
-            $iterm disconnect
-            $iterm connect $last_net
+if {$move_delay_chains} {
+    set moved_chains 0
+    set moved_buffers 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ni $clock_gate_cells} continue
+        set clock_pin [$gate findITerm CLK]
+        set gated_pin [$gate findITerm GCLK]
+        if {[$clock_pin getNet] eq "NULL" || [$gated_pin getNet] eq "NULL"} continue
+        set chain {}
+        set net [$clock_pin getNet]
+        while {[set buffer [single_load_driver $net]] ne "NULL"} {
+            set chain [linsert $chain 0 $buffer]
+            set net [[$buffer findITerm A] getNet]
         }
+        if {![llength $chain]} continue
+        set first [lindex $chain 0]
+        set last_net [[[lindex $chain end] findITerm X] getNet]
+        set gated_net [$gated_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$first findITerm A] disconnect
+        foreach iterm [$gated_net getITerms] {
+            if {$iterm ne $gated_pin} {
+                $iterm disconnect
+                $iterm connect $last_net
+            }
+        }
+        [$first findITerm A] connect $gated_net
+        lassign [$first getLocation] x y
+        $gate setLocation $x $y
+        incr moved_chains
+        incr moved_buffers [llength $chain]
     }
-    [$first findITerm A] connect $gated_net
-    lassign [$first getLocation] x y
-    $gate setLocation $x $y
-    incr moved_chains
-    incr moved_buffers [llength $chain]
+    puts "cts: $moved_buffers buffers of $moved_chains delay chains moved below their gates"
 }
-puts "cts: $moved_buffers buffers of $moved_chains delay chains moved below their gates"
 
 # Clock ports
 # The builder may place a tree's root far inside the core, which leaves the

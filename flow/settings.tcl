@@ -193,6 +193,11 @@ set cts_max_skew 0.15
 # idle after the tree. The skew it leaves on the routed layout moved with the
 # placement (0.057 ns wider in run cts-1, 0.036 ns narrower in run power-1).
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Delay chains in front of gates move below them at 140 MHz, where they took
+# idle from 3.01% to 2.64% (run grade-140, A7). At 120 MHz the register
+# skew rose to 0.8 ns with the move (A6 and A7), the gated domains of the
+# lanes' staging registers coming late, and idle met its target without it.
+set move_delay_chains [dict get {acq 0 acq140 1} $grade]
 # SRAM clock leads at the slow corner by clock pin, the first pattern that
 # matches, and at least sram_clock_lead_floor at every corner. At 140 MHz the
 # buffer SRAMs' read access (up to 7.04 ns derated at the slow corner) does
