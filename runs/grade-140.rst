@@ -196,3 +196,84 @@ the ratio to 0.030, which the release-target check had taken as met; it now
 divides the loads itself and reads 3.014%. The upper tree then held 82
 buffers, 46 of them ``sg13g2_buf_1``, in chains that the tree builder put
 in front of gates with small domains to balance them, so they run at idle.
+
+A6 and A7, delay chains below their gates. Where a gate's clock pin hangs
+at the end of a chain of single-load buffers, the chain now moves below the
+gate (A6), and the gate takes the chain's place at its head (A7). In
+``acq140`` this moved 82 buffers of 46 chains out of the free-running tree,
+and idle fell to 0.692 mW, 2.64% of 26.215 mW, with every other target met
+(A7: setup +0.127 ns, hold +0.111 ns, clock slew 54.6 ps, partial 56.7%,
+channels 0 to 3 62.3%). The register skew rose from 0.249 to 0.336 ns, for
+which ``acq140`` has no target, and the port registers stayed within 0.180
+ns of the mean arrival. In ``acq`` the register skew rose to 0.82 ns in both
+trials, the lanes' staging registers and the free-running flops coming up
+to 0.7 ns late, while ``acq`` met its idle target without the move. So the
+move is made at 140 MHz only (``move_delay_chains`` in the flow settings),
+and the 120 MHz grade keeps the flow of A5.
+
+.. list-table:: Trials A4 to A7, sign-off timing and ``make power-final``
+   :header-rows: 1
+
+   * - trial
+     - grade
+     - setup (ns)
+     - hold (ns)
+     - skew (ns)
+     - clock slew (ps)
+     - full (mW)
+     - partial
+     - channels 0 to 3
+     - idle
+   * - A4
+     - ``acq140``
+     - +0.366
+     - +0.105
+     - 0.303
+     - 54.7
+     - 27.123
+     - 57.1%
+     - 62.5%
+     - 3.13%
+   * - A4
+     - ``acq``
+     - +0.547
+     - +0.098
+     - 0.299
+     - 56.1
+     - 22.720
+     - 57.5%
+     - 63.1%
+     - 2.73%
+   * - A5
+     - ``acq140``
+     - +0.187
+     - +0.108
+     - 0.249
+     - 55.5
+     - 26.276
+     - 56.7%
+     - 62.3%
+     - 3.01%
+   * - A5
+     - ``acq``
+     - +0.530
+     - +0.108
+     - 0.276
+     - 56.3
+     - 22.494
+     - 57.3%
+     - 62.8%
+     - 2.76%
+   * - A7
+     - ``acq140``
+     - +0.127
+     - +0.111
+     - 0.336
+     - 54.6
+     - 26.215
+     - 56.7%
+     - 62.3%
+     - 2.64%
+
+Release 1.5 takes A5's flow for ``acq`` and A7's for ``acq140``; its
+figures are those of run release-1.5 on a clean clone.
