@@ -358,9 +358,11 @@ and each cause is met where it lies:
 
 - Buffer SRAM reads. The read access does not fit the period, so each
   buffer SRAM's read clock leads its capture registers. The read port's gate
-  takes ``clk_core`` above the read side's root gate, and the clock tree
-  stage hangs it on the first tree net that is 0.7 ns early at the slow
-  corner (``sram_lead_by_pin`` in the flow settings). Sign-off derates the
+  takes ``clk_core`` above the read side's root gate. The clock tree stage
+  leaves it out of the tree, so that it gets no free-running branch of its
+  own, and then hangs it on the upper-tree net that passes nearest to it
+  among those early enough for 0.7 ns of lead at the slow corner
+  (``sram_lead_by_pin`` in the flow settings). Sign-off derates the
   two branches apart below their common point, so 0.7 ns nominal leaves
   about 0.1 ns of slack or more from ``B_DOUT`` to the capture registers.
   The capture registers keep their place in the tree, since delaying them
@@ -369,15 +371,21 @@ and each cause is met where it lies:
   nanoseconds to spare, and gives the same back on their hold.
 - Polyphase products, FFT twiddle products, the lane loop's multiplies and
   the pass control's fan-out to the lanes. These are logic that synthesis
-  and repair sized for 8.333 ns, and both now work at 7.142 ns. What routing
-  takes back on long nets behind weak drivers is repaired on the routed
-  layout with extracted wires (flow stage ``route_repair``).
+  and repair sized for 8.333 ns, and both now work at 7.142 ns, repair to
+  0.3 ns before routing. What routing takes back on long nets behind weak
+  drivers is repaired on the routed layout with extracted wires (flow stage
+  ``route_repair``), in both grades.
 - ``rpt_ready``. The report queue already sits at the east pins, and the
   one failing endpoint missed by 0.015 ns at the old sizing.
 - The broadcast to the lanes, the grant's fan-out to the lanes' gates and
   the clock-gate enables in front of the lane multiplies had over 1 ns to
   spare at 7.142 ns, so the lane cluster stays where it is.
 
-The 120 MHz grade is laid out by the same flow with a lead of 0.02 ns, as in
-release 1.4, and its read port gates hang wherever the tree builder puts
-them.
+Idle power counts the free-running upper tree most. At 140 MHz the tree
+builder's delay chains in front of gates with small domains move below
+those gates, where they stop with the gate, which took idle from 3.01% to
+2.64% of full load (run grade-140, A7).
+
+The 120 MHz grade is laid out by the same flow with a read lead of 0.02 ns,
+as in release 1.4, a repair margin of 0.5 ns before routing, and its delay
+chains left where the tree builder puts them.
