@@ -13,7 +13,7 @@ set block [stage_block]
 # The kit's rules as sign-off reads them, with the capacitance taken 1.12
 # times at the slow corner and 0.88 times at the fast one. Repair at the
 # global routes left long nets behind weak drivers that the router then drew
-# longer still.
+# longer still, and one driver 0.4 fF over its capacitance limit.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/route_repair.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -35,6 +35,7 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
 detailed_placement -max_displacement $max_displacement
