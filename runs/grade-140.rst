@@ -275,5 +275,15 @@ and the 120 MHz grade keeps the flow of A5.
      - 62.3%
      - 2.64%
 
-Release 1.5 takes A5's flow for ``acq`` and A7's for ``acq140``; its
+Release 1.5 takes A5's flow for ``acq`` and A7's for ``acq140``, with A8 below; its
 figures are those of run release-1.5 on a clean clone.
+
+A8, design repair on the routed layout. The first start of the release run
+(commit 898063e) failed the sign-off command's ``electrical`` check in
+``acq``: one driver (``rebuffer4729``) loaded 300.4 fF against its 300 fF
+limit at the slow corner, which trial A5 had shown too and this record had
+missed. The repair on the routed layout now mends slew and capacitance with
+the flow's margins before it repairs timing. Both grades then passed
+``electrical`` with 19 of 19 items, ``acq`` at +0.545 ns setup and +0.072 ns
+hold, 22.482 mW full load and 2.76% idle, and ``acq140`` at +0.125 ns and
++0.111 ns, 26.224 mW and 2.63%. This is the flow of release 1.5.
