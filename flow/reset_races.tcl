@@ -17,16 +17,9 @@ foreach name {RACE_CORNER RACE_DB RACE_SPEF} {
 }
 set corner $::env(RACE_CORNER)
 
-# Races
-# Each entry: the last stage of the reset synchronizer, the level, and the
-# endpoints that must change after the level's reset.
-set races {
-    u_core_reset_sync.reset_stage2 u_cfg_port.ack_level
-    {u_cfg_port.u_regfile.read_data*/D u_cfg_port.u_regfile.u_root_gate.u_cell/GATE}
-    u_cfg_reset_sync.reset_stage2 u_cfg_port.request_level
-    {u_cfg_port.u_hold_gate.u_cell/GATE}
-}
-set race_margin 0.1
+# Races, from the flow settings unless RACE_LIST gives others
+set races $reset_races
+set race_margin $reset_race_margin
 if {[info exists ::env(RACE_LIST)] && $::env(RACE_LIST) ne ""} {
     source $::env(RACE_LIST)
 }

@@ -38,6 +38,40 @@ global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+# Reset races
+# An endpoint that the reset reaches through other registers of its domain
+# sooner than its handshake level's own reset, plus the check's margin and a
+# little more, gets a delay cell in front of it (release 1.5's first
+# candidate fell 0.08 ns short at the register file's gate).
+set ::sta_preset_clear_arcs_enabled 1
+set race_count 0
+foreach {synchronizer level endpoints} $reset_races {
+    set source [get_pins $synchronizer*/Q]
+    set reset_pin [get_pins $level*/RESET_B]
+    set needed [dict create]
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -from $source -to $reset_pin -path_delay max -corner $corner -unconstrained] 0]
+        dict set needed $corner [expr {[get_property $path arrival] + $reset_race_margin + $reset_race_repair_margin}]
+    }
+    foreach pin [get_pins $endpoints] {
+        set short 0
+        foreach corner {slow fast} {
+            set path [lindex [find_timing_paths -from $source -to $pin -path_delay min -corner $corner -unconstrained] 0]
+            if {$path eq ""} continue
+            if {[get_property $path arrival] < [dict get $needed $corner]} {
+                set short 1
+            }
+        }
+        if {!$short} continue
+        set name [get_full_name $pin]
+        insert_buffer -buffer_cell $race_delay_cell -load_pins [list $name] -buffer_name race_delay -net_name race_delay
+        incr race_count
+        puts "route_repair: delay cell before $name"
+    }
+}
+set ::sta_preset_clear_arcs_enabled 0
+puts "route_repair: $race_count reset race endpoints delayed"
+
 detailed_placement -max_displacement $max_displacement
 filler_placement $fill_cells
 global_connect

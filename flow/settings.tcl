@@ -235,6 +235,21 @@ set hold_margin 0.13
 set port_spread_share 0.03
 set port_spread_floor 0.5
 
+# Reset races of the register port
+# Each entry: the last stage of a reset synchronizer, the handshake level it
+# clears, and the endpoints that must change no earlier than the level's
+# reset plus the margin. The repair on the routed layout delays the endpoints
+# that come too early, and make reset-races checks them.
+set reset_races {
+    u_core_reset_sync.reset_stage2 u_cfg_port.ack_level
+    {u_cfg_port.u_regfile.read_data*/D u_cfg_port.u_regfile.u_root_gate.u_cell/GATE}
+    u_cfg_reset_sync.reset_stage2 u_cfg_port.request_level
+    {u_cfg_port.u_hold_gate.u_cell/GATE}
+}
+set reset_race_margin 0.1
+set reset_race_repair_margin 0.05
+set race_delay_cell sg13g2_dlygate4sd1_1
+
 # Repair on the routed layout
 # Setup is repaired on extracted wires to the grade's margin over its target:
 # release 1.4's +0.417 ns less the flow's reading within 0.05 ns of sign-off
