@@ -287,3 +287,40 @@ the flow's margins before it repairs timing. Both grades then passed
 ``electrical`` with 19 of 19 items, ``acq`` at +0.545 ns setup and +0.072 ns
 hold, 22.482 mW full load and 2.76% idle, and ``acq140`` at +0.125 ns and
 +0.111 ns, 26.224 mW and 2.63%. This is the flow of release 1.5.
+
+Read capture at the release candidate
+-------------------------------------
+
+S2 asks for at least 0.1 ns from ``B_DOUT`` to the capture registers at the
+slow corner. On the release candidate's 140 MHz layout (commit 0057516, run
+release-1.5), ``make LEVEL=acq140 gap-report`` with the sign-off command's
+parasitics put all 96 read-capture endpoints between +0.354 ns
+(``g_buffer[2].word[14]`` and ``word[15]``) and about +0.6 ns, with the read
+clocks 0.89 to 1.02 ns ahead of their captures in the flow's clock report.
+The worst endpoints of that layout are the register file's reset recovery
+(+0.124 ns) and the polyphase products (+0.128 ns).
+
+A9, reset races repaired on the routed layout
+---------------------------------------------
+
+At the release candidate ``make reset-races`` failed on both grades. The
+core reset reached the register file's read data 0.076 ns (``acq``, fast)
+and 0.037 ns (``acq140``, fast) after the acknowledge level's own reset, and
+the register file's gate 0.020 ns after it (``acq``, fast), against 0.1 ns
+asked:
+
+::
+
+  race fast ...: level u_cfg_port.ack_level reset at 0.640 ns, u_cfg_port.u_regfile.u_root_gate.u_cell/GATE changes at 0.660 ns (1 paths), margin 0.020 ns short
+  race fast ...: level u_cfg_port.ack_level reset at 0.932 ns, u_cfg_port.u_regfile.read_data[21]$_DFF_P_/D changes at 0.969 ns (32 paths), margin 0.037 ns short
+
+Release 1.4 had 0.141 ns there by placement alone, and nothing in the flow
+held the race. The repair on the routed layout now times each race at the
+slow and fast corners and puts an ``sg13g2_dlygate4sd1_1`` in front of every
+endpoint that the reset reaches sooner than the level's reset and 0.15 ns
+(6 endpoints in ``acq``, 10 in ``acq140``). On trial layouts of commit
+99f23fa ``make reset-races`` passed on both grades, the closest race at
+0.157 ns (``acq``, fast, the register file's gate), and the sign-off
+command's timing checks passed with the candidate's figures (``acq`` +0.545
+ns setup and +0.070 ns hold, ``acq140`` +0.125 and +0.111 ns). ``make
+signoff`` and the release runs were not run on that commit.
