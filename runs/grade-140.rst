@@ -319,8 +319,9 @@ held the race. The repair on the routed layout now times each race at the
 slow and fast corners and puts an ``sg13g2_dlygate4sd1_1`` in front of every
 endpoint that the reset reaches sooner than the level's reset and 0.15 ns
 (6 endpoints in ``acq``, 10 in ``acq140``). On trial layouts of commit
-99f23fa ``make reset-races`` passed on both grades, the closest race at
-0.157 ns (``acq``, fast, the register file's gate), and the sign-off
+99f23fa ``make reset-races`` passed on both grades, the closest races at
+0.157 ns (``acq``, fast, the register file's gate) and 0.125 ns
+(``acq140``, fast, the read data), and the sign-off
 command's timing checks passed with the candidate's figures (``acq`` +0.545
 ns setup and +0.070 ns hold, ``acq140`` +0.125 and +0.111 ns). ``make
 signoff`` and the release runs were not run on that commit.
