@@ -361,7 +361,53 @@ These stayed open at release 1.4:
 Release 1.5
 -----------
 
-Release 1.5 adds the 140 MHz speed grade ``acq140`` beside the 120 MHz grade
-``acq``, both built from one RTL.
+Release 1.5 adds the 140 MHz speed grade, level ``acq140``, beside the 120
+MHz grade ``acq``, both laid out from one RTL and signed off together by
+``make signoff`` from a clean clone. Its candidate, commit 0057516 (run
+release-1.5), passed the sign-off command on both levels and met every
+target of both grades except the 120 MHz grade's register skew, which stays
+in the pending list as in release 1.4. ``make reset-races`` failed on both
+of its layouts, so release 1.5 is not signed off. Commit 99f23fa repairs the
+races on the routed layout and passed that check and the timing checks on
+trial layouts (run grade-140, A9), without a new ``make signoff``.
 
-(1.5 run)
+Timed at 7.142 ns, release 1.4's layout failed at 166 endpoints: all 96
+buffer SRAM read-capture paths, and logic sized for 8.333 ns in the
+polyphase filter, the FFT's twiddle stage, the lane loop and the pass
+control's fan-out to the lanes (run grade-140). The RTL changed in one
+place. The buffer SRAMs' read port gates take ``clk_core`` above the read
+side's root gate, with the root's enable in their own, which gives the same
+pulses (*Design review*, Review of the read port gates of release 1.5), so
+that the flow can clock each macro's read port ahead of its capture
+registers: about 0.7 ns at 140 MHz and 0.02 ns at 120 MHz. The flow gained a
+repair stage on the routed layout with extracted wires, leaves the read port
+gates out of the tree and hangs them on a nearby upper-tree net afterwards,
+and at 140 MHz repairs to 0.3 ns before routing and moves the tree builder's
+delay chains below their gates to keep idle power within 3%. The two
+grades' constraints differ only by the core period, and the crossing bound
+follows it (8.0 and 7.0 ns).
+
+The README was cut to the targets, the build and the checks, and the release
+history moved here. The testbench description opens with how to run it, and
+its results moved to the run records that made them.
+
+Release 1.5 closed:
+
+- The 140 MHz grade meets the specification's limits at 7.142 ns and its own
+  targets, and the 120 MHz grade from the same commit meets release 1.4's
+  but the skew (run release-1.5), both by the sign-off command and every own
+  check but ``make reset-races``.
+- Both grades' final netlists are proved equal to the RTL with every point
+  decided, and the release runs read mutants of 96.7% and 95% (control) and
+  lines 100% and branches 98.23% on both levels.
+- CI runs the 140 MHz grade's bench and its constraints in both modes.
+
+These stayed open at release 1.5:
+
+- The reset races of the register port at the candidate, and a ``make
+  signoff`` of commit 99f23fa or later.
+- The 120 MHz grade's register skew, 0.276 ns against 0.225 ns.
+- ``make gate-sdf`` fails by its rule on faults after the core reset's
+  assertion, which release 1.4 showed harmless.
+- Releases 1.0 to 1.4 were not built again from their commits in this
+  release.

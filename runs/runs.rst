@@ -292,6 +292,51 @@ meaningful. Area is the placed standard-cell area without the SRAMs.
      - 0
      - 0
      - 706,673
+   * - grade-140 (gap)
+     - 1856d08, timed at 7.142 ns
+     - release 1.4's layout with the sign-off command's parasitics
+     - -0.600
+     - -42.232
+     - +0.065
+     - 0
+     - 0
+     - 706,673
+   * - grade-140 (A5, ``acq``)
+     - 94b54fd
+     - GDS; sign-off timing; power
+     - +0.530
+     - 0.000
+     - +0.108
+     - 0
+     - 0 (router)
+     - not measured
+   * - grade-140 (A7, ``acq140``)
+     - 7f5c8b5
+     - GDS; sign-off timing; power
+     - +0.127
+     - 0.000
+     - +0.111
+     - 0
+     - 0 (router)
+     - not measured
+   * - release-1.5 (``acq``)
+     - 0057516
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.545
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 702,891
+   * - release-1.5 (``acq140``)
+     - 0057516
+     - GDS, whole sign-off, own checks and hand-off from a clean clone
+     - +0.125
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 718,161
 
 Records
 -------
@@ -346,3 +391,10 @@ run's name. *Releases* names the run of record of every release.
   the run of record, with the before-and-after table against release 1.3,
   and the notifier and corruption runs that showed the gate-level faults
   harmless.
+- grade-140: release 1.4's layout timed at 7.142 ns by unit and cause, and
+  the 140 MHz grade's trials from the read lead to the repair on the routed
+  layout and the reset-race repair, with both grades' figures.
+- release-1.5: ``make signoff`` of release 1.5's candidate in one go from a
+  clean clone, with both grades, and the sign-off command's release runs;
+  the before-and-after table against release 1.4, and the reset races that
+  failed there.
