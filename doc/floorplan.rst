@@ -386,6 +386,13 @@ builder's delay chains in front of gates with small domains move below
 those gates, where they stop with the gate, which took idle from 3.01% to
 2.64% of full load (run grade-140, A7).
 
+The repair on the routed layout also holds the register port's reset races
+in both grades. Where the core reset reaches the register file's gate or
+read data sooner than the acknowledge level's own reset and 0.15 ns, a delay
+cell goes in front of that endpoint, since release 1.5's candidate came 0.02
+to 0.08 ns short of the 0.1 ns that ``make reset-races`` asks (run
+grade-140, A9).
+
 The 120 MHz grade is laid out by the same flow with a read lead of 0.02 ns,
 as in release 1.4, a repair margin of 0.5 ns before routing, and its delay
 chains left where the tree builder puts them.
