@@ -5,7 +5,7 @@ release-1.5: the 140 MHz grade beside the 120 MHz grade
 commit 0057516 (the build folder empty, 95 minutes with both levels side by
 side and the machine shared), then ``signoff run signoff/acq.toml --release
 -j 4`` and ``signoff run signoff/acq140.toml --release -j 6`` on that build,
-and ``make LEVEL=acq140 gate-sdf gate-sdf-x``. Both levels come from the
+and ``make gate-sdf gate-sdf-x`` on each level. Both levels come from the
 same RTL with the flow of run grade-140 (A5 for ``acq``, A7 for ``acq140``,
 both with A8). The candidate is not signed off, because ``make reset-races``
 failed on both layouts.
@@ -192,13 +192,17 @@ reset's assertion. The 14 faults of ``reset_cfg`` at the slow corner are
 new against release 1.4, which had faults only after the core reset, and
 were not looked into.
 
+The same runs on the candidate's 120 MHz layout, after the release runs:
+``make gate-sdf`` failed by its rule with 77 faults (``reset_port`` 15 and
+4, ``reset_cfg`` none, ``reset_core`` 3 at the slow corner, ``resets`` 36
+and 19), and ``make gate-sdf-x`` passed all eight runs (14, 4, 0, 0, 3, 0,
+32 and 17 violations acting through their notifiers).
+
 What went unchecked
 -------------------
 
 - ``make signoff`` and the release runs on commit 99f23fa, which repairs the
   reset races.
-- ``make gate-sdf`` and ``make gate-sdf-x`` on the 120 MHz grade's layout of
-  release 1.5.
 - ``make reset-races-bad``, which needs a final layout and is not part of
   ``make signoff``.
 - The read-capture slack of the 120 MHz grade was not listed, since it has
