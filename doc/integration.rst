@@ -287,17 +287,16 @@ Input level
 -----------
 
 The lanes have no gain control, and their loop gain grows with the square of
-the signal amplitude. The specification promises that a lane finds the
-unique word at every start position only for carriers of 200 to 400 per rail
-at the lane input, which is the channel sample of 12 bits on ``chn_i`` and
-``chn_q``. Above that the loop rings and fewer words are found. The
-channelizer gives a tone at a channel centre about twice its input amplitude,
-so the front end must hold each carrier at about 100 to 200 per rail on
-``smp_i`` and ``smp_q``, while the sum of all carriers fits the 10-bit input
-range. How much clipping of that sum the lanes tolerate is not specified.
-The testbench's bands carry 70 per carrier, about 140 at the lane input, and
-clip about 5% of samples. Its runs pass, but that level lies below the
-promised range.
+the signal amplitude. The specification (Lanes) gives the conditions under
+which a lane finds the unique word at every start position, the amplitude at
+the lane input among them. The lane input is the channel sample of 12 bits on
+``chn_i`` and ``chn_q``. The channelizer gives a tone at a channel centre
+about twice its input amplitude, so the front end must hold each carrier at
+about half the specified amplitude on ``smp_i`` and ``smp_q``, while the sum
+of all carriers fits the 10-bit input range. How much clipping of that sum
+the lanes tolerate is not specified. The testbench's bands carry 70 per
+carrier, about 140 at the lane input, and clip about 5% of samples. Its runs
+pass, but that level lies below the specified amplitudes.
 
 Power
 -----

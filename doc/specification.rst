@@ -348,12 +348,26 @@ interpolants in one tick. With ``R`` at least ``1 + C`` and ``corr`` at least
 every rate. A clamp at 1.0 would leave a lane that starts late on a 1.0-rate
 carrier unable to shorten its step at all. At the slow end the window must hold
 the loop's first correction, the 32-symbol word and a range of places where the
-word can start. At 1.5 a window gives 42 or 43 on-time decisions, and a
-candidate at the carrier's rate whose sampling starts within 1/8 symbol of the
-symbol centres finds a word whose first symbol is any of decisions 2 to 9 of
-the pass (one decision to settle, 8 start positions, 1 decision spare). The
-same holds at every rate in the clamp range for amplitudes of 200 to 400 per
-rail at the lane input. Above that the loop gain, which grows with the square
+word can start. At 1.5 a window gives 42 or 43 on-time decisions, which leaves
+one decision to settle, 8 start positions and 1 decision spare.
+
+A lane finds a word whose first symbol is any of decisions 2 to 9 of the pass
+under these conditions, which are the ones that the reference model's
+lane-range check runs:
+
+- a QPSK carrier at the candidate's rate, with raised-cosine pulses of
+  roll-off 0.5 and Gaussian noise of 10 rms per rail,
+- 200 to 400 per rail at the lane input (the check runs 200, 300 and 400),
+- a pass that starts from a locked table word (``count`` 15, ``metric`` at the
+  amplitude, ``integ`` 0) whose sampling phase is within 1/8 symbol of the
+  symbol centres,
+- ``LOCK_THRESHOLD`` at a third of the amplitude and ``UW_THRESHOLD`` at 28,
+- any rate in the clamp range (the check runs 0x11000, 0x14800 and 0x18000).
+
+Outside them words are missed near 200 per rail. A first pass starts from a
+cleared word, so its lock metric starts at 0 and its count reaches 8 only
+after the word has passed, and pulses of smaller roll-off (0.35 or 0.2) also
+lose some words. Above 400 per rail the loop gain, which grows with the square
 of the amplitude, makes the loop ring, and fewer words are found.
 
 Pass start
