@@ -444,7 +444,8 @@ Where requests meet
      - the channel stops appearing on ``chn_`` and being written from its
        next slot at the output stage; the visit runs to its end on the buffer as it stands, and the channel is
        not selected again while disabled
-   * - ``CHANNEL_ENABLE`` bit set again during a visit of that channel
+   * - ``CHANNEL_ENABLE`` bit cleared and set again during a visit of that
+       channel
      - the channel's table words are cleared after the visit's last
        write-back, and it becomes eligible after 128 new samples
    * - ``CONTROL.run`` cleared or ``LANE_ENABLE`` set to 0 during a visit
@@ -465,3 +466,6 @@ Where requests meet
        never made again, and ``cfg_ack`` stays 1 until ``cfg_req`` falls
    * - a cfg reset during an access
      - the core writes the whole access or nothing; the host repeats it
+
+A write that leaves a ``CHANNEL_ENABLE`` bit at 1 changes nothing for its
+channel.

@@ -215,8 +215,8 @@ counting samples shown on ``chn_`` in cycles before ``t``:
 
 - its bit in ``CHANNEL_ENABLE`` is 1,
 - its 16 table words have been cleared since it was last enabled (see Table),
-- at least 128 samples of ``c`` have been shown on ``chn_`` since the enable
-  took effect,
+- at least 128 samples of ``c`` have been shown on ``chn_`` since the write
+  that set its bit,
 - at least 128 samples of ``c`` have been shown on ``chn_`` since the first
   pass of its previous visit started (if it had one since it was enabled).
 
@@ -323,8 +323,11 @@ address ``16c + r``.
 A cleared word is all zeros. After a core reset the table sequencer clears all
 256 words before the engine first becomes idle (``STATUS.sweep_busy`` is 1
 meanwhile). When a channel is enabled it clears that channel's 16 words, after
-the last write-back of any visit of that channel in progress. The port serves
-write-back first, then prefetch, then clearing, one word per cycle.
+the last write-back of any visit of that channel in progress. A visit is in
+progress from its selection to its last write-back. The port serves
+write-back first, then prefetch, then clearing, one word per cycle. A clear
+waits for a scan that steps through the channels one per cycle while a clear
+is due, so it starts up to 15 cycles after the port is free for it.
 
 Each lane has a 64-bit staging register. During a pass the words of the next
 pass are prefetched into staging. At the end of step 137 live states and
