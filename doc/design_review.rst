@@ -446,7 +446,8 @@ findings on the text and comments were taken up before release 1.3.
        the reorder bank can still leave up to 17 cycles later, as in release
        1.2.
      - remark
-     - The interface says from its next slot at the output stage.
+     - The specification (Output) gives the step at which each channel's
+       enable is read, and the interface refers to it.
      - testbench ``enables``
 
 Review of the read port gates of release 1.5

@@ -165,10 +165,11 @@ samples the channels shown come out in ascending order of ``chn_index``.
 
 A block is computed for the channels enabled one valid input step after its
 last sample, in the cycle after the first sample of the next block is at the
-pins, and a channel is shown only if it is still enabled when its slot
-reaches the output stage. So a bit that is set takes effect from the first
-block whose set has it, and a bit that is cleared takes effect with the next
-slot of its channel that reaches the output stage (specification, Output).
+pins, and a channel is shown only if it is still enabled when its bin enters
+the output stage. So a bit that is set takes effect from the first block
+whose set has it, and a bit that is cleared takes effect with its channel's
+next bin that enters the output stage. The specification (Output) gives that
+step for each channel.
 
 Report stream
 -------------
@@ -441,8 +442,9 @@ Where requests meet
        taken in the cycle after the first sample of the next block is at the
        pins; a block whose set was taken before is not shown for it
    * - ``CHANNEL_ENABLE`` bit cleared during a visit of that channel
-     - the channel stops appearing on ``chn_`` and being written from its
-       next slot at the output stage; the visit runs to its end on the buffer as it stands, and the channel is
+     - the channel stops appearing on ``chn_`` and being written with its
+       next bin that enters the output stage (specification, Output); the
+       visit runs to its end on the buffer as it stands, and the channel is
        not selected again while disabled
    * - ``CHANNEL_ENABLE`` bit cleared and set again during a visit of that
        channel

@@ -154,14 +154,20 @@ The *channel set* of block ``m`` is ``CHANNEL_ENABLE`` as the core holds it in
 the cycle after the valid sample ``x[16m+16]`` is at the pins. That is the step
 in which the FFT takes ``u_m[15]``, one valid input step after the block's last
 sample. The FFT computes block ``m`` only for the channels of its set (FFT
-work). A channel outside the set, or whose bit in ``CHANNEL_ENABLE`` is 0 when
-its slot reaches the output stage, leaves its slot invalid and is not written
-to its buffer. So a channel that is disabled stops with the next of its slots
-that reaches the output stage, and a channel that is enabled is shown from the
-first block ``m`` whose set has its bit. For example, with a sample in every
-cycle, a bit that the core first holds while ``x[16m+20]`` is at the pins shows
-the channel from block ``m + 1``, where release 1.2 showed block ``m`` for
-every channel already.
+work).
+
+Channel ``k`` of block ``m`` is shown on ``chn_`` and written to its buffer
+when ``k`` is in the block's set and its bit in ``CHANNEL_ENABLE`` is 1 in the
+cycle after the valid sample ``x[16m + 20 + r(k)]`` is at the pins, where
+``r(k)`` is the 4-bit reverse of ``k``. That is the step in which bin ``k``
+enters the output stage. Otherwise its slot is invalid. A bin that has
+entered the output stage is shown whatever the bit does afterwards, so a
+channel that is disabled stops with its next bin that enters the output
+stage, and a channel that is enabled is shown from the first block ``m``
+whose set has its bit. For example, with a sample in every cycle, a bit that
+the core first holds while ``x[16m+20]`` is at the pins shows the channel from
+block ``m + 1``, where release 1.2 showed block ``m`` for every channel
+already.
 
 FFT work
 ^^^^^^^^
