@@ -191,8 +191,9 @@ The port is a four-phase level handshake on ``clk_cfg``:
 2. The block makes the access in the core and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` is valid while ``cfg_ack`` is 1.
 3. The host drops ``cfg_req``.
-4. The block drops ``cfg_ack``. The host may raise ``cfg_req`` for the next
-   access once it sees ``cfg_ack`` at 0.
+4. The block drops ``cfg_ack`` at the second rising edge of ``clk_cfg`` at
+   which ``cfg_req`` is 0. The host may raise ``cfg_req`` for the next access
+   once it sees ``cfg_ack`` at 0.
 
 For a write, ``cfg_rdata`` returns the register's value before the write.
 
@@ -200,18 +201,19 @@ The block registers ``cfg_req`` and, when it takes a request, loads the
 direction, address and write data into holding registers and raises its
 request level. The level crosses into ``clk_core`` through a two-stage
 synchronizer, the core captures the held access in the cycle the synchronized
-level is first seen at 1, and the register file is written or read in the
-next cycle. The acknowledge level crosses back through another two-stage
+level is first seen at 1, and the register file is written or read in the next
+cycle. The acknowledge level crosses back through another two-stage
 synchronizer, and ``cfg_rdata`` is captured from the core's held read data in
 the ``clk_cfg`` cycle in which the synchronized acknowledge is first seen.
 With both clocks at their nominal rates ``cfg_ack`` rises about 120 ns after
 ``cfg_req`` (about 5 ``clk_cfg`` and 4 ``clk_core`` cycles), and back-to-back
-accesses take about 160 ns each. Outside the first 16 ``clk_core`` cycles and
-5 ``clk_cfg`` cycles after a core reset and the first 8 ``clk_cfg`` cycles
-after a cfg reset, ``cfg_ack``
-rises within 5 ``clk_cfg`` periods plus 4 ``clk_core`` periods of the rise of
-``cfg_req``, or of the fall of the previous ``cfg_ack`` for a request raised
-before it, which is 7 ``clk_cfg`` cycles at the nominal rates.
+accesses take 10 ``clk_cfg`` cycles (200 ns) each for a host that changes
+``cfg_req`` in the ``clk_cfg`` cycle after it sees ``cfg_ack`` change. Outside
+the first 16 ``clk_core`` cycles and 5 ``clk_cfg`` cycles after a core reset
+and the first 8 ``clk_cfg`` cycles after a cfg reset, ``cfg_ack`` rises within
+5 ``clk_cfg`` periods plus 4 ``clk_core`` periods of the rise of ``cfg_req``,
+or of the fall of the previous ``cfg_ack`` for a request raised before it,
+which is 7 ``clk_cfg`` cycles at the nominal rates.
 
 The request level falls as soon as the synchronized acknowledge is seen, so
 the core makes each access once. ``cfg_ack`` then stays at 1 until the host
@@ -364,10 +366,12 @@ falls.
      - ``rst_cfg_n`` alone, seen by the core
      - ``rst_core_n`` alone, seen by the ``clk_cfg`` side
    * - request rises
-     - the request level falls. If the core saw it, the access is made whole
-       from the holding registers and acknowledged into the reset, otherwise
-       it is not made. Holding registers loaded at the edge of the reset may
-       be left torn, and are loaded whole again before any later capture
+     - the request level falls. If the core saw it, the access is made whole,
+       at the latest at the fourth rising edge of ``clk_core`` after
+       ``rst_cfg_n`` falls, from the holding registers and acknowledged into
+       the reset, otherwise it is not made. Holding registers loaded at the
+       edge of the reset may be left torn, and are loaded whole again before
+       any later capture
      - the request level stays at 1, the core takes it after its wait and
        makes the access on the reset values
    * - request seen
