@@ -283,7 +283,9 @@ Registers
      - 0b00001
      - bit 0 ``sweep_busy`` (table clearing in progress), bit 1 ``visit_active``
        (a visit is selected and its last write-back is not done), bits 4:2
-       queue level (0 to 4)
+       queue level (0 to 4). ``sweep_busy`` falls 256 cycles after the core
+       leaves reset. ``visit_active`` is 1 from the cycle after the selection
+       through the cycle of the visit's last write-back
    * - 0x001C
      - ``REPORT_DROPS``
      - RO, write clears
@@ -314,8 +316,9 @@ Resets
 channelizer's delay line and pipeline, the block counter, the pass engine, the
 request flags, the report queue and the core half of the register port. After
 its release the table is swept clear (256 cycles) before the first visit, and
-the sample numbering starts again at 0. While the core is in reset
-``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and the register
+the sample numbering starts again at 0 (the specification's Input gives the
+edge at which the core leaves reset and the first sample). While the core is
+in reset ``chn_valid`` and ``rpt_valid`` are 0, samples are dropped and the register
 port does not acknowledge. A request that is pending when the core reset ends
 is served on the reset values. A core reset never repeats an access that was
 made before it. If the host still holds ``cfg_req`` after ``cfg_ack`` rose,

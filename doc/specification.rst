@@ -54,7 +54,10 @@ Input
 
 ``smp_valid``, ``smp_i`` and ``smp_q`` are registered at the pins. Valid samples
 are numbered ``x[n]``, ``n = 0, 1, ...`` from the release of the core reset, as
-10-bit I and Q. Samples with ``smp_valid`` at 0 are ignored, and the whole
+10-bit I and Q. The core leaves reset at the second rising edge of
+``clk_core`` after ``rst_core_n`` rises (the third when the rise falls within
+the synchronizer's recovery time), and ``x[0]`` is the first valid sample at
+the pins at a later edge. Samples with ``smp_valid`` at 0 are ignored, and the whole
 channelizer advances one step for each valid sample, so a gap in the input only
 delays the output. Block ``m`` is the 16 samples ``x[16m .. 16m+15]``.
 
@@ -147,8 +150,10 @@ The reorder buffer puts the bins of each block in natural order, and the
 channel sample is ``y_m[k] = sat_12(rnd(U_m[k], 3))`` for I and Q. A tone of
 amplitude ``A`` at a channel centre gives about ``2A`` at the output. Block
 ``m`` leaves on ``chn_`` as up to 16 consecutive valid outputs, channel 0 first,
-one for each valid input step. The latency from the input pins to ``chn_`` is
-fixed in valid input steps and is not otherwise specified.
+one for each valid input step. Each channel sample leaves on ``chn_`` in the
+second cycle after the valid input sample of its step is at the pins. The
+latency from the input pins to ``chn_`` is fixed in valid input steps and is
+not otherwise specified.
 
 The *channel set* of block ``m`` is ``CHANNEL_ENABLE`` as the core holds it in
 the cycle after the valid sample ``x[16m+16]`` is at the pins. That is the step
