@@ -338,7 +338,9 @@ the last write-back of any visit of that channel in progress. A visit is in
 progress from its selection to its last write-back. The port serves
 write-back first, then prefetch, then clearing, one word per cycle. A clear
 waits for a scan that steps through the channels one per cycle while a clear
-is due, so it starts up to 15 cycles after the port is free for it.
+is due, so its first word goes to the port up to 16 cycles after the port is
+free for it, and one cycle later when the table's root gate was
+closed.
 
 Each lane has a 64-bit staging register. During a pass the words of the next
 pass are prefetched into staging. At the end of step 137 live states and
