@@ -275,14 +275,13 @@ Channel enable
 
 Since release 1.3 the FFT computes a block only for the channels enabled one
 valid input step after the block's last sample, and the output stage still
-drops a channel whose bit is 0 when its bin enters it. Software that enables
-a channel sees it on ``chn_`` from the first block whose set has it, up to one
+drops a channel whose bit is 0 when its bin enters it. Software that enables a
+channel sees it on ``chn_`` from the first block whose set has it, up to one
 block later than with release 1.2, and a channel that it disables stops with
 its next bin that enters the output stage, as before (*Specification*,
-Output). Power at
-partial load now depends on which channels are enabled: four channels in one
-class modulo 4 (such as 2, 6, 10 and 14) draw least, and four that differ in
-their two low bits (such as 0 to 3) draw most.
+Output). Power at partial load now depends on which channels are enabled: four
+channels in one class modulo 4 (such as 2, 6, 10 and 14) draw least, and four
+that differ in their two low bits (such as 0 to 3) draw most.
 
 Input level
 -----------

@@ -52,14 +52,15 @@ Channelizer
 Input
 ^^^^^
 
-``smp_valid``, ``smp_i`` and ``smp_q`` are registered at the pins. Valid samples
-are numbered ``x[n]``, ``n = 0, 1, ...`` from the release of the core reset, as
-10-bit I and Q. The core leaves reset at the second rising edge of
+``smp_valid``, ``smp_i`` and ``smp_q`` are registered at the pins. Valid
+samples are numbered ``x[n]``, ``n = 0, 1, ...`` from the release of the core
+reset, as 10-bit I and Q. The core leaves reset at the second rising edge of
 ``clk_core`` after ``rst_core_n`` rises (the third when the rise falls within
 the synchronizer's recovery time), and ``x[0]`` is the first valid sample at
-the pins at a later edge. Samples with ``smp_valid`` at 0 are ignored, and the whole
-channelizer advances one step for each valid sample, so a gap in the input only
-delays the output. Block ``m`` is the 16 samples ``x[16m .. 16m+15]``.
+the pins at a later edge. Samples with ``smp_valid`` at 0 are ignored, and the
+whole channelizer advances one step for each valid sample, so a gap in the
+input only delays the output. Block ``m`` is the 16 samples
+``x[16m .. 16m+15]``.
 
 Polyphase filter
 ^^^^^^^^^^^^^^^^
@@ -335,12 +336,11 @@ A cleared word is all zeros. After a core reset the table sequencer clears all
 256 words before the engine first becomes idle (``STATUS.sweep_busy`` is 1
 meanwhile). When a channel is enabled it clears that channel's 16 words, after
 the last write-back of any visit of that channel in progress. A visit is in
-progress from its selection to its last write-back. The port serves
-write-back first, then prefetch, then clearing, one word per cycle. A clear
-waits for a scan that steps through the channels one per cycle while a clear
-is due, so its first word goes to the port up to 16 cycles after the port is
-free for it, and one cycle later when the table's root gate was
-closed.
+progress from its selection to its last write-back. The port serves write-back
+first, then prefetch, then clearing, one word per cycle. A clear waits for a
+scan that steps through the channels one per cycle while a clear is due, so
+its first word goes to the port up to 16 cycles after the port is free for it,
+and one cycle later when the table's root gate was closed.
 
 Each lane has a 64-bit staging register. During a pass the words of the next
 pass are prefetched into staging. At the end of step 137 live states and
@@ -380,7 +380,7 @@ lane-range check runs:
 - ``LOCK_THRESHOLD`` at a third of the amplitude and ``UW_THRESHOLD`` at 28,
 - any rate in the clamp range (the check runs 0x11000, 0x14800 and 0x18000).
 
-Outside them words are missed near 200 per rail. A first pass starts from a
+Outside them words can be missed near 200 per rail. A first pass starts from a
 cleared word, so its lock metric starts at 0 and its count reaches 8 only
 after the word has passed, and pulses of smaller roll-off (0.35 or 0.2) also
 lose some words. Above 400 per rail the loop gain, which grows with the square
