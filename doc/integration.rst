@@ -287,16 +287,18 @@ Input level
 -----------
 
 The lanes have no gain control, and their loop gain grows with the square of
-the signal amplitude. The specification (Lanes) gives the conditions under
-which a lane finds the unique word at every start position, the amplitude at
-the lane input among them. The lane input is the channel sample of 12 bits on
-``chn_i`` and ``chn_q``. The channelizer gives a tone at a channel centre
-about twice its input amplitude, so the front end must hold each carrier at
-about half the specified amplitude on ``smp_i`` and ``smp_q``, while the sum
-of all carriers fits the 10-bit input range. How much clipping of that sum
-the lanes tolerate is not specified. The testbench's bands carry 70 per
+the signal amplitude. Which words a lane finds is not specified. The
+specification (Lanes) gives the reference model's check of the loop's range,
+which runs 200, 300 and 400 per rail at the lane input, and the ways in which
+words are missed: more of them near 200 per rail, and a ringing loop above
+400. The lane input is the channel sample of 12 bits on ``chn_i`` and
+``chn_q``. The channelizer gives a tone at a channel centre about twice its
+input amplitude, so a carrier at about half those amplitudes on ``smp_i`` and
+``smp_q`` reaches the lanes at the levels that the check runs, while the sum
+of all carriers must fit the 10-bit input range. How much clipping of that
+sum the lanes tolerate is not specified. The testbench's bands carry 70 per
 carrier, about 140 at the lane input, and clip about 5% of samples. Its runs
-pass, but that level lies below the specified amplitudes.
+pass, but that level lies below the amplitudes that the check runs.
 
 Power
 -----

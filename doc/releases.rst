@@ -333,9 +333,9 @@ These stayed open at release 1.4:
   A's differences, was reasoned to drop blocks that the testbench requires
   and was not simulated.
 - The loop gain grows with the square of the signal amplitude, because the
-  plan's loop has no gain control. The specification (Lanes) gives the
-  amplitudes and the other conditions under which words are found at every
-  start position.
+  plan's loop has no gain control. The specification (Lanes) leaves open
+  which words a lane finds, and gives the range of the model's check and the
+  ways in which words are missed.
 - ``make gate-sdf`` fails on release 1.4's layout with 82 faults over the
   eight runs (four reset tests at the slow and fast corners, run
   release-1.4), all setup violations 0.92 to 4.55 ns after ``rst_core_n``

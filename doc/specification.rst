@@ -367,24 +367,32 @@ the loop's first correction, the 32-symbol word and a range of places where the
 word can start. At 1.5 a window gives 42 or 43 on-time decisions, which leaves
 one decision to settle, 8 start positions and 1 decision spare.
 
-A lane finds a word whose first symbol is any of decisions 2 to 9 of the pass
-under these conditions, which are the ones that the reference model's
-lane-range check runs:
+Which words a lane finds is not specified. It follows from the carrier and
+from the arithmetic below, which the block keeps bit for bit. The reference
+model's lane-range check shows the range of the loop from one start state: a
+pass that starts from a locked table word (``count`` 15, ``metric`` at the
+amplitude, ``integ`` 0) whose sampling phase is within 1/8 symbol of the symbol
+centres, on a QPSK carrier at the candidate's rate with raised-cosine pulses of
+roll-off 0.5, Gaussian noise of 10 rms per rail and 200, 300 or 400 per rail at
+the lane input, with ``LOCK_THRESHOLD`` at a third of the amplitude and
+``UW_THRESHOLD`` at 28. It runs 40 trials for each first symbol of the word
+from decision 2 to decision 9 of the pass, at each of the rates 0x11000,
+0x14800 and 0x18000, and the pass finds the word in every one. At the rates
+between them the check is not run, and from the same start word a word can be
+missed, with the noise at 0 too. Pulses of smaller roll-off (0.35 or 0.2) also
+lose some words, and above 400 per rail the loop gain, which grows with the
+square of the amplitude, makes the loop ring, and fewer words are found.
 
-- a QPSK carrier at the candidate's rate, with raised-cosine pulses of
-  roll-off 0.5 and Gaussian noise of 10 rms per rail,
-- 200 to 400 per rail at the lane input (the check runs 200, 300 and 400),
-- a pass that starts from a locked table word (``count`` 15, ``metric`` at the
-  amplitude, ``integ`` 0) whose sampling phase is within 1/8 symbol of the
-  symbol centres,
-- ``LOCK_THRESHOLD`` at a third of the amplitude and ``UW_THRESHOLD`` at 28,
-- any rate in the clamp range (the check runs 0x11000, 0x14800 and 0x18000).
-
-Outside them words can be missed near 200 per rail. A first pass starts from a
-cleared word, so its lock metric starts at 0 and its count reaches 8 only
-after the word has passed, and pulses of smaller roll-off (0.35 or 0.2) also
-lose some words. Above 400 per rail the loop gain, which grows with the square
-of the amplitude, makes the loop ring, and fewer words are found.
+A pass on a carrier starts from the word that the candidate's previous pass
+left, since only the lanes and the clearing write the table, or from a
+cleared word on a channel's first pass. On such a carrier a locked lane's
+metric stays well below the amplitude, near half of it, and its integrator,
+which takes steps of ``rnd(es, 5)``, often holds several hundred, so the
+sampling drifts during the pass. From the words that passes leave, a lane
+misses some words, at the check's three rates too, and more of them near 200
+per rail and the larger the ``integ`` of the start word. From a cleared word
+the lock metric starts at 0 and the count reaches 8 only after the word has
+passed.
 
 Pass start
 ^^^^^^^^^^

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Unique-word start positions that a lane finds at the ends of the rate range.
+"""Unique-word start positions that a lane finds at the ends and middle of the rate range.
 
 Each trial builds a 128-sample window of a QPSK burst at exactly the candidate
-rate, with raised-cosine pulses (roll-off 0.5), noise and the unique word
-starting at a chosen decision of the pass. The lane starts from a locked table
-word whose sampling phase is up to 1/8 symbol early or late, and the trial
-passes when a request of that pass carries at least 28 agreements with the
-word. The specification (section Lanes) promises every start decision from 2
-to 9 at every rate of the clamp range for amplitudes of 200 to 400.
+rate, with raised-cosine pulses (roll-off 0.5), noise of 10 rms per rail, an
+amplitude of 200, 300 or 400 per rail and the unique word starting at a chosen
+decision of the pass. The lane starts from a locked table word (count 15,
+metric at the amplitude, integ 0) whose sampling phase is up to 1/8 symbol
+early or late, and the trial passes when a request of that pass carries at
+least 28 agreements with the word. The check runs the rates 0x11000, 0x14800
+and 0x18000 and every start decision from 2 to 9, and fails when a trial
+misses. It shows the loop's range from that start word only. Passes on a
+carrier start from the word that the previous pass left, and which words a
+lane finds is not specified (specification, section Lanes).
 """
 
 import argparse
